@@ -1,0 +1,222 @@
+Design review
+=============
+
+Before design work, the Sardonyx-ROB plan went to reviewers who saw nothing
+but the requirements and the plan, and who tried to break it with worked
+examples. Every fix listed here is in the plan. DR-1 to DR-18 are the findings
+on the first plan, and R2-1 to R2-6 those of a second review of the revised
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - A translation for tag 5 arrives at epoch 0. Then an invalidation of a
+       different PASID raises the epoch to 1 without touching tag 5. From then
+       on each release on tag 5 reads the old epoch from the table, is rewound,
+       comes back and is rewound again, in an endless loop.
+     - serious
+     - No epoch is stored per tag any more. A release gets the epoch as a stamp
+       on entering its merge FIFO, and issue rewinds it only for an old stamp,
+       a stale mark or a tag that has lost its valid state.
+     - ``inval``
+   * - DR-2
+     - The issue stage acts on a registered copy of a ready that has just gone
+       low and overwrites read A with read B. A is lost and its stream hangs.
+       The re-request output is built the same way.
+     - serious
+     - Both outputs work with credits and never hold a beat at the pin.
+       ``req_ready`` and ``inv_ready`` come from flip-flops, each with a
+       two-entry buffer behind it.
+     - ``credits``
+   * - DR-3
+     - A read sits at the issue port while an invalidation covering it is
+       accepted and reported done. Much later the read goes out with a page
+       the host already considers released.
+     - serious
+     - With credits no read can sit at the pin. Purges mark stale the releases
+       in flight that carry their tag, issue checks the tag's valid state, and
+       ``inv_done`` waits until the last purge has reached that check.
+     - ``inval``, pipeline model
+   * - DR-4
+     - Three entries of one ordered stream are in flight and the oldest is
+       rewound at issue. The two younger ones leave before it, or leave a second
+       time after the stream's pointer is set back.
+     - serious
+     - Each stream tracks its oldest unissued entry separately from the entry
+       it releases next. After a rewind the top discards the slice's releases
+       until a flush marker, and the slice starts again from the oldest
+       unissued entry.
+     - ``races``, message model, pipeline model
+   * - DR-5
+     - Twenty requests pile up on one ordered stream before its tag is
+       translated. Every refill of the window waits for a link read launched
+       from the registered grant, so the stream can only release every second
+       cycle and the block drops to 32 GB/s.
+     - serious
+     - Grant, window shift and ready update settle in one cycle. The link read
+       is launched from the grant itself, its output addresses the next read,
+       and link reads win over writes of new entries.
+     - ``onestream``, pipeline model
+   * - DR-6
+     - Tag 9 gets a new page while the slices still hold it as valid, and issue
+       uses the old page. In another case a fresh request on tag 9 is accepted
+       but not yet counted when the walker finds the count at zero and purges
+       the tag, so the request waits for a translation nobody asks for.
+     - serious
+     - A bind flag on the first request for a new page wipes the tag in the top
+       and in all slices before the request is queued. The engine asks for the
+       translation only after the bind is accepted. A tag purged with no
+       waiters remembers the purge, and the next request on it triggers a
+       re-request.
+     - ``bind``, ``races``, message model
+   * - DR-7
+     - The translation that an ordered stream waits for comes back as a fault.
+       The read then either goes out without permission or never goes out, the
+       slice fills up and all streams stop.
+     - serious
+     - Completions carry a status. A failed translation or a bad request is
+       issued in its stream's order with a fault status and a zero address,
+       and takes one off the waiter count.
+     - ``faults``
+   * - DR-8
+     - Two invalidations arrive one cycle apart, each matching all 256 tags.
+       With one full walk each, the second is reported done around cycle 530,
+       far past 300 cycles.
+     - serious
+     - One walker goes round for all queued invalidations. Each starts where the
+       walker stands and ends after one full turn, about 271 cycles at most.
+     - ``inval``
+   * - DR-9
+     - The walker reads the address side every cycle. While invalidations keep
+       coming, the re-request builder never gets the read port and the waiters
+       of purged tags are never asked for again.
+     - moderate
+     - The re-request builder gets the read port for at least one cycle in four.
+       A walk without matches then takes about 171 cycles.
+     - ``inval``
+   * - DR-10
+     - A control-port read is acknowledged, and a core reset wipes the read
+       data and acknowledge before the ``cfg_clk`` side has taken them.
+     - moderate
+     - The core-side acknowledge and read-data registers ignore the core reset
+       until the request is lowered. During a core reset no new transfer is
+       acknowledged.
+     - ``core_reset``, ``csr``
+   * - DR-11
+     - With full merge FIFOs and 63 ready streams ahead of it, a request whose
+       tag is translated needs far more than 16 cycles on its empty stream.
+     - serious
+     - The 16-cycle bound applies with an empty merge and free issue credits,
+       and a dedicated run measures it.
+     - ``latency``
+   * - DR-12
+     - A full 64-bit address has a 52-bit page, and with the 20-bit PASID the
+       table word would need 72 bits, not 64.
+     - serious
+     - Addresses are limited to 56 bits, which leaves a 44-bit page beside the
+       PASID. A request beyond that is issued as a fault in its order.
+     - ``faults``
+   * - DR-13
+     - A bank's candidate for the next allocation is computed from a map in
+       which the entry allocated this cycle still looks free, and the same
+       entry goes out twice.
+     - moderate
+     - The entry just allocated is removed from the next candidate.
+     - ``onestream``, ``workload``
+   * - DR-14
+     - Eight macros with 4 x 84 + 4 x 42 = 504 um of pin edge were to face the
+       logic across three sides of a 137 um slice, about 394 um. The cell area
+       also left out the size of scan flip-flops.
+     - serious
+     - The macros are paired across shared pin channels and need no slice
+       edge, in the orientations of R2-4. With scan flip-flops counted, the
+       slice grows to about 137 x 147 um.
+     - floorplan check script
+   * - DR-15
+     - The reviewer counted the output budgets from the clock pin, which would
+       limit the insertion delay to the spine's port registers to about 250 ps.
+     - not a fault
+     - Budgets are measured from the average clock arrival at the port
+       registers, the same way sign-off treats a block. Insertion delay has its
+       own 600 ps limit.
+     - flat timing
+   * - DR-16
+     - Waiter counts of 13 bits for 256 tags, four release FIFOs and the tag
+       vectors reach about 15,600 cells on their own, more than the top's
+       14,000 before any walker, merge or control port.
+     - serious
+     - Waiter counts shrink to 7 bits and stop at 127, the FIFOs only cover the
+       credit loop, the spine is 35 um wide, and the top's size is set again
+       from a count by unit.
+     - first synthesis report by unit
+   * - DR-17
+     - At FF the slice and top flip-flops at a port see about 166 ps of clock
+       each that they do not share. OCV on it (about 17 ps), the 10 ps tap
+       spread and the 8 ps hold uncertainty use up a clock-to-output of 33 to
+       41 ps. The macro hold figure was also wrong.
+     - moderate
+     - Each bit crossing a slice boundary gets 20 to 30 ps of hold delay in the
+       spine, counted in the hold share. The port-register leaves are matched
+       to 5 ps, and the macro hold is taken as 55 ps on 720 inputs per slice.
+     - flat timing, hold-buffer share script
+   * - DR-18
+     - A strap set between reserved tracks can be at most 0.032 um wide, with
+       nine times the resistance of a normal strap, and a normal strap pair
+       takes away 17% of the reserved tracks.
+     - moderate
+     - The reservation is every third M6 track except those a strap pair
+       blocks, and the strap pitch is a whole number of 0.192 um steps. With a
+       5.376 um pitch, 653 tracks remain per slice.
+     - floorplan check script
+   * - R2-1
+     - The walker passes a tag whose translation is still on its way. The
+       completion then validates the tag and a read covered by the
+       invalidation issues after ``inv_done``.
+     - serious
+     - Pending tags are compared by the walker as well, and a match flags the
+       tag. The next completion for a flagged tag is dropped and the tag is
+       re-requested.
+     - ``races``, message model
+   * - R2-2
+     - A tag is bound to a new page while requests from its old binding still
+       wait, and those requests issue with the new page.
+     - serious
+     - The request port holds a bind request until no request waits on its
+       tag.
+     - ``bind``
+   * - R2-3
+     - A relaxed stream issues and frees its second entry, then its first is
+       rewound. The replay follows the link into the freed entry.
+     - serious
+     - Entries are only freed in list order. An entry issued ahead of an older
+       one is kept with an issued mark and skipped in a replay, and every later
+       release is dropped after any rewind.
+     - ``races``, message model, pipeline model
+   * - R2-4
+     - The entry banks were turned by 90 degrees, which cannot be built in a
+       FinFET process whose fins all run one way.
+     - serious
+     - Only R0, MX, MY and R180 are used. The banks stand upright in facing
+       pairs, one R0 and one MY, beside the port edge.
+     - floorplan check script
+   * - R2-5
+     - The receiver hands back its issue credits in the first cycles after
+       reset, while the counter is still held in reset, and they are lost.
+     - serious
+     - ``iss_open`` and ``rrq_open`` go high once their counters run, and the
+       receiver returns credits only after that.
+     - ``credits``
+   * - R2-6
+     - Two invalidations complete at the same walker position, ``inv_done`` is
+       high for one cycle only, and the receiver misses one.
+     - serious
+     - ``inv_done`` gives one pulse for each invalidation, in the order they
+       were accepted.
+     - ``inval``, ``races``

@@ -1,0 +1,773 @@
+Sardonyx-ROB interface specification
+====================================
+
+Sardonyx-ROB sits between the descriptor engine and the PCIe controller of the
+DMA read engine. It queues read requests by stream, waits for each request's
+address translation, and issues translated reads in each stream's order at up
+to one 64-byte read per core clock cycle (64 GB/s at 1.0 GHz).
+
+This note gives what is seen at the ports and registers of ``rob_top`` and of
+the hardened slice ``rob_slice``. The Sardonyx-ROB plan gives the structure
+and the floorplan. Bit fields are listed from the least
+significant bit up. All ports are synchronous to ``core_clk`` except the
+control port, which runs on ``cfg_clk``.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - north
+     - Core clock, 1.0 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - north
+     - Core reset, active low, asserted asynchronously
+   * - ``cfg_clk``
+     - in
+     - 1
+     - north
+     - Control port clock, 200 MHz, asynchronous to ``core_clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - north
+     - Control port reset, active low, asserted asynchronously
+   * - ``req_valid``
+     - in
+     - 1
+     - west
+     - Request valid
+   * - ``req_data``
+     - in
+     - 160
+     - west
+     - Request, see Request layout
+   * - ``req_ready``
+     - out
+     - 1
+     - west
+     - Request accepted when high together with ``req_valid``
+   * - ``cpl_valid``
+     - in
+     - 1
+     - east
+     - Translation completion valid, always accepted
+   * - ``cpl_data``
+     - in
+     - 96
+     - east
+     - Completion, see Completion layout
+   * - ``inv_valid``
+     - in
+     - 1
+     - east
+     - Invalidation valid
+   * - ``inv_data``
+     - in
+     - 96
+     - east
+     - Invalidation, see Invalidation layout
+   * - ``inv_ready``
+     - out
+     - 1
+     - east
+     - Invalidation accepted when high together with ``inv_valid``
+   * - ``inv_done``
+     - out
+     - 1
+     - east
+     - One cycle high for each finished invalidation, in acceptance order
+   * - ``rrq_valid``
+     - out
+     - 1
+     - east
+     - Re-request valid, one cycle per re-request
+   * - ``rrq_data``
+     - out
+     - 96
+     - east
+     - Re-request, see Re-request layout
+   * - ``rrq_credit``
+     - in
+     - 1
+     - east
+     - One re-request slot returned per cycle high
+   * - ``rrq_open``
+     - out
+     - 1
+     - east
+     - High once the re-request credit counter is out of reset
+   * - ``iss_valid``
+     - out
+     - 1
+     - east
+     - Translated read valid, one cycle per read
+   * - ``iss_data``
+     - out
+     - 128
+     - east
+     - Translated read, see Issue layout
+   * - ``iss_credit``
+     - in
+     - 1
+     - east
+     - One issue slot returned per cycle high
+   * - ``iss_open``
+     - out
+     - 1
+     - east
+     - High once the issue credit counter is out of reset
+   * - ``csr_req``
+     - in
+     - 1
+     - north
+     - Control port request, four-phase
+   * - ``csr_write``
+     - in
+     - 1
+     - north
+     - 1 for a write, 0 for a read
+   * - ``csr_addr``
+     - in
+     - 12
+     - north
+     - Register word address
+   * - ``csr_wdata``
+     - in
+     - 32
+     - north
+     - Write data
+   * - ``csr_ack``
+     - out
+     - 1
+     - north
+     - Control port acknowledge, four-phase
+   * - ``csr_rdata``
+     - out
+     - 32
+     - north
+     - Read data, valid while ``csr_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 20
+     - south
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 20
+     - south
+     - Scan chain outputs
+
+Every port except the clocks, resets and scan ports is registered in the spine
+with no logic between the pin and its first or last flip-flop.
+
+Timing budgets at the pins, counted from the mean clock arrival at the port
+registers, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside delay (ps of 1000)
+   * - ``req_*``
+     - 450 in and out
+   * - ``cpl_*``
+     - 550 in
+   * - ``inv_*``
+     - 550 in and out
+   * - ``rrq_*``
+     - 550 in and out
+   * - ``iss_*``
+     - 500 in and out
+   * - ``csr_*``
+     - 2000 in and out, on ``cfg_clk``
+
+Request layout
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 63:0
+     - ``va``
+     - Virtual byte address
+   * - 83:64
+     - ``pasid``
+     - Process address space ID
+   * - 92:84
+     - ``stream``
+     - Stream number, 0 to 383
+   * - 100:93
+     - ``tag``
+     - Translation tag, 0 to 255
+   * - 101
+     - ``bind``
+     - First request of a new binding of ``tag``
+   * - 108:102
+     - ``length``
+     - Read length in bytes, 1 to 64
+   * - 126:109
+     - ``read_id``
+     - Read ID, returned with the read
+   * - 142:127
+     - ``requester_id``
+     - PCIe requester ID
+   * - 145:143
+     - ``tc``
+     - PCIe traffic class
+   * - 148:146
+     - ``attr``
+     - PCIe attributes (bit 0 no-snoop, bit 1 relaxed ordering, bit 2 ID-based ordering)
+   * - 159:149
+     - ``tph``
+     - TPH hint (bit 0 present, bits 2:1 processing hint, bits 10:3 steering tag)
+
+Completion layout
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 7:0
+     - ``tag``
+     - Translation tag
+   * - 59:8
+     - ``page``
+     - Translated page, address bits 63:12
+   * - 60
+     - ``read``
+     - Read permitted
+   * - 61
+     - ``write``
+     - Write permitted, not used by the block
+   * - 62
+     - ``execute``
+     - Execute permitted, not used by the block
+   * - 63
+     - ``privileged``
+     - Privileged translation, not used by the block
+   * - 64
+     - ``global``
+     - Global mapping, not used by the block
+   * - 65
+     - ``no_snoop``
+     - Reads through this translation set the no-snoop attribute
+   * - 66
+     - ``untranslated_only``
+     - The page may only be reached untranslated
+   * - 67
+     - ``size``
+     - Large-page flag, not used by the block (each 4 KB page is translated alone)
+   * - 70:68
+     - ``ama``
+     - Address memory attributes, not used by the block
+   * - 74:71
+     - ``status``
+     - Completion status, 0 is success
+   * - 75
+     - ``poisoned``
+     - Poisoned completion
+   * - 95:76
+     - ``pasid``
+     - PASID of the translation, not checked by the block
+
+A completion is a translation fault when ``status`` is not 0, ``poisoned`` is
+set, ``untranslated_only`` is set or ``page`` bits 51:47 are not all zero (the
+issue bus carries 59-bit physical addresses). A completion that is not a fault
+but has ``read`` clear is a permission fault.
+
+Invalidation layout
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 43:0
+     - ``page``
+     - Virtual page, address bits 55:12
+   * - 63:44
+     - ``pasid``
+     - PASID
+   * - 95:64
+     - ``mask``
+     - Page bits 31:0 that the comparison ignores, where set
+
+A tag matches an invalidation when the tag is valid or pending, its PASID
+equals ``pasid``, and its virtual page equals ``page`` in every bit that
+``mask`` does not ignore. Page bits 43:32 are always compared.
+
+Re-request layout
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 7:0
+     - ``tag``
+     - Translation tag to translate again
+   * - 51:8
+     - ``page``
+     - Virtual page, address bits 55:12, as bound
+   * - 71:52
+     - ``pasid``
+     - PASID, as bound
+   * - 87:72
+     - ``epoch``
+     - Epoch when the re-request left the block
+   * - 94:88
+     - ``waiters``
+     - Waiter count of the tag when the re-request left the block
+   * - 95
+     - ``late``
+     - 1 when a request on a purged tag raised it, 0 when the invalidation walker or a discarded completion raised it
+
+Issue layout
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 58:0
+     - ``address``
+     - Physical byte address, zero when ``status`` is not 0
+   * - 65:59
+     - ``length``
+     - Read length in bytes, as requested
+   * - 83:66
+     - ``read_id``
+     - As requested
+   * - 92:84
+     - ``stream``
+     - As requested
+   * - 108:93
+     - ``requester_id``
+     - As requested
+   * - 111:109
+     - ``tc``
+     - As requested
+   * - 114:112
+     - ``attr``
+     - As requested, with bit 0 also set by the translation's ``no_snoop``
+   * - 125:115
+     - ``tph``
+     - As requested
+   * - 127:126
+     - ``status``
+     - 0 good, 1 request fault, 2 translation fault, 3 permission fault
+
+The physical address is the translated page bits 46:0 followed by the request
+address bits 11:0.
+
+Output data
+-----------
+
+``iss_data`` and ``rrq_data`` change only in cycles where their valid output
+is high, and hold their value otherwise. ``csr_rdata`` changes only in the
+cycle where ``csr_ack`` rises, and is 0 for a write.
+
+Streams
+-------
+
+The block has ``4 x STREAMS`` streams, with ``STREAMS`` streams per slice
+(64 in this release, see the CONFIG register). Stream ``s`` belongs to slice
+``s % 4`` as local stream ``s / 4``. Each stream is ordered or relaxed and
+enabled or paused by its attribute register.
+
+Normal operation
+----------------
+
+A request is accepted in a cycle where ``req_valid`` and ``req_ready`` are both
+high. ``req_ready`` comes from a register, and the two-entry input buffer
+behind it lets a sender that keeps ``req_valid`` high transfer one request per
+cycle.
+
+Each accepted request is handled in acceptance order as follows.
+
+- A request for a stream at or above ``4 x STREAMS`` is dropped and counted in
+  DROP_COUNT. Nothing is issued for it.
+- A request with ``va`` bits 63:56 not all zero, a ``length`` of 0 or above 64,
+  ``va[11:0] + length`` above 4096, or no ``bind`` on a tag that has not been
+  bound since reset is a request fault. It is queued in its
+  stream and issued in order with status 1 and a zero address. It does not wait
+  for its tag and is not counted as a waiter. Its ``bind`` flag still binds the
+  tag.
+- Any other request is queued in its stream as a waiter on its tag. It becomes
+  eligible once its tag is translated, good or faulted.
+
+A request with ``bind`` set starts a new binding of its tag. The block clears
+the tag's translation and state, records the request's virtual page
+(``va[55:12]``) and PASID as the tag's address, and marks the tag pending. The
+descriptor engine sends the translation request for a binding only after the
+bind request has been accepted, and binds a tag again only after the old
+binding's completion has arrived. A bind request whose tag still has waiters
+is held at the request port, with ``req_ready`` low, until the tag's waiter
+count is zero. A request that would raise a tag's waiter count above 127 is
+held the same way. A request without ``bind`` on a tag that has not been bound since reset is a
+request fault. A bind held behind waiters on a paused stream holds the request
+port until software enables that stream again.
+
+A completion for a pending tag writes the tag's translation and makes it
+valid. Every request waiting on it becomes eligible, with the translation's
+fault or permission status if it has one. A completion for a tag that is not
+pending is dropped and counted in STRAY_COUNT.
+
+Ordered streams issue in acceptance order. A relaxed stream may issue either
+of its two oldest unissued requests once translated. At every issue of a read
+from a relaxed stream, at most one older request of that stream is still
+unissued. A paused stream (enable 0) releases nothing and keeps queuing.
+
+The block issues a read in a cycle where it holds an issue credit. Each issued
+read carries the request's fields, the physical address and a status, and
+lowers its tag's waiter count. Every accepted request that is not dropped is
+issued exactly once.
+
+Latency
+~~~~~~~
+
+A request on an empty stream whose tag is already valid reaches ``iss_valid``
+at most 16 cycles after the cycle in which it was accepted, when issue credits
+are available and no other release is queued in the merge. Under load the
+round-robin choice among busy streams can take longer.
+
+Credits
+~~~~~~~
+
+``iss_valid`` and ``rrq_valid`` are never held at the pin. Each uses one credit,
+and each cycle with ``iss_credit`` or ``rrq_credit`` high returns one. The
+counters are zero after reset. ``iss_open`` and ``rrq_open`` are registered
+outputs that are low in reset and rise once their counter counts. The receiver
+returns its slots only after the matching output has risen, and from then on in
+any cycle, the first one included. A credit returned while the output is low is
+lost.
+
+Invalidation
+~~~~~~~~~~~~
+
+An invalidation is accepted in a cycle where ``inv_valid`` and ``inv_ready``
+are both high (two-entry input buffer, registered ready) into a queue of four,
+and advances the epoch by one. One walker reads the tag table circularly, two
+tags per cycle, and compares each valid or pending tag with every queued
+invalidation. A new invalidation joins at the walker's current position and is
+finished when the walker returns there.
+
+- A matching valid tag is purged. It stops being translated in the top and in
+  every slice. If it has waiters, it is re-requested. Otherwise it is marked
+  purged, and the next request on it re-requests it.
+- A matching pending tag is flagged. Its next completion is discarded and
+  counted in STRAY_COUNT, and the tag is then re-requested.
+- Releases already on their way to issue that use a purged tag, or that were
+  released under an older epoch, are rewound and issued again later in order.
+
+``inv_done`` is high for one cycle for each finished invalidation, in
+acceptance order. Consecutive high cycles are separate completions. When no
+other invalidation queues behind it, an invalidation is done at most 300
+cycles after acceptance. After its ``inv_done`` no read that uses a
+translation it covers is issued.
+
+The re-request port drains at up to one re-request per cycle as credits allow
+and never holds up the walk.
+
+Events that meet
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Events
+     - Outcome
+   * - Completion and request on one tag in one cycle
+     - The request sees the tag as translated. No request waits for a completion that has arrived.
+   * - Completion and purge on one tag in one cycle
+     - The completion takes effect first and is then purged. The tag is re-requested if it has waiters.
+   * - Completion on a pending tag flagged by an invalidation
+     - The completion is discarded and the tag re-requested. The order between the invalidation and the completion at the ports is free.
+   * - Bind and completion on one tag
+     - A completion is taken for the tag's current binding. The engine never binds again before the old binding's completion.
+   * - Bind on a tag with waiters
+     - The bind waits at the request port until the waiters have issued.
+   * - Request on a purged tag
+     - The request is queued and the tag re-requested with ``late`` set.
+   * - Append and release on one stream in one cycle
+     - Both happen. Appends keep acceptance order.
+   * - Rewind and retire notices
+     - Handled in release order, one per slice per cycle.
+   * - Two invalidations finishing at one walker position
+     - Two ``inv_done`` cycles, in acceptance order.
+   * - Attribute write to a stream with queued requests
+     - Takes effect at the stream's next choice. Reads already issued stay issued.
+   * - Stream number without a slot
+     - Dropped and counted. Attribute registers of such streams read 0 and ignore writes.
+
+Control port
+------------
+
+The control port is a four-phase handshake on ``cfg_clk``:
+
+1. The requester drives ``csr_addr``, ``csr_write`` and ``csr_wdata`` and
+   raises ``csr_req``. They stay stable while ``csr_req`` is high.
+2. The block performs the access and raises ``csr_ack``. For a read,
+   ``csr_rdata`` is valid while ``csr_ack`` is high. For a write it is 0.
+3. The requester lowers ``csr_req``.
+4. The block lowers ``csr_ack``. A new request may start once ``csr_ack`` is
+   low.
+
+Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
+Counters count up, wrap at 2^32 and clear when written with any value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000 to 0x17F
+     - STREAM_ATTR[s]
+     - RW
+     - 0x1
+     - Bit 0 enable (0 pauses releases), bit 1 relaxed (0 ordered)
+   * - 0x180
+     - ID
+     - RO
+     - 0x524F4201
+     - Block identifier
+   * - 0x181
+     - CONFIG
+     - RO
+     - 0x00000440
+     - Bits 7:0 STREAMS, bits 15:8 number of slices
+   * - 0x182
+     - CONTROL
+     - RW
+     - 0x0
+     - Bit 0 issue pause, no read or fault is issued while set
+   * - 0x183
+     - STATUS
+     - RO
+     - 0x0
+     - Bit 0 walker busy, bits 3:1 queued invalidations, bit 4 re-requests pending
+   * - 0x184
+     - EPOCH
+     - RO
+     - 0x0
+     - Bits 15:0 current epoch
+   * - 0x185
+     - DROP_COUNT
+     - RW
+     - 0x0
+     - Requests dropped for a stream without a slot
+   * - 0x186
+     - FAULT_COUNT
+     - RW
+     - 0x0
+     - Reads issued with a status other than 0
+   * - 0x187
+     - REWIND_COUNT
+     - RW
+     - 0x0
+     - Releases rewound at issue
+   * - 0x188
+     - RRQ_COUNT
+     - RW
+     - 0x0
+     - Re-requests sent
+   * - 0x189
+     - INV_COUNT
+     - RW
+     - 0x0
+     - Invalidations done
+   * - 0x18A
+     - STRAY_COUNT
+     - RW
+     - 0x0
+     - Completions dropped or discarded
+   * - 0x18B
+     - SCRATCH
+     - RW
+     - 0x0
+     - Free for software
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through synchronizers,
+so the logic behind each port leaves reset a few cycles after the pin rises.
+No port accepts a transfer while the logic behind it is in reset.
+
+``core_rst_n`` alone
+   Every queued request, tag binding, translation, invalidation, counter and
+   register of the core domain returns to its reset value, and the epoch to 0.
+   ``req_ready``, ``inv_ready``, ``iss_open`` and ``rrq_open`` are low, and
+   ``iss_valid``, ``rrq_valid`` and ``inv_done`` stay low. Requests,
+   invalidations and credits are taken again once their ready or open output
+   rises, and completions once ``iss_open`` rises. The control port keeps
+   working. A control transfer already acknowledged completes with stable
+   data. A transfer whose request arrives while the core is in reset is
+   performed and acknowledged after the core leaves reset.
+
+``cfg_rst_n`` alone
+   The control port returns to idle with ``csr_ack`` low. A transfer in flight
+   is abandoned, and a write in flight may or may not take effect. Core
+   traffic and every register value are unaffected. A request raised in any
+   cycle after ``cfg_rst_n`` rises is acknowledged once the control side
+   leaves reset.
+
+Slice ports
+-----------
+
+``rob_slice`` is instantiated four times, as ``u_slice0`` to ``u_slice3``. All
+its ports are on ``core_clk`` and registered at both ends. Requests, releases
+and notices use these layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Synchronized core reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``scan_in``
+     - in
+     - 4
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - Scan chain outputs
+   * - ``sreq_valid``
+     - in
+     - 1
+     - Append one request
+   * - ``sreq_data``
+     - in
+     - 86
+     - ``{stream_local[6:0], tag[7:0], fault, offset[11:0], length[6:0], read_id[17:0], requester_id[15:0], tc[2:0], attr[2:0], tph[10:0]}``
+   * - ``sreq_credit``
+     - out
+     - 1
+     - One entry freed. The top's entry counter for the slice starts at 1024
+   * - ``tag_set_valid``
+     - in
+     - 1
+     - Tag ``tag_set_id`` is translated, good or faulted
+   * - ``tag_set_id``
+     - in
+     - 8
+     -
+   * - ``tag_clear_valid``
+     - in
+     - 1
+     - Tag ``tag_clear_id`` was bound again or purged
+   * - ``tag_clear_id``
+     - in
+     - 8
+     -
+   * - ``rel_valid``
+     - out
+     - 1
+     - One release, or the flush marker
+   * - ``rel_marker``
+     - out
+     - 1
+     - With ``rel_valid``, the beat is the flush marker that answers a rewind
+   * - ``rel_data``
+     - out
+     - 96
+     - ``{entry[9:0], stream_local[6:0], tag[7:0], fault, offset[11:0], length[6:0], read_id[17:0], requester_id[15:0], tc[2:0], attr[2:0], tph[10:0]}``
+   * - ``rel_credit``
+     - in
+     - 1
+     - One slot of the top's release queue for this slice returned. The slice's counter starts at 8
+   * - ``done_valid``
+     - in
+     - 1
+     - One notice for a released entry, in release order
+   * - ``done_entry``
+     - in
+     - 10
+     - Entry index
+   * - ``done_rewind``
+     - in
+     - 1
+     - 0 the entry issued and retires, 1 the entry was rewound
+   * - ``reg_valid``
+     - in
+     - 1
+     - Stream attribute access
+   * - ``reg_write``
+     - in
+     - 1
+     - 1 for a write
+   * - ``reg_stream``
+     - in
+     - 7
+     - Local stream
+   * - ``reg_wdata``
+     - in
+     - 2
+     - ``{relaxed, enable}``
+   * - ``reg_rdata``
+     - out
+     - 2
+     - Read data, two cycles after a read's ``reg_valid``
+
+The slice rules are:
+
+- The top sends at most one request per cycle and only while its entry counter
+  for the slice is above zero. The slice accepts every request it is sent.
+- A ``tag_clear`` and a request in the same cycle act in that order, so a
+  bind's clear can travel with its request. The top never sends
+  ``tag_set`` and ``tag_clear`` for one tag in the same cycle.
+- The slice releases only while it holds a release credit.
+- Notices come in release order. A rewind notice for entry E means that E and
+  every later release of the slice still in flight are dropped by the top. The
+  slice then moves every stream's release point back to its oldest unissued
+  entry and sends the flush marker. The top drops every release of the slice
+  that arrives before the marker and returns its credit.
+- Entries are freed in list order. An issued entry of a relaxed stream that is
+  not the stream's oldest stays allocated with an issued mark, is skipped on
+  replay, and is freed when the entries ahead of it are.

@@ -1,0 +1,799 @@
+Sardonyx-ROB plan
+=================
+
+Sardonyx-ROB is the ordering buffer of the DMA read engine. Read requests wait
+in it, grouped by stream, until their address translation is known, and
+translated reads leave it in each stream's order at one 64-byte read per core
+clock cycle. We build it in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as two levels.
+The slice ``rob_slice`` is hardened once and instantiated four times. The
+top, ``rob_top``, contains the four slices, the translation table and the logic
+of the spine between them.
+
+What is seen at the ports and registers is given in the Sardonyx-ROB interface
+specification. This plan gives the structure, the floorplan and the clocking,
+and derives the main sizes and margins.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed as
+     - Cells of its own, planned
+     - SRAM macros
+   * - ``rob_slice``
+     - ``u_slice0``, ``u_slice1``, ``u_slice2``, ``u_slice3``
+     - 22,000
+     - entry banks, 4 x ``fakeram_256x128``, and link store,
+       4 x ``fakeram7_256x32``
+   * - ``rob_top``
+     - top level
+     - 14,000
+     - translation table, 4 x ``fakeregfile_128x64``
+
+The parameter ``STREAMS`` sets the number of streams per slice. It is planned
+at 64, may lie anywhere from 48 to 96, and is chosen once from the first
+synthesis so that a slice comes closest to 22,000 cells. Throughput is the same
+for any value. Slice ``s % 4`` owns stream ``s`` as its local stream ``s / 4``,
+which spreads consecutive stream numbers over all four slices. Stream numbers
+are 9 bits wide at the request port and 7 bits wide at the slice ports.
+
+A slice has 1,024 entries, 256 per bank. Once the first synthesis has run, its
+count by unit takes the place of the planned cell numbers.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Pin
+     - Logic on it
+   * - ``core_clk``
+     - 1.0 ns
+     - north edge, at the spine
+     - all logic outside the control port
+   * - ``cfg_clk``
+     - 5.0 ns
+     - north edge, at the spine
+     - the control port, unrelated to ``core_clk``
+
+The design has a functional mode, ``func``, with the clocks above, and a scan
+mode, ``shift``. In ``shift`` a 100 MHz test clock arrives on both clock pins
+and keeps their names, ``scan_en`` is high and neither reset is asserted. The
+slice's clock port is named ``core_clk``, and so is the core clock in the
+constraints of both levels.
+
+Both resets, ``core_rst_n`` and ``cfg_rst_n``, are low-active and take effect
+without a clock. A ``rob_reset_sync`` in the top times the release of each, and
+flip-flops are reset synchronously from its output because no ASAP7 scan
+flip-flop has a reset pin. The synchronized core reset reaches every slice on
+its ``core_rst_n`` port. Like every slice port it is registered on both sides,
+so a slice comes out of reset two cycles later than the top. The top holds its
+ready and open outputs low for those two cycles as well. What a reset of one
+domain alone does is given in the Sardonyx-ROB interface specification, section
+Resets.
+
+Every flip-flop is on one of 20 scan chains: four in each slice, three in the
+top on ``core_clk`` and one in the top on ``cfg_clk``. Top scan bits ``4k`` to
+``4k+3`` serve ``u_slice<k>``, bits 16 to 18 the top's core chains and bit 19
+its ``cfg_clk`` chain. No chain crosses between the two clocks, and none has
+the first flip-flop of a synchronizer as its last cell. The chains are
+connected after placement, so the RTL drives a level's own scan outputs with 0.
+
+Clock gating uses the ASAP7 integrated clock gate inside ``rob_clock_gate``,
+whose test enable is tied to ``scan_en``. We gate registers that are written
+seldom and then hold, for example the stream attributes, the control registers
+and pipeline stages while idle. A single bit that changes clock goes through
+``rob_sync``, a two-flip-flop synchronizer.
+
+Function
+--------
+
+At most one request is accepted per cycle. The top sends it on to the slice
+that owns its stream, as long as it has an entry credit for that slice. Inside
+the slice each stream is a linked list of entries in the entry banks. A
+translation completion is written into the top's table and its tag is sent to
+all four slices, which then mark the waiting stream heads on that tag. Every
+cycle each slice grants one stream that is ready and passes one entry up to the
+top. There the four release streams are merged, the physical page is looked up
+in the table, and one translated read leaves per cycle.
+
+Slice units
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``rob_slice_ingress``
+     - Registers the slice inputs and looks each new tag up in the slice's own
+       256-bit copy of the tag-valid vector, bypassing a broadcast that arrives
+       in the same cycle
+   * - ``rob_free_map``
+     - Keeps one free bit per entry (1,024) and hands out one entry and takes
+       back one each cycle. It finds every bank's next free entry one cycle
+       ahead and masks out the entry it has just handed out
+   * - ``rob_entry_store``
+     - Wraps the four 256x128 banks and contains the 4:1 read mux and the
+       register that drives the release data at the port edge
+   * - ``rob_link_store``
+     - Wraps the four 256x32 macros, which hold for each entry the index and
+       tag of the next entry in its stream and the entry's state
+   * - ``rob_stream_table``
+     - Holds in flip-flops, for every stream, the head and tail, the two oldest
+       unreleased entries with their tags and translated flags, and the stream
+       attributes. It also contains the 128 tag comparators
+   * - ``rob_stream_select``
+     - Grants one ready stream per cycle in round-robin order and updates its
+       mask within the same cycle
+   * - ``rob_release``
+     - Sequences releases, retires and rewinds, frees entries in list order and
+       returns entry credits to the top
+   * - ``rob_slice_regs``
+     - Holds the stream attributes, written and read over the register bus from
+       the top
+
+An entry is neither unlinked nor freed before the top says it has issued. Every
+stream therefore keeps two pointers, one to its oldest entry not yet issued and
+one to the next entry it may release. The second moves ahead of the first, which
+lets a stream release in back-to-back cycles, and the window of the two oldest
+unreleased entries moves with it.
+
+Even with a backlog on a single stream, a slice must take one new entry and
+release one entry every cycle. The macros have one port each, so we schedule at
+most one read and one write per bank and cycle. The free map picks a bank that
+the release is not reading where it can, and a short write buffer with a bypass
+takes the few writes that still collide. Refilling the window needs the next
+link. Its read is launched from the grant in the same cycle as the choice, and
+the data out of the link macro is used as the following read address without a
+register in between, so each cycle follows one link. Link reads take priority
+over the writes of new entries.
+
+A stream's head can be chosen once its tag is translated, provided the stream is
+enabled. An ordered stream releases strictly in arrival order. A relaxed stream
+may release whichever of its two oldest unreleased entries is translated. When
+an entry enters the window it looks up its translated flag both in the slice's
+tag-valid copy and in the current cycle's broadcast. The grant, the window shift
+and the new ready flag all settle within the one-cycle choice loop, so one entry
+can never win two grants.
+
+Entries are freed in list order. When a relaxed stream issues its second entry
+before its first, the second keeps an issued mark and stays allocated. It is
+skipped if the stream is replayed, and it is freed once the entries ahead of it
+have issued.
+
+Top units
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``rob_ingress``
+     - Registers the request port, routes each request to its slice, counts
+       entry credits for every slice, handles bind requests, writes the
+       address side of the table and raises the waiter count
+   * - ``rob_tag_table``
+     - Wraps the four 128x64 macros (one read and one write port each) and keeps
+       the state of every tag: valid, pending, purged, flagged and fault
+   * - ``rob_completion``
+     - Registers the completion port, writes the translation side of the table,
+       sends the tag to the slices and discards the completion of a flagged tag
+   * - ``rob_merge``
+     - Buffers each slice's releases in a FIFO as deep as its credit loop,
+       merges the four in round-robin order and reads the physical page
+   * - ``rob_issue``
+     - Drives the issue port, counts its credits and raises ``iss_open``,
+       checks epoch stamp, stale mark and tag, and sends retire and rewind
+       notices back to the slices
+   * - ``rob_invalidate``
+     - Queues up to four invalidations, counts the epoch, walks the table in a
+       circle, broadcasts purges and drives ``inv_done``
+   * - ``rob_rerequest``
+     - Keeps one pending bit per tag, builds re-requests and drives the ``rrq``
+       port with its credits and ``rrq_open``
+   * - ``rob_waiters``
+     - Counts, in 7 bits per tag, the accepted requests that wait on the tag,
+       and takes one off when such a read issues, whatever its status
+   * - ``rob_csr_port``
+     - Runs the control port on ``cfg_clk`` and carries each transfer across to
+       ``core_clk`` by handshake
+   * - ``rob_regs``
+     - Holds the global control, status and counter registers on ``core_clk``
+       and drives the register bus to the slices
+
+The table is split into two halves of 128 tags. In each half one macro holds the
+address side, the 44-bit virtual page and the 20-bit PASID. It is written when a
+bind request is accepted and read by the walker and the re-request builder. The
+other macro holds the translation side, the physical page with its permissions
+and status. Completions write it and the merge reads it. The walker hands the
+address-side read port to the re-request builder for at least one cycle in
+every four.
+
+Each release FIFO holds ``MERGE_DEPTH`` = 8 releases. In the planned pipeline
+the loop from a slice's choice to the returned ``rel_credit`` is about six
+cycles, so one slice alone can release every cycle with two slots to spare.
+
+The descriptor engine decides which page a tag stands for. It sets the bind
+flag on the first request after it has given the tag a new page, and the flag
+wipes the tag's state in the top and in the slices' copies before that request
+is appended. While earlier requests still wait on the tag, the bind request is
+not accepted, and the request port stays blocked until their count has fallen
+to zero. Otherwise an older request could be issued with the new page. The
+count saturates at 127, one short of the 128 reads of 64 bytes in two 4 KB
+pages, and a request that would exceed it is also held at the port. The rules
+that the descriptor engine must keep stand in the Sardonyx-ROB interface
+specification, section Normal operation.
+
+Latency
+-------
+
+When a request's tag is translated already and its stream is empty, the read
+appears on ``iss_valid`` no more than 16 cycles after the request was accepted.
+This assumes free issue credits and an empty merge. Under load the round-robin
+choice alone can take longer than that among 64 streams, so we measure the
+bound in a dedicated run. The planned path below takes 10 cycles and leaves 6
+for stages that timing closure may add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Level
+     - Work done
+   * - 1
+     - top, west side of the spine
+     - request captured at the port
+   * - 2
+     - top
+     - slice chosen, table written for a bind, credit taken, request
+       registered for the slice
+   * - 3
+     - slice
+     - request captured at the slice port
+   * - 4
+     - slice
+     - tag looked up, entry allocated, bank and link written, stream updated
+   * - 5
+     - slice
+     - ready flags registered, stream granted, mask updated
+   * - 6
+     - slice
+     - entry read from its bank
+   * - 7
+     - slice
+     - bank output selected and registered at the port
+   * - 8
+     - top
+     - release written to its FIFO and merged
+   * - 9
+     - top
+     - physical page read from the table
+   * - 10
+     - top, east side of the spine
+     - epoch and tag checked, read registered at the issue port
+
+Invalidation, purge and rewind
+------------------------------
+
+Every accepted invalidation waits in a four-deep queue and adds one to the
+16-bit epoch. A single walker serves the whole queue. It steps around the table
+two tags per cycle, reading both address-side macros, and checks every tag that
+is valid or pending against all queued invalidations. A newly accepted
+invalidation starts at the walker's current tag and is complete once the walker
+has gone all the way round to that tag again, however many others are queued.
+
+- A valid tag that matches is purged, in the top and in every slice, at one tag
+  per cycle. When both tags of a step match, the walker stops for one cycle.
+  If requests still wait on the tag, its re-request bit is set at once.
+  If none do, the tag only records the purge, and the bit is set by the
+  next request that arrives for it.
+- A pending tag that matches is flagged, because its translation may already
+  be on the way and would otherwise be used after ``inv_done``. The next
+  completion for a flagged tag is thrown away and the tag is asked for again.
+- Re-requests leave at up to one per cycle, whenever an ``rrq`` credit is
+  free. The walk never waits for them.
+
+A release takes the current epoch as its stamp when it is written into its
+merge FIFO. A purge also sets a stale mark on every release with that tag in the
+FIFOs and the issue stages. At the issue check a release is rewound if its
+stamp is behind the epoch, if it carries the stale mark, or if its tag has lost
+its valid state.
+
+We use the flush form of rewind for both ordered and relaxed streams. The issue
+stage sends the slice a rewind notice for the entry and from then on throws
+away every later release from that slice. The slice sets the release pointer of
+each stream back to the oldest entry not yet issued and then sends a flush
+marker. Everything that reaches the top from that slice ahead of the marker is
+dropped, and its credits are returned. No stream is reordered and no read
+leaves twice. The replay of a relaxed stream skips the entries with an issued
+mark, and since entries are freed only in list order, no link it follows leads
+into a freed entry. The Sardonyx-ROB interface specification, section Slice
+ports, gives the same rules as seen at the slice ports.
+
+``inv_done`` is one cycle high per invalidation, and the pulses come in the
+order the invalidations were accepted. An invalidation's pulse comes once the
+walker has gone round from its starting tag and the last purge it caused has
+arrived at the issue check. Two invalidations that finish at the same walker
+position still give one pulse each. From the pulse on, no read that depends on
+a translation covered by that invalidation can leave. Because issue works by
+credits, such a read cannot be stuck at the pin either.
+
+The walk time follows from the table:
+
+- With no match the walk is 128 reads of two tags. The re-request builder's
+  cycle in four stretches it to 128 x 4 / 3, about 171 cycles.
+- With all 256 tags matching it takes 256 purge cycles plus about 15 cycles of
+  pipeline, 271 cycles in all, inside the 300-cycle bound.
+
+Control port crossing
+---------------------
+
+On the ``cfg_clk`` side the control port follows a four-phase handshake of
+request and acknowledge. ``rob_sync`` carries the request into ``core_clk`` and
+the acknowledge back. Address, write data and read data stay unchanged for as
+long as the handshake is open, so they need no synchronizer. On the core side
+the acknowledge and read-data registers ignore the core reset until the
+request has been lowered, which lets a transfer that has been acknowledged end
+with steady data. While the core is in reset, no new transfer is acknowledged.
+
+Word addresses ``0x000`` to ``0x17F`` reach the stream attributes, which the top
+passes to the slice that owns the stream over the register bus. All other
+registers are global control, status and counters. The full map is in the
+Sardonyx-ROB interface specification, section Control port.
+
+Floorplan
+---------
+
+The die is close to square. Two columns of two slices flank a vertical spine,
+which contains the top's logic and the table macros, and a horizontal channel
+runs between the upper and lower slice rows. On the west side ``u_slice0``
+(north) and ``u_slice2`` (south) are placed in R0, with the port edge to the
+east. On the east side ``u_slice1`` and ``u_slice3`` are mirrored (MY). All
+four port edges therefore face the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+     - Lower left corner (um)
+   * - ``u_slice0``
+     - north-west
+     - R0
+     - (0, 156.9)
+   * - ``u_slice1``
+     - north-east
+     - MY
+     - (171.5, 156.9)
+   * - ``u_slice2``
+     - south-west
+     - R0
+     - (0, 0)
+   * - ``u_slice3``
+     - south-east
+     - MY
+     - (171.5, 0)
+
+The spine spans x = 136.5 to 171.5 um over the full height, and the channel
+spans y = 146.9 to 156.9 um over the full width. The figures are rounded. The
+top puts the slice origins on multiples of 0.192 um, so that the slice's M4 pins
+and reserved M6 tracks fall on tracks of the top.
+
+Sizes
+~~~~~
+
+We size the slice so that its cells and macros together fill 54% of it. The
+height is then rounded up to a multiple of 8.64 um and the width to a multiple
+of 1.728 um. These steps keep rows (0.27 um), M4 tracks (0.048 um) and the M6
+reservation (0.192 um) in the same place in every copy, mirrored or not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - macro area
+     - 4 x 16.72 x 84 + 4 x 8.36 x 42
+     - 7,022.4 um2
+   * - cell area (plan estimate, until the first synthesis)
+     - 22,000 cells with scan flip-flops
+     - 3,700 um2
+   * - slice area
+     - (7,022.4 + 3,700) / 0.54
+     - 19,856 um2
+   * - square side
+     - square root of 19,856
+     - 140.9 um
+   * - slice height
+     - 17 x 8.64, the first step above 140.9
+     - 146.88 um
+   * - slice width
+     - 19,856 / 146.88 = 135.2, rounded up to 79 x 1.728
+     - 136.51 um
+
+The spine must take the top's cells, the table macros and the hold cells on
+the slice boundary. For the top's cells we use the slice's average cell area,
+3,700 / 22,000 = 0.168 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - top cells
+     - 14,000 x 0.168
+     - 2,352 um2
+   * - boundary hold cells
+     - 960 bits x about 0.1 um2
+     - about 100 um2
+   * - table macros
+     - 4 x 8.36 x 33.6
+     - 1,123.6 um2
+   * - spine width at 54%
+     - (2,352 + 100 + 1,123.6) / 0.54 / 303.76
+     - 21.8 um
+   * - planned spine
+     - 35 x 303.76
+     - 10,632 um2, filled to 34%
+
+We give the spine 35 um rather than 22 um. Every slice port wire (960) and
+every top port wire (712) ends there, the clock trunk runs along it, and the
+design review (DR-16) showed the top likely to outgrow its 14,000-cell
+estimate. At 54% a 35 um spine holds about 4,500 um2 of cells, or about 26,900
+cells of the same average size.
+
+The four table macros are placed halfway up the spine as two facing pairs, one
+above and one below the channel. The address-side pair sits next to the walker
+and the ingress, and the translation-side pair next to the merge and issue. A
+pair is 8.36 + 8 + 8.36 = 24.7 um wide.
+
+The channel is 10 um. It holds wires and repeaters only, with no logic. Over the
+full die width it offers 10 / 0.064 = 156 M6 tracks and 10 / 0.048 = 208 M4
+tracks, enough for the 162 request wires (``req_valid``, ``req_data``,
+``req_ready``) from the west pins to the spine. The requirement allows 12 um,
+which we keep in reserve for congestion found at the first global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - die width
+     - 2 x 136.51 + 35
+     - 308.0 um
+   * - die height
+     - 2 x 146.88 + 10
+     - 303.8 um
+   * - aspect
+     - 308.0 / 303.8
+     - 1.01, inside 1:1 to 1.2:1
+   * - widest spine at 1.2:1
+     - 1.2 x 303.8 - 2 x 136.51
+     - 91 um
+
+We redo these sums with the cell areas of the first synthesis, and the
+outline is frozen together with the RTL.
+
+Reserved M6 tracks
+~~~~~~~~~~~~~~~~~~
+
+A slice routes on M1 to M6 and the top on M1 to M7, while M8 and M9 are kept
+for power. Inside each slice, one M6 track in three, counted outside the
+slice's strap pairs, is left empty for the top's wires and clock legs. M6 runs
+horizontally at a 0.064 um pitch in the ASAP7 technology LEF. A slice strap
+pair is a VDD and a VSS strap, each 0.288 um wide, six tracks apart, and a wide
+strap keeps signal wires 0.072 um away. A pair therefore blocks 13 consecutive
+tracks. We choose a strap pitch that is a whole number of 0.192 um steps (three
+tracks), so each strap period has the same pattern, and we put the VDD strap
+one track above a reserved track so that a pair covers only 4 reserved tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - M6 tracks per slice
+     - (146.88 - 0.016) / 0.064, plus the first
+     - 2,295
+   * - every third track
+     - 2,295 / 3
+     - 765
+   * - strap pitch
+     - 28 x 0.192 um
+     - 5.376 um, 84 tracks
+   * - reserved tracks lost per strap period
+     - 13 blocked tracks over 28 reserved positions
+     - 4 of 28
+   * - reserved tracks per slice
+     - 765 x 24 / 28, counted track by track
+     - 653
+   * - east port wires per east slice
+     - (97 + 99 + 99 + 131) / 2
+     - 213, 33% of the reserved tracks
+
+The wires of the east ports (completions, invalidations, re-requests and
+issue) run straight over ``u_slice1`` and ``u_slice3`` to the spine on these
+tracks. The request wires run in the channel, with the reserved tracks over
+``u_slice0`` and ``u_slice2`` for any that do not fit.
+
+Inside a slice
+~~~~~~~~~~~~~~
+
+We describe ``u_slice0`` in R0, with its port edge on the east. ASAP7 is a
+FinFET process and its fins run one way, so a bit cell turned by 90 degrees
+cannot be built. Every macro is placed in R0, MX, MY or R180 only, and the
+floorplan check script rejects any other orientation.
+
+- The four entry banks stand upright (84 um tall) in the north-east corner as
+  two facing pairs side by side, the eastern pair against the port edge. In
+  each pair the west bank is MY and the east bank R0, so their pin edges face
+  across a shared pin channel of 10.8 um (8 to 12 um allowed). The pairs stand
+  back to back and make a block of 88.5 x 84 um.
+- The read-data pins sit at the south end of each bank's pin edge. The channels
+  open south onto the port-edge band below the banks, where the 4:1 read mux,
+  the release register, the port registers, the ingress and the free map sit.
+  The slice pins use the port edge beside that band, about 60 um of it, on
+  M4.
+- The banks obstruct only M1 to M4, so escape routes may also leave the
+  channels on M5 above the banks. Escape congestion is read at the first
+  global route.
+- The four link macros make one block of 27.5 x 84 um on the west edge,
+  centred in height. Two MY macros on the west face two R0 macros on the east
+  across one 10.8 um pin channel, beside the stream table.
+- The stream table and the stream select fill the area between the link block
+  and the bank block and below the banks. Rows of at least 25 um stay open above
+  and below the link block.
+- The clock pin is an M6 pin at the centre of the slice, on the reserved track
+  nearest half height. The reservation on that track stops short of the pin so
+  that the slice can reach it.
+
+Every macro has its pins on a channel it shares with its partner, and none
+relies on a slice edge. The 504 um of macro long sides no longer have to fit
+along the slice's perimeter.
+
+Clock tree
+----------
+
+The ``core_clk`` pin is on the north edge above the spine. From there an M7
+wire runs down the spine to the root buffer in its centre, where the channel
+crosses. Every tap shares this feed. Below the root, a script builds the H-tree
+as follows.
+
+- The trunk runs on M7 north and south in the spine, about 78.4 um to each
+  slice row's half height.
+- At each trunk end two legs run on reserved M6 tracks, west and east, to the
+  clock pins of the two slices in that row. Each leg is about 85.8 um long, of
+  which 68.3 um lie inside the slice.
+- A fifth tap for the top's own logic leaves the root through the same buffer
+  types over a wire of the same length, laid in the spine. Being built alike,
+  it arrives with the four slice taps at SS and at FF.
+
+Below its tap, every slice and the top run their own clock tree synthesis. The
+same script rebuilds the H-tree on a clean checkout. Macro clock pins are
+reached early, so that the macros' 55 ps hold time (50 ps in the typical-only
+Liberty plus a 10% derate) is paid by the clock within the skew limit rather
+than by hold cells in the data paths. ``cfg_clk`` has a plain tree of its own at
+the north end of the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - arrival spread among the five taps, SS and FF
+     - 10 ps
+   * - skew
+     - 100 ps
+   * - insertion delay
+     - 600 ps
+
+The port budgets are measured from the average clock arrival at the port
+registers, which is how sign-off treats a block, so they do not include the
+insertion delay. The insertion delay is held to its own 600 ps limit.
+
+Hold across the H-tree legs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Between a slice and the top, the launching and the capturing flip-flop hang on
+different legs of the H-tree. At FF each side has about 166 ps of clock below
+the last buffer they share, and 5% OCV is applied to both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - ps
+   * - OCV on the unshared clock
+     - 2 x 0.05 x 166
+     - 16.6
+   * - tap arrival spread
+     -
+     - 10
+   * - hold uncertainty
+     -
+     - 8
+   * - port-register leaves, balanced within
+     -
+     - 5
+   * - total to cover
+     - 16.6 + 10 + 8 + 5
+     - 39.6
+   * - flip-flop clock-to-output at FF
+     -
+     - 33 to 41
+   * - margin without added delay
+     - 33 - 39.6 and 41 - 39.6
+     - -6.6 to 1.4
+   * - added hold delay per boundary bit
+     -
+     - 20 to 30
+   * - margin with it
+     - 33 + 20 - 39.6 and 41 + 30 - 39.6
+     - 13.4 to 31.4
+
+Wire delay and the hold time of the capturing flip-flop are not in these
+figures, and flat timing adds them. A slice port has a register on each side,
+and in both trees the leaves that clock port registers are matched to 5 ps. For
+each bit that crosses between a slice and the top we add 20 to 30 ps, one
+``HB3xp67`` or ``HB4xp67`` cell per bit. In the LVT library at FF these give
+about 22 to 34 ps under a light load, and flat hold timing picks the cell. We
+put these cells in the spine, so the slice is the same wherever it is placed.
+
+There are 240 boundary bits per slice (135 in, 105 out), 960 in all. Their hold
+cells take about 100 um2, or 0.6% of the 17,150 um2 of planned cells
+(4 x 3,700 + 2,352). The limit for hold buffers is 10%, which leaves room for
+the macro hold on the 720 macro inputs of each slice. Flat timing verifies hold
+for each of the four slice positions.
+
+Power
+-----
+
+In a slice the rows have M1 and M2 rails, and straps on M5 and M6 feed them.
+The slice's supply pins are its M6 straps. These are wide strap pairs at the
+5.376 um pitch derived above, set between the reserved tracks, rather than
+minimum-width straps squeezed in among them. Over the whole die the top lays
+M8 and M9 straps and connects them through M7 by via stacks to the slice
+straps and to the spine's own grid. The top's supply pins are its M9 straps,
+alternating VDD and VSS across the die, in place of the chip's bump pattern.
+
+The drop inside a slice comes on top of the drop the top has already lost at
+the slice's supply pins. The 3% static IR limit per rail is therefore divided
+between the two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3% per rail
+   * - ``rob_slice``
+     - 1.0%
+   * - ``rob_top``
+     - 2.0%
+   * - sum
+     - 1.0 + 2.0 = 3.0%
+
+The top's grid carries the current of all four slices as well as its own, from
+the M9 pins down to every slice strap. A slice is fed from above at every strap
+pair, so its own lateral path is short, and we give it the smaller share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Power at full rate
+     - Per level
+   * - ``fakeram_256x128``
+     - 4.0 mW
+     - 4 x 4.0 = 16.0 mW per slice
+   * - ``fakeram7_256x32``
+     - 1.5 mW
+     - 4 x 1.5 = 6.0 mW per slice
+   * - ``fakeregfile_128x64``
+     - 2.5 mW
+     - 4 x 2.5 = 10.0 mW in the top
+
+A slice's macros take 22.0 mW, and the die's macros 4 x 22.0 + 10.0 = 98 mW.
+The power of the cells is taken from the switching activity of the sustained
+workload run. The SRAM models are abstracts with no internal grid, so every IR
+figure built on them is an estimate and is labelled as one.
+
+Slice port budgets
+------------------
+
+The slice port budgets are written here from the placed top-level floorplan,
+and flat timing shows them met in every placed context.
+
+Verification
+------------
+
+The RTL is written after the Sardonyx-ROB interface specification, this plan
+and a reference model. The testbench checks itself, drives the top, and
+observes every slice in its placed position. It is written from the
+specification, independently of the RTL and by a different author. All runs
+check the 16-cycle and 300-cycle bounds whenever their conditions are met, but
+a figure is printed only by the run that is named after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Traffic
+     - Checks and figures
+   * - ``workload``
+     - long random traffic over all streams, with completions
+     - ``FIGURE issue_gbps`` over the steady state, at least 64, and the
+       activity for power
+   * - ``latency``
+     - translated requests on empty streams of an idle block
+     - ``FIGURE hit_latency_cycles``, at most 16
+   * - ``inval``
+     - invalidations in consecutive cycles that each hit all 256 tags,
+       invalidations that hit no tag in the middle of traffic, a steady stream
+       of invalidations over tags with waiters, and an invalidation while the
+       issue port gets no credits
+     - ``FIGURE inval_done_cycles``, at most 300, one ``inv_done`` for each
+       invalidation in order, no covered read after its pulse, a re-request
+       for every purged tag with waiters
+   * - ``onestream``
+     - all traffic on one ordered stream with a backlog, then on one relaxed
+       stream
+     - one issue per cycle, no entry allocated twice before it is freed
+   * - ``credits``
+     - random ``iss_credit`` and ``rrq_credit`` return, credits in the first
+       cycles after ``iss_open`` and ``rrq_open`` rise
+     - each read and each re-request leaves once and only once
+   * - ``faults``
+     - completions with a fault or without read permission, addresses just
+       below and at 2^56, illegal lengths, reads over a 4 KB boundary, stream
+       numbers that have no slot
+     - fault status in stream order, drop and fault counts
+   * - ``bind``
+     - tags bound again to new pages, binds on tags with waiters, requests at
+       the waiter cap
+     - every read carries the page of its own binding
+   * - ``races``
+     - the cases in the Sardonyx-ROB interface specification, section Events
+       that meet, rewinds on ordered and relaxed streams with several releases
+       in flight, and every model counterexample
+     - order, exactly-once issue, stated outcome of each meeting
+   * - ``core_reset``
+     - core reset alone in mid-traffic, during control-port reads
+     - read data steady, nothing accepted during reset, an access in the
+       first cycle after the reset ends
+   * - ``cfg_reset``
+     - control reset alone in mid-traffic
+     - core traffic goes on, an access in the first cycle after the reset
+       ends
+   * - ``csr``
+     - every register, attribute writes to streams with queued requests
+     - reset values, access types, counters
+
+The rules for order and rewind are model-checked with Murphi before the RTL of
+the stream table and the release unit is written. The message model has two
+streams, two tags and three entries, and any message that arrives in a state
+not expecting it is an error. The pipeline model steps the slice and issue
+pipelines one cycle at a time, with every table they use and with no stall or
+bypass beyond those this plan names. Both models check ownership, data, order
+and freedom from deadlock. ``make model`` runs them, outside CI.
+
+The sign-off command runs on both levels. Our own scripts add the rest:
+a shift simulation through all 20 scan chains, a four-state simulation showing
+that no control output is unknown once reset is over, flat timing over the
+whole hierarchy, the H-tree's tap spread, skew and insertion delay, the share
+of hold buffers, and the floorplan check. The last compares the placed design
+with its targets for utilization, keep-outs, pin sides, macro orientation,
+scan chains, routing layers and the number of reserved tracks.
