@@ -1,0 +1,28 @@
+// Behavioural model of the 256x32 single-port SRAM macro.
+module fakeram7_256x32 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [31:0] rd_out;
+  input      [7:0]  addr_in;
+  input             we_in;
+  input      [31:0] wd_in;
+  input             clk;
+  input             ce_in;
+
+  reg [31:0] memory [0:255];
+
+  // A write replaces the word and leaves the read data as it was.
+  always @(posedge clk) begin
+    if (ce_in && we_in)
+      memory[addr_in] <= wd_in;
+    if (ce_in && !we_in)
+      rd_out <= memory[addr_in];
+  end
+
+endmodule
