@@ -1,0 +1,2083 @@
+`timescale 1ns/1ps
+
+module rob_tb;
+  import rob_ref_pkg::*;
+
+  // CLOCKS AND RESETS
+  real  core_period = 1.0;
+  real  cfg_period = 5.0;
+  real  cfg_phase = 0.37;
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic core_rst_n;                   // no initial value, so that it falls at time zero
+  logic cfg_rst_n;
+
+  // PORTS
+  logic         req_valid = '0;
+  logic [159:0] req_data = '0;
+  wire          req_ready;
+  logic         cpl_valid = '0;
+  logic [95:0]  cpl_data = '0;
+  logic         inv_valid = '0;
+  logic [95:0]  inv_data = '0;
+  wire          inv_ready;
+  wire          inv_done;
+  wire          rrq_valid;
+  wire  [95:0]  rrq_data;
+  logic         rrq_credit = '0;
+  wire          rrq_open;
+  wire          iss_valid;
+  wire  [127:0] iss_data;
+  logic         iss_credit = '0;
+  wire          iss_open;
+  logic         csr_req = '0;
+  logic         csr_write = '0;
+  logic [11:0]  csr_addr = '0;
+  logic [31:0]  csr_wdata = '0;
+  wire          csr_ack;
+  wire  [31:0]  csr_rdata;
+  logic         scan_en = '0;
+  logic [19:0]  scan_in = '0;
+  wire  [19:0]  scan_out;
+
+  rob_top dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .cfg_clk    (cfg_clk),
+    .cfg_rst_n  (cfg_rst_n),
+    .req_valid  (req_valid),
+    .req_data   (req_data),
+    .req_ready  (req_ready),
+    .cpl_valid  (cpl_valid),
+    .cpl_data   (cpl_data),
+    .inv_valid  (inv_valid),
+    .inv_data   (inv_data),
+    .inv_ready  (inv_ready),
+    .inv_done   (inv_done),
+    .rrq_valid  (rrq_valid),
+    .rrq_data   (rrq_data),
+    .rrq_credit (rrq_credit),
+    .rrq_open   (rrq_open),
+    .iss_valid  (iss_valid),
+    .iss_data   (iss_data),
+    .iss_credit (iss_credit),
+    .iss_open   (iss_open),
+    .csr_req    (csr_req),
+    .csr_write  (csr_write),
+    .csr_addr   (csr_addr),
+    .csr_wdata  (csr_wdata),
+    .csr_ack    (csr_ack),
+    .csr_rdata  (csr_rdata),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // RUN STATE
+  string     test_name = "";
+  int        seed = 0;
+  longint    cycle = 0;
+  rob_random rng = null;
+  rob_model  model = null;
+  bit        running = 0;
+  bit        started = 0;
+  longint    watchdog_cycles = 0;
+
+  // REQUEST PORT
+  rob_request request_queue[$];
+  int         engine_queued[TAGS] = '{default: 0};
+  bit         decoys = 0;
+  int         next_read_id = 0;
+
+  // ENGINE
+  bit [43:0] engine_page[TAGS] = '{default: 0};
+  bit [19:0] engine_pasid[TAGS] = '{default: 0};
+  int        engine_uses[TAGS] = '{default: 0};
+  bit        tag_active[TAGS] = '{default: 0};
+  int        active_tags[$];
+  int        rebind_cursor = 0;
+
+  // BACKGROUND TRAFFIC
+  bit     traffic_on = 0;
+  int     traffic_percent = 0;
+  int     traffic_active = 0;
+  int     traffic_fault_percent = 0;
+  int     traffic_drop_percent = 0;
+  int     traffic_stream_first = 0;
+  int     traffic_stream_count = 0;
+  longint traffic_sent = 0;
+  longint traffic_limit = 0;
+  int     inval_every = 0;
+  int     inval_match_percent = 0;
+
+  // INVALIDATION PORT
+  rob_invalidation inval_queue[$];
+
+  // HOST
+  rob_translation completion_queue[$];
+  longint         completion_due[$];
+  int             completion_delay_min = 0;
+  int             completion_delay_max = 0;
+  int             rerequest_delay_min = 0;
+  int             rerequest_delay_max = 0;
+  int             held_bind_delay = 0;
+  bit             hold_completions = 0;
+  bit             hold_tag[TAGS] = '{default: 0};
+  int             next_fault[TAGS] = '{default: 0};
+  int             fault_percent = 0;
+  int             permission_percent = 0;
+  int             no_snoop_percent = 0;
+  bit             early_completion = 0;
+
+  // RECEIVERS
+  int  iss_slots = 0;
+  int  iss_owed = 0;
+  int  iss_grant = 0;
+  int  iss_return_percent = 0;
+  bit  iss_recycle = 0;
+  bit  iss_starve = 0;
+  bit  iss_force_credit = 0;
+  int  iss_credits_held = 0;
+  int  rrq_slots = 0;
+  int  rrq_owed = 0;
+  int  rrq_grant = 0;
+  int  rrq_return_percent = 0;
+  bit  rrq_recycle = 0;
+  bit  rrq_starve = 0;
+  bit  rrq_force_credit = 0;
+  int  rrq_credits_held = 0;
+
+  // CORE RESET TRACKING
+  bit     core_in_reset = 0;
+  bit     core_cleared = 0;
+  longint core_reset_start = 0;
+  longint core_reset_end = 0;
+  bit     data_check_on = 0;
+  logic [127:0] iss_data_last = '0;
+  int           iss_hold_faults = 0;
+  int           rrq_hold_faults = 0;
+  logic [95:0]  rrq_data_last = '0;
+
+  // STATISTICS
+  longint     issues_seen = 0;
+  longint     rerequests_seen = 0;
+  longint     window_start = 0;
+  longint     window_end = 0;
+  longint     window_issues = 0;
+  rob_request hit_request = null;
+  int         hit_count = 0;
+  longint     last_issue_cycle = 0;
+
+  // CONTROL PORT
+  rob_csr_command csr_queue[$];
+  rob_csr_command csr_current = null;
+  int         csr_state = 0;
+  int         csr_wait = 0;
+  bit         csr_ack_last = 0;
+  logic [31:0] csr_rdata_last = '0;
+  bit         csr_req_last = 0;
+  bit         cfg_in_reset = 0;
+  int         cfg_reset_age = 0;
+  int         cfg_quiet_age = 0;
+  longint     cfg_release_cycle = 0;
+  bit         csr_sweep = 0;
+  int         csr_sweep_next = 0;
+  longint     csr_sweep_reads = 0;
+
+  // CLOCK GENERATION
+  initial begin
+    core_period = 1.0;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_clk = 1'b0;
+    forever
+      #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // The control clock runs at its own phase, set by the seed, and never
+  // shares an edge with the core clock.
+  initial begin
+    int phase_seed;
+    phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    cfg_period = 5.0;
+    cfg_phase = 0.37 + 0.5 * (phase_seed % 9);
+    cfg_clk = 1'b0;
+    #(cfg_phase);
+    forever
+      #(cfg_period / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  // WATCHDOG
+  always @(posedge core_clk)
+    if (running && cycle > watchdog_cycles) begin
+      error($sformatf("watchdog: run %s still going at cycle %0d", test_name, cycle));
+      end_run();
+    end
+
+  // UTILITIES
+  function automatic void error(string text);
+    model.fail(text);
+  endfunction
+
+  function automatic void end_run();
+    running = 1'b0;
+    if (iss_hold_faults + rrq_hold_faults > 0)
+      $display("ERROR: data held while valid is low: %0d iss_data changes, %0d rrq_data changes", iss_hold_faults,
+               rrq_hold_faults);
+    if (model.errors == 0) begin
+      $display("run %s: %0d requests accepted, %0d dropped, %0d reads issued, %0d re-requests (%0d late), %0d invalidations done, %0d registers swept",
+               test_name, model.accepted_total, model.dropped_total, model.issued_total, model.rerequested_total,
+               model.late_total, model.done_total, csr_sweep_reads);
+      $display("BENCH PASS");
+    end else begin
+      $display("run %s: %0d errors", test_name, model.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic bit [43:0] fresh_page();
+    bit [63:0] value;
+    value = rng.next();
+    return {4'd0, value[39:0]};
+  endfunction
+
+  function automatic bit [19:0] engine_pasid_pick();
+    return 20'h00010 + 20'(rng.below(4));
+  endfunction
+
+  function automatic rob_request new_request(int stream, int tag);
+    rob_request request;
+    request = new();
+    request.stream = 9'(stream);
+    request.tag = 8'(tag);
+    request.read_id = 18'(next_read_id);
+    next_read_id++;
+    request.requester_id = 16'(rng.word());
+    request.tc = 3'(rng.below(8));
+    request.attr = 3'(rng.below(8));
+    request.tph = 11'(rng.word());
+    request.pasid = engine_pasid[tag];
+    request.length = 7'd64;
+    request.va = {8'd0, engine_page[tag], 12'd0};
+    return request;
+  endfunction
+
+  function automatic rob_request bind_request(int stream, int tag, bit [43:0] page, bit [19:0] pasid);
+    rob_request request;
+    engine_page[tag] = page;
+    engine_pasid[tag] = pasid;
+    engine_uses[tag] = 1;
+    request = new_request(stream, tag);
+    request.bind_flag = 1'b1;
+    return request;
+  endfunction
+
+  function automatic rob_request page_request(int stream, int tag);
+    rob_request request;
+    request = new_request(stream, tag);
+    request.va[11:0] = 12'((engine_uses[tag] % 64) * 64);
+    engine_uses[tag]++;
+    return request;
+  endfunction
+
+  function automatic void make_request_fault(rob_request request);
+    case (rng.below(5))
+      0: request.va[56 + rng.below(8)] = 1'b1;
+      1: request.length = 7'd0;
+      2: request.length = 7'(65 + rng.below(63));
+      3: begin
+        request.va[11:0] = 12'(4096 - rng.range(1, 63));
+        request.length = 7'(rng.range(4097 - request.va[11:0], 64));
+      end
+      default: request.va[63] = 1'b1;
+    endcase
+  endfunction
+
+  function automatic rob_request decoy_request();
+    rob_request request;
+    request = new_request(rng.below(model.stream_count()), rng.below(TAGS));
+    request.bind_flag = 1'b0;
+    request.va = rng.next();
+    return request;
+  endfunction
+
+  function automatic void send(rob_request request);
+    request_queue.push_back(request);
+    engine_queued[request.tag]++;
+  endfunction
+
+  function automatic rob_invalidation invalidation(bit [43:0] page, bit [19:0] pasid, bit [31:0] mask);
+    rob_invalidation inv;
+    inv = new();
+    inv.page = page;
+    inv.pasid = pasid;
+    inv.mask = mask;
+    return inv;
+  endfunction
+
+  function automatic void invalidate(bit [43:0] page, bit [19:0] pasid, bit [31:0] mask);
+    inval_queue.push_back(invalidation(page, pasid, mask));
+  endfunction
+
+  function automatic void invalidate_tag(int tag);
+    invalidate(engine_page[tag], engine_pasid[tag], 32'd0);
+  endfunction
+
+  // TRAFFIC GENERATION
+  function automatic int find_free_tag();
+    int tag;
+    for (int i = 0; i < TAGS; i++) begin
+      tag = (rebind_cursor + i) % TAGS;
+      if (!tag_active[tag] && engine_queued[tag] == 0 && !hold_tag[tag] && model.tag_free(tag)) begin
+        rebind_cursor = tag + 1;
+        return tag;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void retire_active(int position);
+    tag_active[active_tags[position]] = 1'b0;
+    active_tags.delete(position);
+  endfunction
+
+  function automatic rob_request traffic_request();
+    rob_request request;
+    int stream;
+    int tag;
+    int position;
+    stream = traffic_stream_first + rng.below(traffic_stream_count);
+    if (active_tags.size() < traffic_active || rng.chance(1)) begin
+      tag = find_free_tag();
+      if (tag >= 0) begin
+        tag_active[tag] = 1'b1;
+        active_tags.push_back(tag);
+        return bind_request(stream, tag, fresh_page(), engine_pasid_pick());
+      end
+    end
+    if (active_tags.size() == 0)
+      return null;
+    position = rng.below(active_tags.size());
+    tag = active_tags[position];
+    request = page_request(stream, tag);
+    if (engine_uses[tag] >= 64)
+      retire_active(position);
+    if (rng.chance(traffic_fault_percent))
+      make_request_fault(request);
+    else if (rng.chance(traffic_drop_percent))
+      request.stream = 9'(model.stream_count() + rng.below(STREAM_CODES - model.stream_count()));
+    return request;
+  endfunction
+
+  function automatic rob_invalidation random_invalidation();
+    int tag;
+    bit [43:0] page;
+    if (active_tags.size() == 0 || !rng.chance(inval_match_percent))
+      return invalidation(fresh_page(), 20'hFFFFE, rng.chance(50) ? 32'd0 : 32'h0000FFFF);
+    tag = active_tags[rng.below(active_tags.size())];
+    page = engine_page[tag];
+    case (rng.below(3))
+      0: return invalidation(page, engine_pasid[tag], 32'd0);
+      1: return invalidation(page ^ 44'(rng.below(256)), engine_pasid[tag], 32'h000000FF);
+      default: return invalidation({page[43:32], 32'(rng.word())}, engine_pasid[tag], 32'hFFFFFFFF);
+    endcase
+  endfunction
+
+  function automatic void background_step();
+    rob_request request;
+    if (traffic_on && request_queue.size() < 4 && traffic_sent < traffic_limit && rng.chance(traffic_percent)) begin
+      request = traffic_request();
+      if (request != null) begin
+        send(request);
+        traffic_sent++;
+      end
+    end
+    if (inval_every > 0 && inval_queue.size() == 0 && rng.below(inval_every) == 0)
+      inval_queue.push_back(random_invalidation());
+  endfunction
+
+  // HOST
+  function automatic rob_translation make_translation(rob_host_request ask);
+    rob_translation translation;
+    bit [63:0] value;
+    int kind;
+    translation = new();
+    translation.serial = ++model.serial_translations;
+    translation.tag = ask.tag;
+    translation.binding = ask.binding;
+    translation.request_cycle = ask.cycle;
+    value = rng.next();
+    translation.page = {5'd0, value[46:0]};
+    value = rng.next();
+    translation.read = 1'b1;
+    translation.write = value[0];
+    translation.execute = value[1];
+    translation.privileged = value[2];
+    translation.global_map = value[3];
+    translation.large_page = value[4];
+    translation.ama = value[7:5];
+    translation.pasid = value[27:8];
+    translation.no_snoop = rng.chance(no_snoop_percent);
+    kind = next_fault[ask.tag];
+    next_fault[ask.tag] = 0;
+    if (kind == 0) begin
+      if (rng.chance(fault_percent))
+        kind = 2 + rng.below(4);
+      else if (rng.chance(permission_percent))
+        kind = 6;
+    end
+    case (kind)
+      2: translation.status = 4'(rng.range(1, 15));
+      3: translation.poisoned = 1'b1;
+      4: translation.untranslated_only = 1'b1;
+      5: translation.page[51:47] = 5'(rng.range(1, 31));
+      6: translation.read = 1'b0;
+      7: translation.no_snoop = 1'b1;
+      default: ;
+    endcase
+    return translation;
+  endfunction
+
+  function automatic void schedule_completion(rob_translation translation, longint due);
+    completion_queue.push_back(translation);
+    completion_due.push_back(due);
+  endfunction
+
+  function automatic void host_step(longint now, bit open);
+    rob_host_request ask;
+    int delay;
+    while (model.host_requests.size() > 0) begin
+      ask = model.host_requests.pop_front();
+      if (ask.rerequest)
+        delay = rng.range(rerequest_delay_min, rerequest_delay_max);
+      else
+        delay = rng.range(completion_delay_min, completion_delay_max);
+      if (ask.held)
+        delay += held_bind_delay;
+      schedule_completion(make_translation(ask), now + delay - 1);
+    end
+    cpl_valid = 1'b0;
+    if (early_completion && !open && core_rst_n) begin
+      cpl_valid = 1'b1;
+      cpl_data = {16'd0, rng.next()} & 96'hFFFF_FFF8_7FFF_FFFF_FFFF_FF05;
+      early_completion = 1'b0;
+    end
+    if (!open || hold_completions || !core_rst_n)
+      return;
+    foreach (completion_queue[i])
+      if (completion_due[i] < now && !hold_tag[completion_queue[i].tag]) begin
+        cpl_valid = 1'b1;
+        cpl_data = completion_queue[i].pack();
+        model.completion(completion_queue[i], now);
+        completion_queue.delete(i);
+        completion_due.delete(i);
+        break;
+      end
+  endfunction
+
+  // CORE RESET
+  function automatic void clear_core(longint now);
+    model.reset(now);
+    request_queue.delete();
+    inval_queue.delete();
+    completion_queue.delete();
+    completion_due.delete();
+    active_tags.delete();
+    foreach (tag_active[i]) begin
+      tag_active[i] = 1'b0;
+      engine_queued[i] = 0;
+      engine_uses[i] = 0;
+    end
+    hit_request = null;
+    data_check_on = 1'b0;
+  endfunction
+
+  function automatic void check_reset_outputs(longint now);
+    if (req_ready !== 1'b0 || inv_ready !== 1'b0 || iss_open !== 1'b0 || rrq_open !== 1'b0)
+      error($sformatf("cycle %0d: core in reset but ready or open high (req_ready %b inv_ready %b iss_open %b rrq_open %b)",
+                      now, req_ready, inv_ready, iss_open, rrq_open));
+    if (iss_valid !== 1'b0 || rrq_valid !== 1'b0 || inv_done !== 1'b0)
+      error($sformatf("cycle %0d: core in reset but iss_valid %b rrq_valid %b inv_done %b", now, iss_valid, rrq_valid,
+                      inv_done));
+  endfunction
+
+  // HIT LATENCY
+  function automatic bit hit_conditions(rob_request request, longint now);
+    rob_tag tag;
+    if (request.bind_flag || request.request_fault() || request.stream >= model.stream_count())
+      return 0;
+    if (model.outstanding.num() != 0 || model.ingress.size() != 0 || model.invalidations.size() != 0)
+      return 0;
+    if (inval_queue.size() != 0 || iss_credits_held < 1 || model.control_pause)
+      return 0;
+    if (!model.streams[request.stream].enabled || last_issue_cycle > now - 4)
+      return 0;
+    tag = model.tags[request.tag];
+    if (!model.tag_translated(request.tag))
+      return 0;
+    if (tag.binding.last_arrival > now - SKEW)
+      return 0;
+    return 1;
+  endfunction
+
+  // CORE CYCLE
+  // Outputs are sampled and inputs driven at the falling edge, so every
+  // transfer belongs to the next rising edge, numbered now.
+  function automatic void core_step();
+    longint now;
+    bit ready;
+    bit inv_ready_seen;
+    bit iss_open_seen;
+    bit rrq_open_seen;
+    rob_request request;
+    rob_request issued;
+    rob_invalidation inv;
+
+    now = cycle;
+    ready = req_ready === 1'b1;
+    inv_ready_seen = inv_ready === 1'b1;
+    iss_open_seen = iss_open === 1'b1;
+    rrq_open_seen = rrq_open === 1'b1;
+
+    // RESET
+    if (!core_rst_n && !core_in_reset) begin
+      core_in_reset = 1'b1;
+      core_cleared = 1'b0;
+      core_reset_start = now;
+      data_check_on = 1'b0;
+      if (started)
+        $display("cycle %0d: core reset asserted", now);
+    end
+    if (core_in_reset && !core_cleared && now - core_reset_start >= 4) begin
+      clear_core(now);
+      core_cleared = 1'b1;
+    end
+    if (core_in_reset && core_cleared) begin
+      if (!core_rst_n)
+        check_reset_outputs(now);
+      else if (core_reset_end < core_reset_start) begin
+        core_reset_end = now;
+        $display("cycle %0d: core reset released", now);
+      end
+      if (core_rst_n && iss_open_seen && rrq_open_seen)
+        core_in_reset = 1'b0;
+    end
+
+    // OUTPUT CHECKS
+    if (started && !core_in_reset) begin
+      if ($isunknown({req_ready, inv_ready, inv_done, rrq_valid, rrq_open, iss_valid, iss_open}))
+        error($sformatf("cycle %0d: unknown value on a control output", now));
+      if (iss_valid === 1'b1 && $isunknown(iss_data))
+        error($sformatf("cycle %0d: unknown bits in iss_data", now));
+      if (rrq_valid === 1'b1 && $isunknown(rrq_data))
+        error($sformatf("cycle %0d: unknown bits in rrq_data", now));
+    end
+    if (data_check_on) begin
+      if (iss_valid !== 1'b1 && iss_data !== iss_data_last) begin
+        if (iss_hold_faults == 0)
+          error($sformatf("cycle %0d: iss_data changed from %032h to %032h while iss_valid is low", now, iss_data_last,
+                          iss_data));
+        iss_hold_faults++;
+      end
+      if (rrq_valid !== 1'b1 && rrq_data !== rrq_data_last) begin
+        if (rrq_hold_faults == 0)
+          error($sformatf("cycle %0d: rrq_data changed from %024h to %024h while rrq_valid is low", now, rrq_data_last,
+                          rrq_data));
+        rrq_hold_faults++;
+      end
+    end
+    if (!core_in_reset && iss_open_seen && rrq_open_seen)
+      data_check_on = 1'b1;
+    iss_data_last = iss_data;
+    rrq_data_last = rrq_data;
+
+    // OUTPUTS
+    if (!(core_in_reset && core_cleared && !core_rst_n)) begin
+      if (iss_valid === 1'b1) begin
+        if (iss_credits_held <= 0)
+          error($sformatf("cycle %0d: iss_valid without an issue credit", now));
+        iss_credits_held--;
+        issued = model.issue(iss_data, now);
+        issues_seen++;
+        if (iss_recycle)
+          iss_owed++;
+        if (now >= window_start && now < window_end)
+          window_issues++;
+        if (now == last_issue_cycle)
+          error($sformatf("cycle %0d counted twice", now));
+        last_issue_cycle = now;
+        if (issued != null && issued == hit_request) begin
+          hit_count++;
+          if (now - issued.accept_cycle > HIT_BOUND)
+            error($sformatf("cycle %0d: %s took %0d cycles from acceptance to issue on an idle block, bound %0d", now,
+                            issued.describe(), now - issued.accept_cycle, HIT_BOUND));
+          hit_request = null;
+        end
+      end
+      if (rrq_valid === 1'b1) begin
+        if (rrq_credits_held <= 0)
+          error($sformatf("cycle %0d: rrq_valid without a re-request credit", now));
+        rrq_credits_held--;
+        model.rerequest(rrq_data, now);
+        rerequests_seen++;
+        if (rrq_recycle)
+          rrq_owed++;
+      end
+      if (inv_done === 1'b1)
+        model.invalidation_done(now);
+    end
+    if (hit_request != null && iss_credits_held < 1)
+      hit_request = null;
+
+    background_step();
+
+    // COMPLETIONS
+    host_step(now, iss_open_seen);
+
+    // REQUEST PORT
+    req_valid = 1'b0;
+    if (decoys)
+      req_data = {rng.next(), rng.next(), rng.next()};
+    if (request_queue.size() > 0 && core_rst_n) begin
+      if (ready) begin
+        request = request_queue.pop_front();
+        req_valid = 1'b1;
+        req_data = request.pack();
+        engine_queued[request.tag]--;
+        hit_request = null;
+        if (hit_conditions(request, now))
+          hit_request = request;
+        model.accept(request, now);
+      end else begin
+        req_valid = 1'b1;
+        req_data = decoys && rng.chance(50) ? decoy_request().pack() : request_queue[0].pack();
+      end
+    end else if (decoys && !ready && rng.chance(30)) begin
+      req_valid = 1'b1;
+      req_data = decoy_request().pack();
+    end
+
+    // INVALIDATION PORT
+    inv_valid = 1'b0;
+    if (inval_queue.size() > 0 && core_rst_n) begin
+      inv_valid = 1'b1;
+      if (inv_ready_seen) begin
+        inv = inval_queue.pop_front();
+        inv_data = inv.pack();
+        hit_request = null;
+        model.invalidation_accepted(inv, now);
+      end else
+        inv_data = decoys && rng.chance(50) ? invalidation(fresh_page(), 20'hFFFFF, 32'(rng.word())).pack() :
+                                             inval_queue[0].pack();
+    end else if (decoys && !inv_ready_seen && rng.chance(30)) begin
+      inv_valid = 1'b1;
+      inv_data = invalidation(fresh_page(), 20'hFFFFF, 32'(rng.word())).pack();
+    end
+
+    // CREDITS
+    iss_credit = 1'b0;
+    if (!iss_open_seen) begin
+      iss_credits_held = 0;
+      iss_owed = iss_slots;
+      iss_credit = iss_force_credit;
+    end else if (core_rst_n && iss_owed > 0 && (!iss_starve || iss_grant > 0) && rng.chance(iss_return_percent)) begin
+      iss_credit = 1'b1;
+      iss_owed--;
+      iss_credits_held++;
+      if (iss_starve)
+        iss_grant--;
+    end
+    rrq_credit = 1'b0;
+    if (!rrq_open_seen) begin
+      rrq_credits_held = 0;
+      rrq_owed = rrq_slots;
+      rrq_credit = rrq_force_credit;
+    end else if (core_rst_n && rrq_owed > 0 && (!rrq_starve || rrq_grant > 0) && rng.chance(rrq_return_percent)) begin
+      rrq_credit = 1'b1;
+      rrq_owed--;
+      rrq_credits_held++;
+      if (rrq_starve)
+        rrq_grant--;
+    end
+
+    if (model.errors >= model.error_limit)
+      end_run();
+  endfunction
+
+  // The cycle count moves at the falling edge, so that test code woken by a
+  // rising edge always reads a settled value.
+  always @(negedge core_clk) begin
+    cycle = cycle + 1;
+    if (running)
+      core_step();
+  end
+
+  // CONTROL PORT CYCLE
+  localparam int CSR_IDLE = 0;
+  localparam int CSR_WAIT_ACK = 1;
+  localparam int CSR_WAIT_DROP = 2;
+
+  function automatic void csr_begin(rob_csr_command command);
+    command.request_cycle = cycle;
+    if (!command.write)
+      return;
+    if (command.address <= REG_ATTR_LAST)
+      model.attribute_begin(command.address, command.wdata, cycle);
+    else if (command.address == REG_CONTROL)
+      model.control_begin(command.wdata, cycle);
+  endfunction
+
+  function automatic void csr_end(rob_csr_command command);
+    command.ack_cycle = cycle;
+    if (command.write) begin
+      if (command.rdata != 0)
+        error($sformatf("csr_rdata %08h with the acknowledge of a write, expected 0", command.rdata));
+      if (command.address <= REG_ATTR_LAST)
+        model.attribute_end(command.address, command.wdata, cycle);
+      else if (command.address == REG_CONTROL)
+        model.control_end(command.wdata, cycle);
+      else if (command.address == REG_SCRATCH)
+        model.scratch = command.wdata;
+      else
+        model.counter_written(command.address, command.request_cycle, command.ack_cycle);
+    end else if (command.check)
+      void'(model.check_read(command.address, command.rdata, command.request_cycle, command.ack_cycle, command.quiet));
+  endfunction
+
+  function automatic void cfg_step();
+    bit ack;
+    logic [31:0] rdata;
+    ack = csr_ack === 1'b1;
+    rdata = csr_rdata;
+
+    if (!cfg_rst_n) begin
+      if (!cfg_in_reset) begin
+        cfg_in_reset = 1'b1;
+        cfg_reset_age = 0;
+      end
+      cfg_reset_age++;
+      if (cfg_reset_age > 3 && csr_ack !== 1'b0)
+        error($sformatf("cycle %0d: csr_ack is %b while the control reset is asserted", cycle, csr_ack));
+      if (csr_current != null) begin
+        csr_current.aborted = 1'b1;
+        csr_current.done = 1'b1;
+        csr_current = null;
+      end
+      csr_state = CSR_IDLE;
+      csr_req = 1'b0;
+      csr_req_last = 1'b0;
+      csr_ack_last = ack;
+      csr_rdata_last = rdata;
+      cfg_quiet_age = 0;
+      return;
+    end
+    if (cfg_in_reset) begin
+      cfg_in_reset = 1'b0;
+      cfg_release_cycle = cycle;
+    end
+    cfg_quiet_age++;
+
+    // PROTOCOL CHECKS
+    if (started && cfg_quiet_age > 4) begin
+      if ($isunknown(csr_ack))
+        error($sformatf("cycle %0d: csr_ack unknown", cycle));
+      if (rdata !== csr_rdata_last && !(ack && !csr_ack_last))
+        error($sformatf("cycle %0d: csr_rdata changed from %08h to %08h without a rising csr_ack", cycle,
+                        csr_rdata_last, rdata));
+      if (ack && !csr_ack_last && !csr_req_last)
+        error($sformatf("cycle %0d: csr_ack rose without a request", cycle));
+      if (!ack && csr_ack_last && csr_req_last)
+        error($sformatf("cycle %0d: csr_ack fell while the request is still high", cycle));
+    end
+
+    // TRANSFER
+    if (csr_state == CSR_WAIT_DROP && !ack) begin
+      csr_current.done = 1'b1;
+      csr_current = null;
+      csr_state = CSR_IDLE;
+    end
+    if (csr_state == CSR_IDLE && csr_queue.size() == 0 && csr_sweep && !ack) begin
+      void'(csr_post(1'b0, 12'(csr_sweep_next), 32'd0, 1'b1, 1'b0));
+      csr_sweep_next = csr_sweep_next == REG_SCRATCH ? 0 : csr_sweep_next + 1;
+      csr_sweep_reads++;
+    end
+    if (csr_state == CSR_IDLE && csr_queue.size() > 0 && !ack) begin
+      csr_current = csr_queue.pop_front();
+      csr_addr = csr_current.address;
+      csr_write = csr_current.write;
+      csr_wdata = csr_current.wdata;
+      csr_req = 1'b1;
+      csr_wait = 0;
+      csr_begin(csr_current);
+      csr_state = CSR_WAIT_ACK;
+    end else if (csr_state == CSR_WAIT_ACK) begin
+      if (ack) begin
+        csr_current.rdata = rdata;
+        csr_end(csr_current);
+        csr_req = 1'b0;
+        csr_state = CSR_WAIT_DROP;
+      end else begin
+        csr_wait++;
+        if (csr_wait == 400)
+          error($sformatf("cycle %0d: no csr_ack for %s of register %03h", cycle,
+                          csr_current.write ? "a write" : "a read", csr_current.address));
+      end
+    end
+    if (csr_state == CSR_IDLE && csr_req == 1'b0) begin
+      csr_addr = 12'(rng.below(4096));
+      csr_wdata = rng.word();
+    end
+    csr_req_last = csr_req;
+    csr_ack_last = ack;
+    csr_rdata_last = rdata;
+  endfunction
+
+  always @(negedge cfg_clk)
+    if (running)
+      cfg_step();
+
+  // CONTROL PORT ACCESS
+  function automatic rob_csr_command csr_post(bit write, bit [11:0] address, bit [31:0] data, bit check, bit quiet);
+    rob_csr_command command;
+    command = new();
+    command.write = write;
+    command.address = address;
+    command.wdata = data;
+    command.check = check;
+    command.quiet = quiet;
+    csr_queue.push_back(command);
+    return command;
+  endfunction
+
+  task automatic csr_wait_done(rob_csr_command command);
+    int waited;
+    waited = 0;
+    while (!command.done) begin
+      @(posedge cfg_clk);
+      waited++;
+      if (waited == 2000) begin
+        error($sformatf("control transfer to register %03h never finished", command.address));
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic csr_store(bit [11:0] address, bit [31:0] data);
+    rob_csr_command command;
+    command = csr_post(1'b1, address, data, 1'b0, 1'b0);
+    csr_wait_done(command);
+  endtask
+
+  task automatic csr_read(input bit [11:0] address, output bit [31:0] data, input bit quiet = 1'b0);
+    rob_csr_command command;
+    command = csr_post(1'b0, address, 32'd0, 1'b1, quiet);
+    csr_wait_done(command);
+    data = command.rdata;
+  endtask
+
+  task automatic csr_check(bit [11:0] address, bit quiet = 1'b0);
+    bit [31:0] data;
+    csr_read(address, data, quiet);
+  endtask
+
+  task automatic csr_expect(bit [11:0] address, bit [31:0] expected, string what);
+    rob_csr_command command;
+    command = csr_post(1'b0, address, 32'd0, 1'b0, 1'b0);
+    csr_wait_done(command);
+    if (command.rdata !== expected)
+      error($sformatf("%s: register %03h read %08h, expected %08h", what, address, command.rdata, expected));
+  endtask
+
+  // Reads registers in the background from the given address on, while the
+  // core runs traffic.
+  function automatic void sweep_registers(int first);
+    csr_sweep_next = first;
+    csr_sweep = 1'b1;
+  endfunction
+
+  // WAITING
+  task automatic run_cycles(int count);
+    repeat (count)
+      @(posedge core_clk);
+  endtask
+
+  function automatic bit busy();
+    return request_queue.size() > 0 || inval_queue.size() > 0 || !model.quiet() || completion_queue.size() > 0 ||
+           model.host_requests.size() > 0;
+  endfunction
+
+  function automatic void show_stuck();
+    int shown;
+    shown = 0;
+    foreach (model.outstanding[id]) begin
+      if (shown < 4)
+        $display("  outstanding %s accepted %0d; %s", model.outstanding[id].describe(),
+                 model.outstanding[id].accept_cycle, model.tags[model.outstanding[id].tag].describe());
+      shown++;
+    end
+    if (model.ingress.size() > 0)
+      $display("  held at the port: %s; %s", model.ingress[0].describe(), model.tags[model.ingress[0].tag].describe());
+    if (request_queue.size() > 0)
+      $display("  next to send: %s", request_queue[0].describe());
+    foreach (completion_queue[i])
+      if (i < 4)
+        $display("  completion waiting: %s due %0d%s", completion_queue[i].describe(), completion_due[i],
+                 hold_tag[completion_queue[i].tag] ? " (held by the test)" : "");
+  endfunction
+
+  task automatic drain(int limit = 20000);
+    int calm;
+    longint begin_cycle;
+    calm = 0;
+    begin_cycle = cycle;
+    while (calm < 120) begin
+      @(posedge core_clk);
+      if (busy() || rrq_valid === 1'b1 || iss_valid === 1'b1 || inv_done === 1'b1)
+        calm = 0;
+      else
+        calm++;
+      if (cycle - begin_cycle > limit) begin
+        error($sformatf("cycle %0d: traffic did not drain in %0d cycles (%0d queued requests, %0d held at the port, %0d outstanding, %0d invalidations, %0d completions)",
+                        cycle, limit, request_queue.size(), model.ingress.size(), model.outstanding.num(),
+                        model.invalidations.size(), completion_queue.size()));
+        show_stuck();
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_sent(int limit = 5000);
+    longint begin_cycle;
+    begin_cycle = cycle;
+    while (request_queue.size() > 0 || inval_queue.size() > 0) begin
+      @(posedge core_clk);
+      if (cycle - begin_cycle > limit) begin
+        error($sformatf("cycle %0d: port did not take %0d requests and %0d invalidations in %0d cycles", cycle,
+                        request_queue.size(), inval_queue.size(), limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_issued(rob_request request, int limit = 3000);
+    longint begin_cycle;
+    begin_cycle = cycle;
+    while (!request.issued) begin
+      @(posedge core_clk);
+      if (cycle - begin_cycle > limit) begin
+        error($sformatf("cycle %0d: %s not issued within %0d cycles", cycle, request.describe(), limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_invalidations(int limit = 3000);
+    longint begin_cycle;
+    begin_cycle = cycle;
+    while (inval_queue.size() > 0 || model.invalidations.size() > 0) begin
+      @(posedge core_clk);
+      if (cycle - begin_cycle > limit) begin
+        error($sformatf("cycle %0d: %0d invalidations not done within %0d cycles", cycle,
+                        inval_queue.size() + model.invalidations.size(), limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_open(int limit = 400);
+    longint begin_cycle;
+    begin_cycle = cycle;
+    while (!(iss_open === 1'b1 && rrq_open === 1'b1 && req_ready === 1'b1 && inv_ready === 1'b1)) begin
+      @(posedge core_clk);
+      if (cycle - begin_cycle > limit) begin
+        error($sformatf("cycle %0d: ports not open %0d cycles after reset", cycle, limit));
+        end_run();
+      end
+    end
+    run_cycles(2);
+  endtask
+
+  // Binds each tag with one request on the given stream and waits until the
+  // translation is in and the request has issued.
+  task automatic prepare_tags(int first, int count, int stream, bit [19:0] pasid = 20'h00010);
+    for (int tag = first; tag < first + count; tag++)
+      send(bind_request(stream < 0 ? tag % model.stream_count() : stream, tag, fresh_page(), pasid));
+    drain();
+  endtask
+
+  // START AND END
+  task automatic start_block();
+    bit [31:0] config_value;
+    rob_csr_command command;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    run_cycles(10);
+    #(0.31);
+    cfg_rst_n = 1'b1;
+    run_cycles(3);
+    #(0.23);
+    core_rst_n = 1'b1;
+    wait_open();
+    started = 1'b1;
+
+    // The stream count is a parameter of the design, so it is taken from CONFIG.
+    command = csr_post(1'b0, REG_CONFIG, 32'd0, 1'b0, 1'b0);
+    csr_wait_done(command);
+    config_value = command.rdata;
+    if (config_value[31:16] != 0 || config_value[15:8] != SLICES || config_value[7:0] < 48 || config_value[7:0] > 96)
+      error($sformatf("CONFIG read %08h, expected four slices of 48 to 96 streams", config_value));
+    else
+      model.streams_per_slice = config_value[7:0];
+    traffic_stream_count = model.stream_count();
+  endtask
+
+  task automatic end_checks();
+    csr_sweep = 1'b0;
+    drain();
+    csr_check(REG_STATUS, 1'b1);
+    csr_check(REG_EPOCH, 1'b1);
+    csr_check(REG_DROP_COUNT, 1'b1);
+    csr_check(REG_FAULT_COUNT, 1'b1);
+    csr_check(REG_RRQ_COUNT, 1'b1);
+    csr_check(REG_INV_COUNT, 1'b1);
+    csr_check(REG_STRAY_COUNT, 1'b1);
+    csr_check(REG_REWIND_COUNT, 1'b1);
+    model.final_check();
+  endtask
+
+  function automatic void defaults();
+    decoys = 1'b1;
+    traffic_percent = 100;
+    traffic_active = 32;
+    traffic_stream_first = 0;
+    traffic_stream_count = 256;
+    traffic_limit = 0;
+    completion_delay_min = 4;
+    completion_delay_max = 40;
+    rerequest_delay_min = 4;
+    rerequest_delay_max = 40;
+    held_bind_delay = 40;
+    iss_slots = 16;
+    iss_return_percent = 100;
+    iss_recycle = 1'b1;
+    rrq_slots = 8;
+    rrq_return_percent = 100;
+    rrq_recycle = 1'b1;
+    window_start = 0;
+    window_end = 0;
+    watchdog_cycles = 200000;
+    inval_match_percent = 50;
+  endfunction
+
+  // TEST: WORKLOAD
+  // Sustained random traffic over every stream. Completions are held for the
+  // first requests so that a backlog forms, and the issue rate is measured
+  // while it lasts.
+  task automatic test_workload();
+    int  total;
+    real gbps;
+    total = 6000;
+    iss_slots = 32;
+    start_block();
+    sweep_registers(0);
+    for (int stream = 3; stream < model.stream_count(); stream += 8)
+      csr_store(12'(stream), 32'h3);
+
+    completion_delay_min = 8;
+    completion_delay_max = 48;
+    traffic_active = 48;
+    traffic_limit = total;
+    hold_completions = 1'b1;
+    traffic_on = 1'b1;
+    while (traffic_sent < 320)
+      @(posedge core_clk);
+    hold_completions = 1'b0;
+    window_start = cycle + 400;
+    window_end = 64'h3FFF_FFFF_FFFF_FFFF;
+    while (traffic_sent < total || request_queue.size() > 0)
+      @(posedge core_clk);
+    window_end = cycle + 1;
+    traffic_on = 1'b0;
+    if (window_end - window_start < 2000)
+      error($sformatf("steady window of %0d cycles is too short", window_end - window_start));
+    gbps = 64.0 * real'(window_issues) / (real'(window_end - window_start) * core_period);
+    $display("steady state: %0d reads in %0d cycles", window_issues, window_end - window_start);
+    $display("FIGURE issue_gbps %.2f", gbps);
+    end_checks();
+  endtask
+
+  // TEST: LATENCY
+  task automatic test_latency();
+    rob_request request;
+    int stream;
+    longint worst;
+    longint took;
+    start_block();
+    prepare_tags(20, 8, -1);
+    csr_store(12'd5, 32'h3);
+    csr_store(12'd66, 32'h3);
+    worst = 0;
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      stream = (attempt * 23 + 5) % model.stream_count();
+      run_cycles(40);
+      request = page_request(stream, 20 + attempt % 8);
+      send(request);
+      wait_issued(request);
+      took = request.issue_cycle - request.accept_cycle;
+      $display("latency attempt %0d stream %0d tag %0d: %0d cycles", attempt, stream, request.tag, took);
+      if (took > worst)
+        worst = took;
+    end
+    if (hit_count < 12)
+      error($sformatf("only %0d of 12 latency attempts met the idle conditions", hit_count));
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    end_checks();
+  endtask
+
+  // TEST: INVALIDATION WALK
+  // Every tag is bound under one PASID to a page that a single invalidation
+  // with the low 32 page bits masked covers.
+  task automatic revalidate_all();
+    for (int tag = 0; tag < TAGS; tag++)
+      send(page_request(tag % model.stream_count(), tag));
+    drain();
+  endtask
+
+  task automatic test_inval();
+    bit [31:0] status;
+    longint done_before;
+    start_block();
+    for (int tag = 0; tag < TAGS; tag++)
+      send(bind_request(tag % model.stream_count(), tag, {12'h000, 32'h0010_0000 + 32'(tag)}, 20'h00010));
+    drain();
+
+    // one walk alone, with STATUS read while it runs
+    invalidate(44'd0, 20'h00010, 32'hFFFF_FFFF);
+    wait_sent();
+    csr_read(REG_STATUS, status);
+    if (status[0] !== 1'b1)
+      error($sformatf("STATUS read %08h while the walker runs, expected bit 0 set", status));
+    wait_invalidations();
+    revalidate_all();
+
+    // two back to back
+    invalidate(44'd0, 20'h00010, 32'hFFFF_FFFF);
+    invalidate(44'd0, 20'h00010, 32'hFFFF_FFFF);
+    wait_invalidations();
+    revalidate_all();
+
+    // four back to back fill the queue, and two more wait in the input buffer
+    for (int i = 0; i < 4; i++)
+      invalidate(44'd0, 20'h00010, 32'hFFFF_FFFF);
+    wait_sent();
+    csr_read(REG_STATUS, status);
+    if (status[0] !== 1'b1 || status[3:1] !== 3'd4)
+      error($sformatf("STATUS read %08h with four invalidations queued, expected bits 3:1 at 4 and bit 0 set", status));
+    for (int i = 0; i < 2; i++)
+      invalidate(44'd0, 20'h00010, 32'hFFFF_FFFF);
+    wait_invalidations();
+    revalidate_all();
+
+    // two joining during a walker pause on matching pairs
+    done_before = model.done_total;
+    invalidate(44'd0, 20'h00010, 32'hFFFF_FFFF);
+    run_cycles(41);
+    invalidate(44'd0, 20'h00010, 32'hFFFF_FFFF);
+    invalidate(44'h000_0010_0000, 20'h00010, 32'h0000_00FF);
+    wait_invalidations();
+    if (model.done_total - done_before != 3)
+      error($sformatf("three invalidations gave %0d inv_done cycles", model.done_total - done_before));
+    revalidate_all();
+
+    // one alone while every tag has a waiter behind an untranslated head
+    hold_tag[0] = 1'b1;
+    send(page_request(0, 0));
+    for (int tag = 1; tag < TAGS; tag++)
+      send(page_request(0, tag));
+    wait_sent();
+    run_cycles(20);
+    invalidate(44'd1, 20'h00010, 32'hFFFF_FFFF);
+    invalidate(44'd0, 20'h00010, 32'hFFFF_FFFE);
+    wait_invalidations();
+    hold_tag[0] = 1'b0;
+    drain();
+
+    $display("longest invalidation %0d cycles, longest with none behind %0d cycles", model.inval_longest,
+             model.inval_longest_alone);
+    $display("FIGURE inval_done_cycles %0d", model.inval_longest);
+    end_checks();
+  endtask
+
+  // TEST: ONE STREAM
+  task automatic test_onestream();
+    longint first_issue = -1;
+    longint counted_from = -1;
+    longint issues_from = 0;
+    int stream;
+    int sent;
+    start_block();
+    sweep_registers(80);
+    stream = 9;
+    prepare_tags(40, 24, stream);
+    hold_tag[39] = 1'b1;
+    send(bind_request(stream, 39, fresh_page(), 20'h00011));
+    for (int i = 0; i < 99; i++)
+      send(page_request(stream, 39));
+    sent = 0;
+    while (sent < 24 * 63) begin
+      @(posedge core_clk);
+      while (request_queue.size() < 4 && sent < 24 * 63) begin
+        send(page_request(stream, 40 + sent / 63));
+        sent++;
+      end
+      if (sent == 40 && hold_tag[39]) begin
+        hold_tag[39] = 1'b0;
+        issues_from = issues_seen;
+      end
+      if (!hold_tag[39] && first_issue < 0 && issues_seen > issues_from)
+        first_issue = cycle;
+      if (first_issue >= 0 && counted_from < 0 && cycle >= first_issue + 8) begin
+        counted_from = cycle;
+        issues_from = issues_seen;
+      end
+      if (counted_from >= 0 && cycle == counted_from + 1000) begin
+        $display("one ordered stream: %0d reads in 1000 cycles", issues_seen - issues_from);
+        if (issues_seen - issues_from != 1000)
+          error($sformatf("one ordered stream with a backlog issued %0d reads in 1000 cycles, expected one per cycle",
+                          issues_seen - issues_from));
+      end
+    end
+    if (counted_from < 0 || cycle < counted_from + 1000)
+      error("one-stream measurement window was not reached");
+    drain();
+
+    // one slice filled to its last entry, then emptied tag by tag while it refills
+    for (int tag = 200; tag < 210; tag++) begin
+      hold_tag[tag] = 1'b1;
+      send(bind_request(2 + 4 * (tag % model.streams_per_slice), tag, fresh_page(), 20'h00013));
+    end
+    for (int i = 0; i < 1100; i++)
+      send(page_request(2 + 4 * (i % model.streams_per_slice), 200 + i % 10));
+    run_cycles(1400);
+    if (model.outstanding.num() > 1024 + 3 || model.outstanding.num() < 1000)
+      error($sformatf("%0d requests accepted into one slice of 1024 entries", model.outstanding.num()));
+    for (int tag = 200; tag < 210; tag++) begin
+      hold_tag[tag] = 1'b0;
+      run_cycles(90);
+    end
+    end_checks();
+  endtask
+
+  // TEST: CREDITS
+  task automatic test_credits();
+    int base_issues;
+    int base_rerequests;
+    bit [31:0] status;
+    iss_slots = 3;
+    rrq_slots = 2;
+    iss_recycle = 1'b0;
+    rrq_recycle = 1'b0;
+    iss_force_credit = 1'b1;
+    rrq_force_credit = 1'b1;
+    start_block();
+    sweep_registers(300);
+    iss_force_credit = 1'b0;
+    rrq_force_credit = 1'b0;
+
+    // exactly the three credits returned from the first open cycle on count
+    base_issues = issues_seen;
+    send(bind_request(0, 50, fresh_page(), 20'h00010));
+    for (int i = 0; i < 7; i++)
+      send(page_request(0, 50));
+    wait_sent();
+    run_cycles(300);
+    if (issues_seen - base_issues != 3)
+      error($sformatf("three issue credits gave %0d reads", issues_seen - base_issues));
+    iss_recycle = 1'b1;
+    iss_owed += 3;
+    drain();
+
+    // exactly two re-request credits
+    prepare_tags(61, 4, 7);
+    hold_tag[60] = 1'b1;
+    send(bind_request(1, 60, fresh_page(), 20'h00010));
+    for (int tag = 61; tag < 65; tag++)
+      send(page_request(1, tag));
+    wait_sent();
+    run_cycles(20);
+    base_rerequests = rerequests_seen;
+    for (int tag = 61; tag < 65; tag++)
+      invalidate_tag(tag);
+    wait_invalidations();
+    run_cycles(300);
+    if (rerequests_seen - base_rerequests != 2)
+      error($sformatf("two re-request credits gave %0d re-requests", rerequests_seen - base_rerequests));
+    csr_read(REG_STATUS, status);
+    if (status[4] !== 1'b1)
+      error($sformatf("STATUS read %08h with re-requests waiting for credits, expected bit 4 set", status));
+    rrq_recycle = 1'b1;
+    rrq_owed += 2;
+    run_cycles(200);
+    hold_tag[60] = 1'b0;
+    drain();
+
+    // random credit return under traffic with re-requests
+    iss_return_percent = 35;
+    rrq_return_percent = 25;
+    traffic_active = 24;
+    traffic_limit = 1500;
+    inval_every = 80;
+    inval_match_percent = 80;
+    traffic_on = 1'b1;
+    while (traffic_sent < traffic_limit)
+      @(posedge core_clk);
+    inval_every = 0;
+    traffic_on = 1'b0;
+    drain(40000);
+    end_checks();
+  endtask
+
+  // TEST: FAULTS
+  task automatic test_faults();
+    rob_request request;
+    rob_translation stray;
+    int drops_sent;
+    int drop_offsets[4] = '{0, 44, 127, 255};
+    start_block();
+
+    // faulted and special completions on one ordered stream and spread
+    for (int kind = 1; kind <= 7; kind++) begin
+      next_fault[69 + kind] = kind;
+      send(bind_request(11, 69 + kind, fresh_page(), 20'h00012));
+    end
+    for (int round = 0; round < 3; round++)
+      for (int kind = 1; kind <= 7; kind++) begin
+        send(page_request(11, 69 + kind));
+        send(page_request(12 + kind, 69 + kind));
+      end
+    drain();
+
+    // requests faulted by their own fields, in order among good ones
+    send(bind_request(12, 77, fresh_page(), 20'h00012));
+    send(bind_request(13, 78, 44'hFFF_FFFF_FFFF, 20'h00012));
+    drain();
+    for (int i = 0; i < 12; i++) begin
+      request = page_request(12, 77);
+      case (i)
+        0: request.va[56] = 1'b1;
+        1: request.va[63] = 1'b1;
+        2: request.length = 7'd0;
+        3: request.length = 7'd65;
+        4: request.length = 7'd127;
+        5: begin
+          request.va[11:0] = 12'd4032;
+          request.length = 7'd64;
+        end
+        6: begin
+          request.va[11:0] = 12'd4033;
+          request.length = 7'd64;
+        end
+        7: begin
+          request.va[11:0] = 12'd4095;
+          request.length = 7'd1;
+        end
+        8: begin
+          request.va[11:0] = 12'd4095;
+          request.length = 7'd2;
+        end
+        9: request.length = 7'd1;
+        10: request.va[55:12] = 44'hFFF_FFFF_FFFF;
+        default: request.va[63:56] = 8'hFF;
+      endcase
+      send(request);
+      send(page_request(12, 77));
+    end
+    request = page_request(13, 78);
+    request.va = 64'h00FF_FFFF_FFFF_FFC0;
+    send(request);
+    request = page_request(13, 78);
+    request.va = 64'h0100_0000_0000_0000;
+    send(request);
+    drain();
+
+    // a faulted request still binds its tag
+    request = bind_request(14, 79, fresh_page(), 20'h00013);
+    request.length = 7'd0;
+    send(request);
+    for (int i = 0; i < 4; i++)
+      send(page_request(14, 79));
+    drain();
+
+    // streams without a slot
+    drops_sent = 0;
+    foreach (drop_offsets[i]) begin
+      request = page_request(15, 77);
+      request.stream = 9'(model.stream_count() + drop_offsets[i]);
+      send(request);
+      drops_sent++;
+    end
+    send(page_request(15, 77));
+    drain();
+    csr_expect(REG_DROP_COUNT, drops_sent, "dropped requests");
+
+    // a completion for a tag that is not pending, and for one never bound
+    stray = make_stray(77);
+    schedule_completion(stray, cycle);
+    run_cycles(20);
+    send(page_request(16, 77));
+    send(page_request(17, 77));
+    stray = make_stray(201);
+    schedule_completion(stray, cycle);
+    drain();
+    end_checks();
+  endtask
+
+  function automatic rob_translation make_stray(int tag);
+    rob_host_request ask;
+    ask = new();
+    ask.tag = 8'(tag);
+    ask.binding = model.tags[tag].binding;
+    ask.cycle = cycle;
+    return make_translation(ask);
+  endfunction
+
+  // TEST: BINDINGS
+  task automatic test_bind();
+    rob_request head;
+    rob_request waiter;
+    rob_request request;
+    longint accepted_before;
+    int tag;
+    int purge_offsets[16] = '{-3, -1, 0, 1, 2, 3, 4, 6, 9, 14, 22, 35, 56, 90, 140, 200};
+    start_block();
+    sweep_registers(40);
+
+    // tags bound again for new pages as soon as the engine may
+    for (int round = 0; round < 4; round++)
+      for (int i = 0; i < 16; i++) begin
+        tag = 8 + i;
+        send(bind_request(20 + i, tag, fresh_page(), engine_pasid_pick()));
+        for (int j = 0; j < 3; j++)
+          send(page_request(20 + (i + j) % 16, tag));
+        if (i % 4 == 3)
+          drain();
+      end
+
+    // completions in the first cycles after the bind is accepted
+    for (int delay = 1; delay <= 4; delay++) begin
+      completion_delay_min = delay;
+      completion_delay_max = delay;
+      for (int i = 0; i < 4; i++) begin
+        send(bind_request(40 + i, 100 + 4 * (delay - 1) + i, fresh_page(), 20'h00010));
+        send(page_request(40 + i, 100 + 4 * (delay - 1) + i));
+      end
+      drain();
+    end
+    completion_delay_min = 4;
+    completion_delay_max = 40;
+
+    // a bind waits at the port while an old waiter sits behind an untranslated head
+    prepare_tags(111, 5, 31);
+    hold_tag[110] = 1'b1;
+    head = bind_request(30, 110, fresh_page(), 20'h00010);
+    send(head);
+    waiter = page_request(30, 111);
+    send(waiter);
+    wait_sent();
+    run_cycles(20);
+    accepted_before = model.accepted_total;
+    send(bind_request(32, 111, fresh_page(), 20'h00011));
+    for (int i = 0; i < 3; i++)
+      send(page_request(33 + i, 111));
+    for (int i = 0; i < 4; i++)
+      send(page_request(36 + i, 112 + i));
+    run_cycles(200);
+    if (model.accepted_total - accepted_before > 3)
+      error($sformatf("%0d requests accepted behind a bind whose tag has a waiter", model.accepted_total - accepted_before - 1));
+    if (waiter.issued)
+      error("waiter issued before its ordered stream's untranslated head");
+    hold_tag[110] = 1'b0;
+    drain();
+
+    // the same with the new binding's translation sent as soon as the bind is
+    // accepted, so that its completion arrives while the bind waits
+    prepare_tags(117, 1, 31);
+    model.early_translations = 1'b1;
+    hold_tag[116] = 1'b1;
+    send(bind_request(30, 116, fresh_page(), 20'h00010));
+    waiter = page_request(30, 117);
+    send(waiter);
+    wait_sent();
+    run_cycles(20);
+    request = bind_request(32, 117, fresh_page(), 20'h00012);
+    send(request);
+    for (int i = 0; i < 3; i++)
+      send(page_request(33 + i, 117));
+    while (request.accept_cycle == 0)
+      @(posedge core_clk);
+    model.early_translations = 1'b0;
+    run_cycles(150);
+    if (waiter.issued)
+      error("waiter issued before its ordered stream's untranslated head");
+    hold_tag[116] = 1'b0;
+    drain();
+
+    // the waiter count cap
+    hold_tag[120] = 1'b1;
+    send(bind_request(48, 120, fresh_page(), 20'h00010));
+    for (int i = 0; i < 133; i++)
+      send(page_request(48 + i % 8, 120));
+    run_cycles(600);
+    if (model.tag_waiters(120) != WAITER_CAP)
+      error($sformatf("tag with a held completion has %0d waiters in the model, expected the cap", model.tag_waiters(120)));
+    if (model.accepted_total - model.issued_total > WAITER_CAP + 3)
+      error($sformatf("%0d requests accepted on a tag at its waiter cap", model.accepted_total - model.issued_total));
+    invalidate_tag(120);
+    wait_invalidations();
+    hold_tag[120] = 1'b0;
+    drain();
+
+    // requests on an idle translated tag in the cycles around its purge
+    prepare_tags(130, 16, -1);
+    foreach (purge_offsets[k]) begin
+      tag = 130 + k;
+      request = page_request(60 + k, tag);
+      if (purge_offsets[k] < 0) begin
+        send(request);
+        run_cycles(-purge_offsets[k]);
+        invalidate_tag(tag);
+      end else begin
+        invalidate_tag(tag);
+        run_cycles(purge_offsets[k]);
+        send(request);
+      end
+      drain();
+    end
+    end_checks();
+  endtask
+
+  // Stops the issue credit return and uses up the credits that the block
+  // still holds, so that the next releases wait in the merge.
+  task automatic exhaust_issue_credits(int stream, int tag);
+    longint begin_cycle;
+    iss_starve = 1'b1;
+    iss_grant = 0;
+    run_cycles(4);
+    begin_cycle = cycle;
+    while (iss_credits_held > 0 && cycle - begin_cycle < 2000) begin
+      for (int i = 0; i < iss_credits_held; i++)
+        send(page_request(stream, tag));
+      wait_sent();
+      while (model.outstanding.num() > 0 && cycle - begin_cycle < 2000)
+        @(posedge core_clk);
+    end
+    if (iss_credits_held > 0)
+      error("could not use up the issue credits");
+  endtask
+
+  // TEST: RACES
+  task automatic test_races();
+    rob_request request;
+    int tag;
+    int offset;
+    bit [31:0] rewinds_before;
+    bit [31:0] rewinds_after;
+    start_block();
+    sweep_registers(150);
+
+    // a completion in flight when a covering invalidation is accepted, from
+    // three cycles before it to well after its inv_done
+    for (int k = 0; k < 14; k++) begin
+      offset = k < 12 ? k - 3 : 400;
+      tag = 140 + k;
+      hold_tag[tag] = 1'b1;
+      send(bind_request(70 + k, tag, fresh_page(), 20'h00012));
+      send(page_request(71 + k, tag));
+      send(page_request(72 + k, tag));
+      wait_sent();
+      run_cycles(60);
+      if (offset < 0) begin
+        hold_tag[tag] = 1'b0;
+        run_cycles(-offset);
+      end
+      invalidate_tag(tag);
+      if (offset >= 0) begin
+        run_cycles(offset);
+        hold_tag[tag] = 1'b0;
+      end
+      drain();
+    end
+
+    // invalidations that match nothing during traffic
+    traffic_active = 32;
+    traffic_limit = 1500;
+    inval_every = 30;
+    inval_match_percent = 0;
+    traffic_on = 1'b1;
+    while (traffic_sent < traffic_limit)
+      @(posedge core_clk);
+    inval_every = 0;
+    traffic_on = 1'b0;
+    drain();
+
+    // issue credits starved across an invalidation
+    prepare_tags(150, 6, -1);
+    exhaust_issue_credits(89, 155);
+    for (int i = 0; i < 40; i++)
+      send(page_request(90 + i % 4, 150 + i % 6));
+    run_cycles(200);
+    invalidate_tag(150);
+    invalidate_tag(152);
+    wait_invalidations(400);
+    run_cycles(50);
+    iss_starve = 1'b0;
+    drain();
+
+    // rewinds on ordered streams with several entries in flight
+    prepare_tags(156, 4, -1);
+    exhaust_issue_credits(99, 159);
+    for (int i = 0; i < 24; i++)
+      send(page_request(100 + i % 3, 156 + i % 4));
+    run_cycles(150);
+    invalidate_tag(157);
+    wait_invalidations(400);
+    iss_starve = 1'b0;
+    drain();
+
+    // relaxed stream A..E: A untranslated, B issued, C rewound, D and E once each
+    csr_read(REG_REWIND_COUNT, rewinds_before);
+    csr_store(12'd104, 32'h3);
+    prepare_tags(161, 4, -1);
+    hold_tag[160] = 1'b1;
+    exhaust_issue_credits(103, 164);
+    send(bind_request(104, 160, fresh_page(), 20'h00013));
+    for (int i = 1; i < 5; i++)
+      send(page_request(104, 160 + i));
+    wait_sent();
+    run_cycles(40);
+    iss_grant = 1;
+    run_cycles(60);
+    invalidate_tag(162);
+    wait_invalidations(400);
+    run_cycles(20);
+    iss_starve = 1'b0;
+    run_cycles(300);
+    hold_tag[160] = 1'b0;
+    drain();
+    csr_read(REG_REWIND_COUNT, rewinds_after);
+    if (rewinds_after == rewinds_before)
+      error("REWIND_COUNT did not move although a release in flight lost its tag");
+    csr_store(12'd104, 32'h1);
+
+    // steady invalidations while purged tags have waiters
+    prepare_tags(170, 12, -1);
+    hold_tag[169] = 1'b1;
+    send(bind_request(110, 169, fresh_page(), 20'h00010));
+    for (int i = 0; i < 12; i++)
+      send(page_request(110 + i % 2 * 4, 170 + i));
+    wait_sent();
+    run_cycles(20);
+    for (int i = 0; i < 30; i++)
+      if (i % 3 == 0)
+        invalidate_tag(170 + i / 3);
+      else
+        invalidate(fresh_page(), 20'hFFFFE, 32'h0000_FFFF);
+    wait_invalidations(6000);
+    hold_tag[169] = 1'b0;
+    drain();
+
+    // random traffic against random invalidations
+    completion_delay_min = 1;
+    completion_delay_max = 30;
+    rerequest_delay_min = 1;
+    rerequest_delay_max = 30;
+    traffic_active = 24;
+    traffic_sent = 0;
+    traffic_limit = 1500;
+    inval_every = 50;
+    inval_match_percent = 80;
+    traffic_on = 1'b1;
+    while (traffic_sent < traffic_limit)
+      @(posedge core_clk);
+    inval_every = 0;
+    traffic_on = 1'b0;
+    drain(40000);
+    end_checks();
+  endtask
+
+  // TEST: CORE RESET
+  task automatic test_core_reset();
+    rob_csr_command inflight;
+    rob_csr_command during;
+    int offsets[4] = '{4, 11, 18, 30};
+    start_block();
+    traffic_active = 32;
+    traffic_limit = 1000000;
+    inval_every = 60;
+    inval_match_percent = 60;
+    traffic_on = 1'b1;
+
+    // resets at several points of a control read, with another read raised in reset
+    foreach (offsets[k]) begin
+      csr_store(REG_SCRATCH, 32'h5CA7_C4ED ^ 32'(k));
+      csr_store(12'd7, 32'h2);
+      run_cycles(k == 0 ? 1200 : 300);
+      inflight = csr_post(1'b0, REG_SCRATCH, 32'd0, 1'b0, 1'b0);
+      while (inflight.request_cycle == 0)
+        @(posedge core_clk);
+      run_cycles(offsets[k]);
+      #(0.13);
+      core_rst_n = 1'b0;
+      iss_force_credit = 1'b1;
+      rrq_force_credit = 1'b1;
+      run_cycles(8);
+      during = csr_post(1'b0, REG_SCRATCH, 32'd0, 1'b0, 1'b0);
+      run_cycles(40);
+
+      // every port is driven from the first cycle after the reset ends
+      invalidate(fresh_page(), 20'hFFFFE, 32'd0);
+      #(0.41);
+      core_rst_n = 1'b1;
+      run_cycles(1);
+      if (req_valid !== 1'b1 || inv_valid !== 1'b1 || iss_credit !== 1'b1)
+        error("ports were not driven in the first cycle after the core reset");
+      csr_wait_done(inflight);
+      csr_wait_done(during);
+      $display("control read %0d cycles before the core reset returned %08h", offsets[k], inflight.rdata);
+      if (inflight.rdata != (32'h5CA7_C4ED ^ 32'(k)) && inflight.rdata != 32'd0)
+        error($sformatf("control read across a core reset returned %08h", inflight.rdata));
+      if (during.rdata != 32'd0)
+        error($sformatf("control read raised in core reset returned %08h, expected the reset value", during.rdata));
+      if (during.ack_cycle <= core_reset_end)
+        error("control read raised in core reset was acknowledged before the core left reset");
+      wait_open();
+      iss_force_credit = 1'b0;
+      rrq_force_credit = 1'b0;
+      csr_expect(12'd7, 32'h1, "stream attribute after core reset");
+      csr_check(REG_EPOCH);
+      csr_check(REG_INV_COUNT);
+    end
+    run_cycles(600);
+
+    // reset just after an invalidation is accepted
+    traffic_on = 1'b0;
+    inval_every = 0;
+    invalidate(fresh_page(), 20'h00010, 32'hFFFF_FFFF);
+    wait_sent();
+    run_cycles(3);
+    #(0.77);
+    core_rst_n = 1'b0;
+    run_cycles(12);
+    early_completion = 1'b1;
+    #(0.5);
+    core_rst_n = 1'b1;
+    wait_open();
+    if (early_completion)
+      error("no completion was driven before iss_open rose");
+    run_cycles(40);
+    csr_check(REG_STRAY_COUNT, 1'b1);
+    traffic_on = 1'b1;
+    run_cycles(1000);
+    traffic_on = 1'b0;
+    drain();
+    csr_check(REG_SCRATCH);
+    end_checks();
+  endtask
+
+  // TEST: CONTROL RESET
+  task automatic test_cfg_reset();
+    rob_csr_command abandoned;
+    rob_csr_command first;
+    start_block();
+    csr_store(12'd9, 32'h3);
+    csr_store(12'd10, 32'h0);
+    csr_store(REG_SCRATCH, 32'h1234_5678);
+    traffic_active = 32;
+    traffic_limit = 1000000;
+    traffic_stream_first = 16;
+    traffic_stream_count = model.stream_count() - 16;
+    inval_every = 80;
+    traffic_on = 1'b1;
+    run_cycles(500);
+
+    // write in flight abandoned, then an access in the first cycle after
+    abandoned = csr_post(1'b1, REG_SCRATCH, 32'h8765_4321, 1'b0, 1'b0);
+    while (abandoned.request_cycle == 0)
+      @(posedge core_clk);
+    run_cycles(6);
+    #(0.19);
+    cfg_rst_n = 1'b0;
+    repeat (4)
+      @(posedge cfg_clk);
+    first = csr_post(1'b0, REG_SCRATCH, 32'd0, 1'b0, 1'b0);
+    #(1.3);
+    cfg_rst_n = 1'b1;
+    csr_wait_done(first);
+    if (first.request_cycle > cfg_release_cycle + 6)
+      error("control request after the control reset was not raised in the first cycle");
+    if (first.rdata != 32'h1234_5678 && first.rdata != 32'h8765_4321)
+      error($sformatf("SCRATCH read %08h after an abandoned write", first.rdata));
+    model.scratch = first.rdata;
+
+    // reset while a read is acknowledged
+    abandoned = csr_post(1'b0, REG_ID, 32'd0, 1'b0, 1'b0);
+    while (csr_ack !== 1'b1)
+      @(posedge cfg_clk);
+    #(0.7);
+    cfg_rst_n = 1'b0;
+    repeat (3)
+      @(posedge cfg_clk);
+    #(2.2);
+    cfg_rst_n = 1'b1;
+    run_cycles(300);
+    csr_check(12'd9);
+    csr_check(12'd10);
+    csr_check(REG_SCRATCH);
+    csr_check(REG_ID);
+    traffic_on = 1'b0;
+    inval_every = 0;
+    drain();
+    csr_store(12'd10, 32'h1);
+    drain();
+    end_checks();
+  endtask
+
+  // TEST: REGISTERS
+  task automatic test_csr();
+    bit [11:0] address;
+    rob_request head;
+    rob_request second;
+    rob_request request;
+    longint issued_before;
+    bit [31:0] patterns[6] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0001, 32'h8000_0000};
+    bit [11:0] read_only[4] = '{REG_ID, REG_CONFIG, REG_STATUS, REG_EPOCH};
+    start_block();
+
+    // reset values, CONFIG as the specification gives it
+    csr_expect(REG_CONFIG, CONFIG_VALUE, "CONFIG");
+    for (int stream = 0; stream <= REG_ATTR_LAST; stream++)
+      csr_check(12'(stream), 1'b1);
+    for (int reg_address = REG_ID; reg_address <= REG_SCRATCH; reg_address++)
+      csr_check(12'(reg_address), 1'b1);
+
+    // attribute write and read back on every third stream, which reaches every
+    // slice and every local stream bit, and on some streams without a slot
+    for (int stream = 0; stream <= REG_ATTR_LAST; stream++)
+      if (stream % 3 == 0 && stream < model.stream_count() || stream % 37 == 1 || stream == REG_ATTR_LAST)
+        csr_store(12'(stream), stream % 5 == 0 ? 32'hFFFF_FFFC : 32'(rng.word()));
+    for (int stream = 0; stream <= REG_ATTR_LAST; stream++)
+      if (stream % 3 == 0 && stream < model.stream_count() || stream % 37 == 1 || stream == REG_ATTR_LAST)
+        csr_check(12'(stream));
+    for (int stream = 0; stream < 20; stream++)
+      csr_store(12'(stream), 32'h1);
+
+    // scratch patterns
+    foreach (patterns[i]) begin
+      csr_store(REG_SCRATCH, patterns[i]);
+      csr_check(REG_SCRATCH);
+    end
+
+    // read-only and unlisted addresses ignore writes
+    foreach (read_only[i]) begin
+      csr_store(read_only[i], 32'hFFFF_FFFF);
+      csr_check(read_only[i], 1'b1);
+    end
+    for (int i = 0; i < 14; i++) begin
+      address = i < 6 ? 12'h18C + 12'(i * 37) : 12'(12'h18C + rng.below(4096 - 12'h18C));
+      if (i == 1)
+        address = 12'hFFF;
+      if (i == 2)
+        address = 12'h800;
+      csr_store(address, 32'hFFFF_FFFF);
+      csr_check(address);
+    end
+    csr_check(REG_SCRATCH);
+    csr_check(12'd0);
+    csr_check(12'h17F);
+    csr_check(REG_CONTROL);
+
+    // counters count and clear when written
+    prepare_tags(30, 6, 3);
+    for (int i = 0; i < 3; i++) begin
+      request = page_request(3, 30);
+      request.stream = 9'(model.stream_count() + 7 * i);
+      send(request);
+    end
+    for (int i = 0; i < 2; i++) begin
+      request = page_request(4, 31);
+      request.length = 7'd0;
+      send(request);
+    end
+    hold_tag[29] = 1'b1;
+    send(bind_request(5, 29, fresh_page(), 20'h00010));
+    send(page_request(5, 32));
+    wait_sent();
+    run_cycles(20);
+    invalidate_tag(32);
+    invalidate_tag(33);
+    wait_invalidations();
+    hold_tag[29] = 1'b0;
+    schedule_completion(make_stray(34), cycle);
+    drain();
+    for (int reg_address = REG_STATUS; reg_address <= REG_SCRATCH; reg_address++)
+      csr_check(12'(reg_address), 1'b1);
+    for (int reg_address = REG_DROP_COUNT; reg_address <= REG_STRAY_COUNT; reg_address++) begin
+      csr_store(12'(reg_address), 32'(rng.word()));
+      csr_expect(12'(reg_address), 32'd0, "counter after a write");
+    end
+    request = page_request(3, 30);
+    request.stream = 9'(STREAM_CODES - 1);
+    send(request);
+    invalidate_tag(35);
+    drain();
+    for (int reg_address = REG_EPOCH; reg_address <= REG_STRAY_COUNT; reg_address++)
+      csr_check(12'(reg_address), 1'b1);
+
+    // a paused stream keeps queuing and releases nothing
+    csr_store(12'd5, 32'h0);
+    issued_before = issues_seen;
+    for (int i = 0; i < 6; i++)
+      send(page_request(5, 30 + i % 6));
+    run_cycles(400);
+    if (issues_seen != issued_before)
+      error($sformatf("paused stream issued %0d reads", issues_seen - issued_before));
+    csr_check(12'd5);
+    csr_store(12'd5, 32'h1);
+    drain();
+
+    // relaxed stream passes an untranslated head, ordered stream does not
+    hold_tag[28] = 1'b1;
+    csr_store(12'd6, 32'h3);
+    head = bind_request(6, 28, fresh_page(), 20'h00010);
+    send(head);
+    second = page_request(6, 31);
+    send(second);
+    request = page_request(6, 30);
+    send(request);
+    run_cycles(300);
+    if (!second.issued || !request.issued)
+      error("relaxed stream did not issue its later requests behind an untranslated head");
+    hold_tag[28] = 1'b0;
+    drain();
+    csr_store(12'd6, 32'h1);
+    hold_tag[27] = 1'b1;
+    head = bind_request(8, 27, fresh_page(), 20'h00010);
+    send(head);
+    second = page_request(8, 31);
+    send(second);
+    run_cycles(300);
+    if (second.issued)
+      error("ordered stream issued past its untranslated head");
+    hold_tag[27] = 1'b0;
+    drain();
+
+    // issue pause
+    csr_store(REG_CONTROL, 32'h1);
+    csr_check(REG_CONTROL);
+    issued_before = issues_seen;
+    for (int i = 0; i < 8; i++)
+      send(page_request(12 + i, 30 + i % 6));
+    run_cycles(400);
+    if (issues_seen != issued_before)
+      error($sformatf("%0d reads issued while CONTROL issue pause is set", issues_seen - issued_before));
+    csr_store(REG_CONTROL, 32'h0);
+    csr_check(REG_CONTROL);
+    drain();
+    end_checks();
+  endtask
+
+  // TEST: STRESS
+  task automatic test_stress();
+    start_block();
+    sweep_registers(230);
+    for (int stream = 1; stream < model.stream_count(); stream += 5)
+      csr_store(12'(stream), 32'h3);
+    iss_return_percent = 70;
+    rrq_return_percent = 50;
+    completion_delay_min = 1;
+    completion_delay_max = 60;
+    rerequest_delay_min = 1;
+    rerequest_delay_max = 60;
+    fault_percent = 3;
+    permission_percent = 3;
+    no_snoop_percent = 20;
+    traffic_active = 40;
+    traffic_fault_percent = 3;
+    traffic_drop_percent = 2;
+    traffic_limit = 3000;
+    inval_every = 70;
+    inval_match_percent = 60;
+    model.early_translations = 1'b1;
+    traffic_on = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      run_cycles(400);
+      csr_store(12'(rng.below(model.stream_count())), 32'h0);
+      csr_check(REG_FAULT_COUNT);
+      csr_check(REG_DROP_COUNT);
+      csr_check(REG_EPOCH);
+      csr_store(REG_CONTROL, 32'h1);
+      run_cycles(30);
+      csr_store(REG_CONTROL, 32'h0);
+      for (int stream = 0; stream < model.stream_count(); stream++)
+        if (!model.streams[stream].enabled)
+          csr_store(12'(stream), rng.chance(50) ? 32'h3 : 32'h1);
+    end
+    while (traffic_sent < traffic_limit)
+      @(posedge core_clk);
+    inval_every = 0;
+    traffic_on = 1'b0;
+    drain(40000);
+    end_checks();
+  endtask
+
+  // MAIN
+  initial begin
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    req_valid = 1'b0;
+    req_data = '0;
+    cpl_valid = 1'b0;
+    cpl_data = '0;
+    inv_valid = 1'b0;
+    inv_data = '0;
+    iss_credit = 1'b0;
+    rrq_credit = 1'b0;
+    csr_req = 1'b0;
+    csr_write = 1'b0;
+    csr_addr = '0;
+    csr_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    cycle = 0;
+
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(longint'(seed) * 1000003 + longint'(test_name.len()));
+    model = new(64);
+    void'($value$plusargs("trace_tag=%d", model.trace_tag));
+    defaults();
+    $display("run %s seed %0d core period %.3f ns", test_name, seed, core_period);
+    running = 1'b1;
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "inval": test_inval();
+      "onestream": test_onestream();
+      "credits": test_credits();
+      "faults": test_faults();
+      "bind": test_bind();
+      "races": test_races();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "csr": test_csr();
+      "stress": test_stress();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+    end_run();
+  end
+
+endmodule
