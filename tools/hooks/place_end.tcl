@@ -1,0 +1,1 @@
+report_failing_paths -format tsv -max_count 200 -file $build/reports/${stage_name}_failing.tsv
