@@ -1,0 +1,6 @@
+set level rob_slice
+source flow/common/setup.tcl
+
+# The slice routes on M1 to M6. M7 and up belong to the top.
+set top_routing_layer M6
+set clock_port core_clk

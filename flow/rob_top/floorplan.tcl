@@ -1,0 +1,159 @@
+source flow/rob_top/setup.tcl
+read_netlist $build/1_synth.v
+read_constraints func
+
+# OUTLINE
+# The four slices stand 2x2 around a vertical spine, with one channel between the rows.
+# The spine holds all top logic and the table macros at 60%, so its width follows the
+# synthesized area, with each flip-flop counted as its scan twin.
+set slices [insts_of_master rob_slice]
+set tables [insts_of_master fakeregfile_128x64]
+if {[llength $slices] != 4 || [llength $tables] != 4} {
+    error "floorplan: expected 4 slices and 4 table macros, found [llength $slices] and [llength $tables]"
+}
+set slice_width [microns [[[lindex $slices 0] getMaster] getWidth]]
+set slice_height [microns [[[lindex $slices 0] getMaster] getHeight]]
+
+# A channel of 8.64 um keeps the slices' rows, M4 tracks and M6 reservations in step.
+set channel 8.64
+set height [expr {2 * $slice_height + $channel}]
+set spine_area 0.0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "rob_slice"} continue
+    if {[regexp {^DFFHQNx(\d)_(\w+)$} [$master getName] -> size kind]} {
+        set master [[ord::get_db] findMaster SDFHx${size}_$kind]
+    }
+    set spine_area [expr {$spine_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set spine_utilization 0.60
+set spine [expr {max(34.56, ceil($spine_area / $spine_utilization / $height / 1.728) * 1.728)}]
+set width [format %.3f [expr {2 * $slice_width + $spine}]]
+set height [format %.3f $height]
+set spine_west $slice_width
+set spine_east [expr {$slice_width + $spine}]
+set core "0 0.27 $width [expr {$height - 0.27}]"
+initialize_floorplan -die_area "0 0 $width $height" -core_area $core -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+puts [format "floorplan: spine %.1f um2 in %.3f um, die %s x %s um, aspect %.3f" $spine_area $spine $width $height [expr {$width / $height}]]
+
+# SLICES
+# u_slice0 and u_slice2 stand R0 in the west column, u_slice1 and u_slice3 are mirrored
+# in the east column, so that every slice's port edge faces the spine.
+set north [expr {$slice_height + $channel}]
+set places [list 0 $north R0  $spine_east $north MY  0 0 R0  $spine_east 0 MY]
+foreach slice $slices {x y orient} $places {
+    $slice setOrient $orient
+    $slice setLocation [dbu $x] [dbu $y]
+    $slice setPlacementStatus FIRM
+}
+
+# TABLE MACROS
+# The four table macros stand in one column at the middle of the spine: the address side
+# faces west toward the request ingress, the translation side east toward completions,
+# merge and issue.
+set table_width [microns [[[lindex $tables 0] getMaster] getWidth]]
+set table_height [microns [[[lindex $tables 0] getMaster] getHeight]]
+set table_x [expr {round(($spine_west + $spine_east - $table_width) / 2 / 0.054) * 0.054}]
+set table_y [expr {floor(($height / 2 - 2 * $table_height) / 0.048) * 0.048}]
+foreach table $tables {
+    set orient [expr {[string match *u_translation* [$table getName]] ? "MY" : "R0"}]
+    place_macro -macro_name [$table getName] -location "$table_x $table_y" -orientation $orient -exact
+    $table setPlacementStatus FIRM
+    set table_y [expr {$table_y + $table_height}]
+}
+
+# ROWS AND TAPS
+set halo 2.0
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $halo -halo_width_y $halo
+
+# CHANNEL
+# The channel between the slice rows carries wires and their repeaters, not logic.
+set channel_low [expr {$slice_height}]
+set channel_high [expr {$slice_height + $channel}]
+foreach {x0 x1} [list 0 $spine_west $spine_east $width] {
+    create_blockage -region "$x0 $channel_low $x1 $channel_high" -soft
+}
+
+# PINS
+# Requests enter on the west edge and completions, invalidations, re-requests and issue
+# leave on the east edge, on the M6 tracks that the slices keep free and on every other M6
+# track of the channel, nearest the channel first, so that their wires cross the slices
+# straight to the spine. The control port and the clocks stand on the north edge of the
+# spine, scan on its south edge.
+set m6_pitch 0.064
+set m6_offset 0.016
+set pin_length 0.5
+
+# The centre of every gap of one M6 track (0.096 um with its spacing) in a slice's abstract.
+proc open_tracks {slice} {
+    set bands {}
+    foreach box [[$slice getMaster] getObstructions] {
+        if {[[$box getTechLayer] getName] eq "M6"} {
+            lappend bands [list [$box yMin] [$box yMax]]
+        }
+    }
+    set bottom [[$slice getBBox] yMin]
+    set found {}
+    set previous ""
+    foreach band [lsort -integer -index 0 $bands] {
+        if {$previous ne "" && [lindex $band 0] - $previous == [dbu 0.096]} {
+            lappend found [microns [expr {$bottom + $previous + [dbu 0.048]}]]
+        }
+        set previous [lindex $band 1]
+    }
+    return $found
+}
+
+set middle [expr {$height / 2}]
+set channel_tracks {}
+for {set y [expr {$m6_offset + ceil(($channel_low + 0.2 - $m6_offset) / $m6_pitch) * $m6_pitch}]} {$y < $channel_high - 0.2} {set y [expr {$y + 2 * $m6_pitch}]} {
+    lappend channel_tracks $y
+}
+set west_tracks [concat [open_tracks [lindex $slices 0]] [open_tracks [lindex $slices 2]] $channel_tracks]
+set east_tracks [concat [open_tracks [lindex $slices 1]] [open_tracks [lindex $slices 3]] $channel_tracks]
+
+proc ports_matching {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach term [[block] getBTerms] {
+            if {[string match $pattern [$term getName]] && [$term getName] ni $names} {
+                lappend names [$term getName]
+            }
+        }
+    }
+    return $names
+}
+
+proc place_on_tracks {ports tracks x} {
+    global middle pin_length
+    set nearest [lrange [lsort -real -command {apply {{a b} {
+        expr {abs($a - $::middle) < abs($b - $::middle) ? -1 : 1}
+    }}} $tracks] 0 [expr {[llength $ports] - 1}]]
+    if {[llength $nearest] < [llength $ports]} {
+        error "floorplan: [llength $ports] pins for [llength $nearest] open M6 tracks"
+    }
+    foreach port $ports y [lsort -real -decreasing $nearest] {
+        place_pin -pin_name $port -layer M6 -location "$x $y" -pin_size "$pin_length 0.032"
+    }
+}
+
+set west_ports [ports_matching {req_valid req_data* req_ready}]
+set east_ports [ports_matching {cpl_valid cpl_data* inv_valid inv_data* inv_ready inv_done iss_valid iss_data* iss_credit iss_open rrq_valid rrq_data* rrq_credit rrq_open}]
+place_on_tracks $west_ports $west_tracks [expr {$pin_length / 2}]
+place_on_tracks $east_ports $east_tracks [expr {$width - $pin_length / 2}]
+
+set north_ports [ports_matching {core_clk cfg_clk core_rst_n cfg_rst_n csr_*}]
+set south_ports [ports_matching {scan_*}]
+set_io_pin_constraint -pin_names $north_ports -region top:[expr {$spine_west + 1}]-[expr {$spine_east - 1}]
+set_io_pin_constraint -pin_names $south_ports -region bottom:[expr {$spine_west + 1}]-[expr {$spine_east - 1}]
+place_pins -hor_layers M6 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+
+# POWER
+source flow/rob_top/pdn.tcl
+
+# SCAN
+source flow/common/scan_swap.tcl
+
+save_stage 2_floorplan
