@@ -215,7 +215,7 @@ Request layout
      - Process address space ID
    * - 92:84
      - ``stream``
-     - Stream number, 0 to 383
+     - Stream number
    * - 100:93
      - ``tag``
      - Translation tag, 0 to 255
@@ -378,7 +378,7 @@ Issue layout
      - As requested
    * - 114:112
      - ``attr``
-     - As requested, with bit 0 also set by the translation's ``no_snoop``
+     - As requested, with bit 0 also set by the ``no_snoop`` of the translation the read used (every status but 1)
    * - 125:115
      - ``tph``
      - As requested
@@ -400,7 +400,7 @@ Streams
 -------
 
 The block has ``4 x STREAMS`` streams, with ``STREAMS`` streams per slice
-(64 in this release, see the CONFIG register). Stream ``s`` belongs to slice
+(48 in this release, see the CONFIG register). Stream ``s`` belongs to slice
 ``s % 4`` as local stream ``s / 4``. Each stream is ordered or relaxed and
 enabled or paused by its attribute register.
 
@@ -415,7 +415,7 @@ cycle.
 Each accepted request is handled in acceptance order as follows.
 
 - A request for a stream at or above ``4 x STREAMS`` is dropped and counted in
-  DROP_COUNT. Nothing is issued for it.
+  DROP_COUNT. Nothing is issued for it, and its ``bind`` flag binds nothing.
 - A request with ``va`` bits 63:56 not all zero, a ``length`` of 0 or above 64,
   ``va[11:0] + length`` above 4096, or no ``bind`` on a tag that has not been
   bound since reset is a request fault. It is queued in its
@@ -430,7 +430,9 @@ the tag's translation and state, records the request's virtual page
 (``va[55:12]``) and PASID as the tag's address, and marks the tag pending. The
 descriptor engine sends the translation request for a binding only after the
 bind request has been accepted, and binds a tag again only after the old
-binding's completion has arrived. A bind request whose tag still has waiters
+binding's completion has arrived. A completion that arrives while its bind
+request is accepted but still held is kept and applied once the bind takes
+effect. A bind request whose tag still has waiters
 is held at the request port, with ``req_ready`` low, until the tag's waiter
 count is zero. A request that would raise a tag's waiter count above 127 is
 held the same way. A request without ``bind`` on a tag that has not been bound since reset is a
@@ -542,7 +544,8 @@ The control port is a four-phase handshake on ``cfg_clk``:
 4. The block lowers ``csr_ack``. A new request may start once ``csr_ack`` is
    low.
 
-Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
+Addresses are word addresses. Unlisted addresses and undefined bits read 0,
+and writes to them are ignored.
 Counters count up, wrap at 2^32 and clear when written with any value.
 
 .. list-table::
@@ -566,7 +569,7 @@ Counters count up, wrap at 2^32 and clear when written with any value.
    * - 0x181
      - CONFIG
      - RO
-     - 0x00000440
+     - 0x00000430
      - Bits 7:0 STREAMS, bits 15:8 number of slices
    * - 0x182
      - CONTROL

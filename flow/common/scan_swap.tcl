@@ -24,6 +24,9 @@ foreach inst [insts_of_master DFFHQNx*] {
 }
 puts "scan: $swapped flip-flops replaced by scan flip-flops"
 
+# New instances take no supply until the global connections run again.
+global_connect
+
 # Only the reset synchronizers' set/reset flip-flops may stay off the chains.
 set plain [llength [insts_of_master DFFHQ*]]
 if {$plain} {

@@ -23,6 +23,7 @@ proc read_stage {stage} {
 }
 
 proc save_stage {stage} {
+    global_connect
     write_db $::build/$stage.odb
     write_def $::build/$stage.def
     write_verilog $::build/$stage.v

@@ -1,0 +1,53 @@
+# Sardonyx-ROB build. Results go to build/, which may be a link to a cache folder.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+BUILD := build
+
+-include tools/tools.mk
+-include flow/Makefile.flow
+-include flow/slice_back.mk
+-include flow/top_back.mk
+-include scripts/checks.mk
+-include model/Makefile.model
+
+.PHONY: help ci ci-function ci-layout bench gate-slice signoff-function clean
+
+help:
+	@echo "make ci        checks run on every landing"
+	@echo "make bench     every testbench run on the RTL"
+	@echo "make model     protocol models (outside CI)"
+	@echo "make signoff   both levels from RTL to GDS, then sign-off"
+
+bench:
+	bash tb/run_bench.sh
+
+# LANDING CHECKS
+# Function first: bench, coverage and mutants at both levels. Then the slice through
+# placement, its gate, the floorplan check and equivalence, and the early sign-off of
+# both levels on what was placed or synthesized.
+ci: ci-function ci-layout
+
+SIGNOFF_FUNCTION := lock,design,bench,mutants
+
+ci-function:
+	signoff run signoff/rob_top.toml --only $(SIGNOFF_FUNCTION)
+	signoff run signoff/rob_slice.toml --only $(SIGNOFF_FUNCTION)
+
+ci-layout: place-slice gate-slice check-floorplan equiv-slice early-slice slice-views synth-top early-top
+
+# The placed slice must have every endpoint constrained, every constraint matching,
+# legal macros and every supply pin on its net, in both modes.
+gate-slice: build/rob_slice/3_place.odb
+	for mode in func shift; do \
+		GATE_LEVEL=rob_slice GATE_STAGE=3_place GATE_MODE=$$mode CELL_LIBS="$(CORNER_LIBS_ss)" \
+		MACRO_LIBS="$(call macro_libs,$(SLICE_MACROS))" \
+		$(PNR) -threads $(THREADS) -exit scripts/placement_gate.tcl > build/rob_slice/gate_$$mode.log 2>&1; \
+		status=$$?; grep "^GATE\|^rob_slice" build/rob_slice/gate_$$mode.log; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
+	CELL_LIBS="$(CORNER_LIBS_ss)" MACRO_LIBS="$(call macro_libs,$(SLICE_MACROS))" PNR=$(PNR) \
+		bash tests/cases/placement_gate_unmatched.sh
+
+clean:
+	rm -rf $(BUILD)/*

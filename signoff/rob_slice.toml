@@ -1,0 +1,49 @@
+include = "signoff/rob_slice.limits.toml"
+design = "designs/rob_slice.json"
+
+[files]
+synth = "build/rob_slice/1_synth.v"
+def = "build/rob_slice/6_final.def"
+gds = "build/rob_slice/6_final.gds"
+
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.02, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
