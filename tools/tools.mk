@@ -46,3 +46,11 @@ endef
 # SIMULATION
 # The testbench script runs every plusargs entry with this command.
 export BENCH_SIM := poppy sim -f tb/bench.f --top rob_tb --timescale 1ns/1ps --threads 4
+
+# PROJECT CHECKS
+# The scan shift and X checks call the simulator through these, with their source files and
+# plusargs after them. CHECK_SIM_DEFINE prefixes a macro name. Netlists run with the kit's
+# cell models, whose specify blocks are left out.
+export SCAN_SIM := poppy sim --top scan_shift_tb --timescale 1ns/1ps -nospecify --threads 2 --build-threads 2
+export XCHECK_SIM := poppy sim --top xcheck_tb --timescale 1ns/1ps --threads 2 --build-threads 2
+export CHECK_SIM_DEFINE := +define+
