@@ -1,0 +1,50 @@
+# PROJECT CHECKS
+# Targets that the sign-off command does not measure, on any stage of the layout:
+# make hold-share CHECK_STAGE=5_route reads build/<level>/5_route.def.
+CHECK_STAGE ?= 3_place
+UTILIZATION_STAGE ?= 2_floorplan
+SLICE_MACRO_LEFS = $(call macro_lefs,$(SLICE_MACROS))
+checks_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)"
+slice_check = $(checks_env) MACRO_LEFS="$(SLICE_MACRO_LEFS)" CHECK_DEF=$(2) openroad -no_init -exit $(1)
+top_check = $(checks_env) MACRO_LEFS="$(TOP_MACRO_LEFS)" CHECK_DEF=$(2) openroad -no_init -exit $(1)
+check_log = build/checks/logs
+
+.PHONY: hold-share vt-share utilization scan-shift xcheck check-bad-inputs
+
+# Each check prints its result line last; the full log stays in build/checks/logs.
+define run_check
+	@mkdir -p $(check_log)
+	@$(1) > $(check_log)/$(2).log 2>&1; status=$$?; \
+		grep -E '^[A-Z]+ (PASS|FAIL)' $(check_log)/$(2).log || tail -5 $(check_log)/$(2).log; exit $$status
+endef
+
+hold-share:
+	$(call run_check,$(call slice_check,scripts/hold_share.tcl,build/rob_slice/$(CHECK_STAGE).def),hold_share_rob_slice)
+	$(call run_check,$(call top_check,scripts/hold_share.tcl,build/rob_top/$(CHECK_STAGE).def),hold_share_rob_top)
+
+vt-share:
+	$(call run_check,$(call slice_check,scripts/vt_share.tcl,build/rob_slice/$(CHECK_STAGE).def),vt_share_rob_slice)
+	$(call run_check,$(call top_check,scripts/vt_share.tcl,build/rob_top/$(CHECK_STAGE).def),vt_share_rob_top)
+
+# The slice is held to its floorplan, the top's channels to its placed slices.
+utilization:
+	$(call run_check,$(call slice_check,scripts/utilization.tcl,build/rob_slice/$(UTILIZATION_STAGE).def),utilization_rob_slice)
+	$(call run_check,$(call top_check,scripts/utilization.tcl,build/rob_top/$(CHECK_STAGE).def),channels_rob_top)
+
+scan-shift:
+	$(call run_check,bash scripts/scan_shift.sh rob_slice build/rob_slice/$(CHECK_STAGE).v,scan_shift_rob_slice)
+	$(call run_check,bash scripts/scan_shift.sh rob_top build/rob_top/$(CHECK_STAGE).v build/rob_slice/$(CHECK_STAGE).v,scan_shift_rob_top)
+
+xcheck:
+	$(call run_check,bash scripts/xcheck.sh,xcheck_rob_top)
+
+# BAD INPUTS
+# Each case breaks a copy of an input and passes only when its check fails on it.
+bad_input_cases := tests/cases/hold_share_buffers.sh tests/cases/vt_share_slvt.sh \
+	tests/cases/utilization_grown.sh tests/cases/utilization_channel.sh \
+	tests/cases/scan_shift_open_enable.sh tests/cases/scan_shift_cut_link.sh tests/cases/xcheck_no_reset.sh
+check-bad-inputs:
+	@failed=0; for case in $(bad_input_cases); do \
+		$(checks_env) MACRO_LEFS="$(SLICE_MACRO_LEFS)" SLICE_MACRO_LEFS="$(SLICE_MACRO_LEFS)" TOP_MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+			CHECK_STAGE=$(CHECK_STAGE) bash $$case || failed=1; \
+	done; exit $$failed
