@@ -11,7 +11,7 @@ BUILD := build
 -include scripts/checks.mk
 -include model/Makefile.model
 
-.PHONY: help ci ci-function ci-layout bench gate-slice signoff-function clean
+.PHONY: help ci ci-top ci-slice ci-layout bench gate-slice signoff-function clean
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -23,15 +23,17 @@ bench:
 	bash tb/run_bench.sh
 
 # LANDING CHECKS
-# Function first: bench, coverage and mutants at both levels. Then the slice through
-# placement, its gate, the floorplan check and equivalence, and the early sign-off of
-# both levels on what was placed or synthesized.
-ci: ci-function ci-layout
+# Function at both levels (bench and mutants), and the slice through placement with its
+# gate, the floorplan check, equivalence and the early sign-off of both levels on what was
+# placed or synthesized. The three groups are independent and run side by side.
+ci: ci-top ci-slice ci-layout
 
 SIGNOFF_FUNCTION := lock,design,bench,mutants
 
-ci-function:
+ci-top:
 	signoff run signoff/rob_top.toml --only $(SIGNOFF_FUNCTION)
+
+ci-slice:
 	signoff run signoff/rob_slice.toml --only $(SIGNOFF_FUNCTION)
 
 ci-layout: place-slice gate-slice check-floorplan equiv-slice early-slice slice-views synth-top early-top

@@ -40,8 +40,96 @@ for any value. Slice ``s % 4`` owns stream ``s`` as its local stream ``s / 4``,
 which spreads consecutive stream numbers over all four slices. Stream numbers
 are 9 bits wide at the request port and 7 bits wide at the slice ports.
 
-A slice has 1,024 entries, 256 per bank. Once the first synthesis has run, its
-count by unit takes the place of the planned cell numbers.
+A slice has 1,024 entries, 256 per bank.
+
+First synthesis
+~~~~~~~~~~~~~~~
+
+The first synthesis of the full RTL at STREAMS = 64 gave 35,300 slice cells,
+and 30,300 at 48. Both are far above the 22,000 planned, so we set STREAMS to
+48, the allowed value nearest the plan. Most of the excess is flip-flops and
+their inverters. Every ASAP7 flip-flop with a scan twin has only an inverted
+output, so synthesis adds an inverter to most registers. The top is well above
+its 14,000 estimate with every unit in. Its waiter counts alone take 256 x 7
+flip-flops, and the merge FIFOs 3,072. The counts below come from the
+synthesis of the flow, after the register policy that keeps every register
+for equivalence (run 5 of the trial netlist).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice unit
+     - Cells
+     - Area (um2)
+     - Flip-flops
+   * - ``rob_stream_table``
+     - 16,596
+     - 2,303
+     - 3,080
+   * - ``rob_free_map``
+     - 7,266
+     - 980
+     - 1,201
+   * - ``rob_release``
+     - 1,975
+     - 280
+     - 455
+   * - ``rob_link_store``
+     - 1,705
+     - 220
+     - 254
+   * - ``rob_entry_store``
+     - 1,671
+     - 236
+     - 303
+   * - ``rob_slice_ingress``
+     - 1,572
+     - 235
+     - 361
+   * - ``rob_stream_select``
+     - 598
+     - 65
+     - 48
+   * - ``rob_slice_regs``
+     - 454
+     - 69
+     - 109
+   * - slice total
+     - 31,847
+     - 4,388
+     - 5,811
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top unit
+     - Cells
+   * - ``rob_waiters``
+     - 10,964
+   * - ``rob_tag_table`` with 4 macros
+     - 9,020
+   * - ``rob_merge``
+     - 6,715
+   * - ``rob_rerequest``
+     - 2,790
+   * - ``rob_invalidate``
+     - 1,973
+   * - ``rob_ingress``
+     - 1,541
+   * - ``rob_regs``
+     - 1,253
+   * - ``rob_completion``
+     - 839
+   * - ``rob_issue``
+     - 522
+   * - ``rob_csr_port``
+     - 467
+   * - top total, slices aside
+     - 36,256
+
+The top's units other than the waiters and the merge come from the RTL
+author's trial synthesis, so the unit rows add up to slightly more than the
+flow's total.
 
 Clocks, resets and modes
 ------------------------
@@ -421,6 +509,12 @@ reservation (0.192 um) in the same place in every copy, mirrored or not.
      - 19,856 / 146.88 = 135.2, rounded up to 79 x 1.728
      - 136.51 um
 
+With the cell area of the first synthesis, scan flip-flops included
+(4,811.7 um2), the same steps give (7,022.4 + 4,811.7) / 0.54 = 21,915 um2 and
+a slice of 150.34 x 146.88 um, 55% filled after placement (trial netlist,
+run 5). The floorplan script computes the outline from the synthesized netlist,
+so these figures follow the RTL until it is frozen.
+
 The spine must take the top's cells, the table macros and the hold cells on
 the slice boundary. For the top's cells we use the slice's average cell area,
 3,700 / 22,000 = 0.168 um2.
@@ -446,6 +540,11 @@ the slice boundary. For the top's cells we use the slice's average cell area,
    * - planned spine
      - 35 x 303.76
      - 10,632 um2, filled to 34%
+
+The first synthesis of the top gave 5,484 um2 of cells, well above the
+2,352 um2 above. Sized at 60% with the table macros, the spine of the trial
+floorplan is 41.47 um wide, the die 342.14 x 302.40 um (aspect 1.13, inside
+the 1:1 to 1.2:1 band) and the channel 8.64 um (trial netlist, run 5).
 
 We give the spine 35 um rather than 22 um. Every slice port wire (960) and
 every top port wire (712) ends there, the clock trunk runs along it, and the
@@ -714,8 +813,56 @@ figure built on them is an estimate and is labelled as one.
 Slice port budgets
 ------------------
 
-The slice port budgets are written here from the placed top-level floorplan,
-and flat timing shows them met in every placed context.
+Every slice port is registered at both ends, so a boundary path runs from a register in
+the spine to an input register of the slice, or from an output register of the slice to
+a register in the spine. We split each such path at the slice pin. The constraints of the
+slice give the outside share as its port delay, counted from the mean clock arrival at
+the slice's registers.
+
+The cycle is 1000 ps, and 30 ps of setup uncertainty leave 970 ps. We give 600 ps to the
+outside and 370 ps to the slice, because the outside holds the long part of the path:
+
+- the spine register's clock-to-output, about 65 ps at SS,
+- the planned hold delay of 20 to 30 ps on every boundary bit, which sits in the spine so
+  that the slice does not depend on where it stands,
+- the wire across the spine and, for a broadcast such as ``sreq_data`` or ``tag_set_id``,
+  to the far slice of the column, up to about 150 ps with its repeaters,
+- the on-chip variation of the H-tree legs that the two registers do not share.
+
+Inside the slice an input passes only its port buffer and the wire from the east edge to
+its register, and an output only its register and port buffer, because the ports face the
+spine and their registers stand at the port edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Outside, max
+     - Outside, min
+     - Slice share
+     - Measured at first placement
+   * - Inputs
+     - 600 ps
+     - 20 ps
+     - 370 ps, pin to register setup
+     - 70 to 90 ps in the slice, 180 to 220 ps outside
+   * - Outputs
+     - 600 ps
+     - 0 ps
+     - 370 ps, clock to pin
+     - 170 ps in the slice, about 110 ps outside
+
+The minimum input delay of 20 ps is the low end of the planned hold delay, so the slice
+adds no hold buffers of its own at its inputs. The minimum output delay of 0 ps leaves the
+hold of the spine's capture register to the same hold delay in the spine. Flat timing
+checks both in every placed context.
+
+Every input is driven by a register or a hold-delay buffer in the spine, so the slice
+assumes a BUFx4 driver. Every output drives up to 50 um of spine wire and one register or
+buffer pin, 10 fF. The clock pin is driven by the last H-tree buffer, taken as a BUFx8.
+
+In shift mode the scan ports see the top's pins through no spine register, and every port
+gets 60% of the 10 ns shift period outside, with no minimum delay.
 
 Verification
 ------------
