@@ -500,6 +500,37 @@ translation it covers is issued.
 The re-request port drains at up to one re-request per cycle as credits allow
 and never holds up the walk.
 
+Rules settled by the protocol models
+------------------------------------
+
+The Murphi models of the messages and of the slice and issue pipeline settled
+these rules. The bench cases that show each one failing without it are listed
+with the models.
+
+- At most one translation of a tag is outstanding at the host. The re-request
+  of a flagged pending tag leaves when its discarded completion arrives, not at
+  the walk.
+- A completion that arrives in the cycle in which the walker matches its
+  pending tag is discarded and the tag re-requested.
+- An invalidation takes part in the walker's compares from the cycle after its
+  acceptance and is finished once it has taken part at every position.
+- A purge clears the tag's valid state for the issue check at the end of the
+  compare cycle. ``inv_done`` follows at least one cycle later. The slices'
+  tag copies need not be cleared by then, because the issue check does not
+  trust them.
+- The issue check runs in every cycle. A release whose tag is not valid is
+  rewound at once, without waiting for a credit, and a release that waits for
+  a credit is checked again in every cycle.
+- The physical-page read returns a translation written in the same cycle.
+- On a rewind notice the slice resets every stream, cancels a link read in
+  flight, grants nothing in that cycle and sends the flush marker behind every
+  release already granted.
+- The issued entries of a relaxed stream always form one run directly behind
+  its oldest unissued entry. The slice keeps the end of that run per stream,
+  frees entries in list order and restarts a replay after the run.
+- A retire notice for an entry that is not the oldest of an ordered stream is
+  an error.
+
 Events that meet
 ----------------
 
