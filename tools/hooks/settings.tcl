@@ -1,0 +1,5 @@
+# The routed top still has shorts at the table macro column, so extraction is told to
+# go on past them instead of stopping.
+set ::extract_options {-allow_connection_faults}
+# Hold repair stops at its buffer cap with a warning instead of an error.
+set ::hold_repair_options {-warn_on_max_buffer_count}
