@@ -96,3 +96,8 @@ proc microns {dbu} {
 proc dbu {microns} {
     expr {round($microns * [[block] getDbUnitsPerMicron])}
 }
+
+# Options that only some tools take come from the tool layer, and are empty elsewhere.
+set ::extract_options {}
+set ::hold_repair_options {}
+run_hook settings

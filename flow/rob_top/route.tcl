@@ -1,0 +1,94 @@
+source flow/common/two_corners.tcl
+source flow/rob_top/setup.tcl
+source flow/common/clock_tools.tcl
+read_stage 4_cts
+set clock_tree_built 1
+read_constraints func
+set_wire_rc -clock -layer M5
+# Clock nets route on M5 and above, where the tree was estimated.
+set_routing_layers -signal M2-$top_routing_layer -clock M5-$top_routing_layer
+# M8 and M9 hold only the supply straps, but the platform gives them no resistance, which
+# stops the parasitic estimates. The values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# H-TREE LAYERS
+# The feed and the trunk run on M7 in the spine, with M6 for their short jogs, and the legs
+# on the reserved M6 tracks, which the slices' abstracts leave open. The fifth tap's leg
+# runs upright in the spine, so it takes M7 as well. Every H-tree net is routed first and
+# held to 5% over its shortest length: left to share the spine, the fifth tap's leg went
+# up and down between M6 and M7 over 33 steps, two thirds longer than its slice twins.
+foreach net [[block] getNets] {
+    set name [$net getName]
+    if {![string match htree_* $name]} continue
+    set driver [driver_of $net]
+    set driver_x [[$driver getBBox] xCenter]
+    set driver_y [[$driver getBBox] yCenter]
+    set length 0
+    foreach pin [$net getITerms] {
+        if {$pin eq $driver} continue
+        set length [expr {$length + abs([[$pin getBBox] xCenter] - $driver_x) + abs([[$pin getBBox] yCenter] - $driver_y)}]
+    }
+    foreach port [$net getBTerms] {
+        set length [expr {$length + abs([[$port getBBox] xCenter] - $driver_x) + abs([[$port getBBox] yCenter] - $driver_y)}]
+    }
+    set layers [expr {$name in {htree_feed htree_trunk htree_tap_top} ? "M6-M7" : "M6"}]
+    set_net_routing -layers $layers -max_length [expr {1.05 * [microns $length] + 2.0}] [get_nets $name]
+}
+
+# GLOBAL ROUTE
+# Any overflow stops the run here, with the congested places in the report. M6 keeps no
+# reserve: over the slices it offers only the reserved tracks, and each wire there runs
+# straight along one of them from its pin. With 25% on every layer, 2,897 tracks were over
+# on the crossings of the table macros; these settings leave none over the tracks.
+set_global_routing_layer_adjustment M2-M3 0.12
+set_global_routing_layer_adjustment M4-M5 0.08
+set_global_routing_layer_adjustment M6 0
+set_global_routing_layer_adjustment M7 0.04
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_1_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts [format "route: after global route, setup WNS %.1f ps, hold WNS %.1f ps at SS, %.1f ps at FF" \
+    [worst_slack -max] [worst_slack -min -scene ss] [worst_slack -min -scene ff]]
+
+# H-TREE TAPS
+# Late arrival at SS and early arrival at FF, derates included, at each slice's clock pin and
+# at the top's tap buffer.
+foreach pin [concat [lmap slice [insts_of_master rob_slice] {set pin [$slice getName]/core_clk}] htree_tap_buffer/A] {
+    puts [format "route: tap %-20s %6.1f ps at SS, %6.1f ps at FF" $pin \
+        [get_property [get_pins $pin] arrival_max_rise] [get_property [get_pins $pin] arrival_min_rise]]
+}
+
+# REPAIR ON GLOBAL ROUTES
+# Hold is repaired here first, once the legs into the slices run on their tracks.
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp -setup_margin 5
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10 {*}$::hold_repair_options
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+set stage_name 5_1_grt
+source flow/common/timing_report.tcl
+puts [format "route: after repair, setup WNS %.1f ps, hold WNS %.1f ps at SS, %.1f ps at FF, hold buffers %.2f%% of cell area" \
+    [worst_slack -max] [worst_slack -min -scene ss] [worst_slack -min -scene ff] [hold_buffer_share]]
+save_stage 5_1_grt
+
+# Detailed routing starts only when global routing has nearly met setup and hold.
+set setup_limit_ps -20
+set hold_limit_ps -5
+if {[worst_slack -max] < $setup_limit_ps || [worst_slack -min] < $hold_limit_ps} {
+    error "route: timing too far from met at global route; not routed in detail"
+}
+
+# FILL
+source flow/common/fill.tcl
+filler_placement $fill_cells
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/reports/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer -verbose 1
+set antenna_nets [check_antennas -report_file $build/reports/5_route_antenna.rpt]
+puts "route: $antenna_nets antenna violations"
+global_connect
+check_placement
+save_stage 5_route

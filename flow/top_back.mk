@@ -1,0 +1,92 @@
+# TOP BACK END
+# The stages take the slice views as they stand in build/rob_slice/views, placed or routed.
+
+TOP := build/rob_top
+FLAT := build/flat
+TOP_BACK_THREADS := 4
+
+# Stages from the clock tree on read SS and FF together, for hold at both corners.
+TOP_FAST_LIBS = $(CORNER_LIBS_ff) $(call macro_libs,$(TOP_MACROS)) $(SLICE_VIEWS)/rob_slice_ff.lib
+
+# The slice's layout, as its own back end leaves it.
+SLICE_FINAL_NETLIST ?= build/rob_slice/6_final.v
+SLICE_FINAL_SPEF ?= build/rob_slice/6_final.spef
+SLICE_FINAL_GDS ?= build/rob_slice/6_final.gds
+
+.PHONY: htree-top cts-top route-top eco-top gds-top top-route-picture flat-timing clock-report
+
+htree-top: $(TOP)/4_1_htree.odb
+$(TOP)/4_1_htree.odb: $(TOP)/3_place.odb flow/rob_top/htree.tcl
+	$(call place_and_route,rob_top,htree,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
+
+cts-top: $(TOP)/4_cts.odb
+$(TOP)/4_cts.odb: $(TOP)/4_1_htree.odb flow/rob_top/clock.tcl flow/common/two_corners.tcl \
+		flow/common/timing_report.tcl
+	$(call place_and_route,rob_top,clock,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
+
+route-top: $(TOP)/5_route.odb
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/rob_top/route.tcl flow/common/two_corners.tcl \
+		flow/common/clock_tools.tcl flow/common/fill.tcl
+	$(call place_and_route,rob_top,route,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
+
+# The ECO repairs what extraction shows on the routed top and routes the changes.
+eco-top: $(TOP)/5_eco.odb
+$(TOP)/5_eco.odb: $(TOP)/5_route.odb flow/rob_top/eco.tcl flow/common/eco_tools.tcl \
+		flow/common/clock_tools.tcl flow/common/fill.tcl
+	$(call place_and_route,rob_top,eco,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
+
+# The table macros have no layout in the kit and stay empty cells, like the slice's SRAMs.
+# Until the slice's own GDS exists, the slice stays an empty cell too.
+TOP_ALLOW_EMPTY = fake.*$(if $(wildcard $(SLICE_FINAL_GDS)),,|rob_slice)
+gds-top: $(TOP)/6_final.gds
+$(TOP)/6_final.gds: $(TOP)/5_eco.odb flow/rob_top/finish.tcl flow/common/two_corners.tcl \
+		flow/common/clock_tools.tcl flow/common/timing_report.tcl flow/common/merge_gds.py
+	$(call place_and_route,rob_top,finish,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
+	TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS)" LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	CELL_GDS="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_*.gds) $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_*.gds) $(wildcard $(SLICE_FINAL_GDS))" \
+	ALLOW_EMPTY='$(TOP_ALLOW_EMPTY)' \
+	$(PYTHON_EXE) flow/common/merge_gds.py rob_top $(TOP)/6_final.def $@ > $(TOP)/gds.log 2>&1 \
+		|| { tail -20 $(TOP)/gds.log; exit 1; }
+	tail -3 $(TOP)/gds.log
+
+# The routed picture, cut to 24 colours like the placed ones.
+top-route-picture: $(TOP)/6_final.gds
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PICTURE_WIDTH=520 \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" DEF=$(TOP)/6_final.def PICTURE=$(TOP)/6_final.png \
+		openroad -exit flow/common/route_picture.tcl > $(TOP)/route_picture.log 2>&1
+	convert $(TOP)/6_final.png -colors 24 PNG8:doc/images/rob_top_route.png
+
+# FLAT TIMING AND CLOCKS
+# Each level's last netlist and parasitics, linked flat. A missing file stops the scripts.
+flat_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" THREADS=$(TOP_BACK_THREADS) OUT=$(FLAT) \
+	MACRO_LEFS="$(call macro_lefs,$(TOP_MACROS) $(SLICE_MACROS))" \
+	SS_LIBS="$(CORNER_LIBS_ss) $(call macro_libs,$(TOP_MACROS) $(SLICE_MACROS))" \
+	FF_LIBS="$(CORNER_LIBS_ff) $(call macro_libs,$(TOP_MACROS) $(SLICE_MACROS))" \
+	TOP_SPEF=$(TOP)/6_final.spef SLICE_NETLIST=$(SLICE_FINAL_NETLIST) SLICE_SPEF=$(SLICE_FINAL_SPEF)
+
+# Setup at SS, hold at SS and FF, in both modes. Every session runs, and any miss fails the target.
+flat-timing: $(TOP)/6_final.gds
+	mkdir -p $(FLAT)
+	status=0; for mode in func shift; do for corner in ss ff; do \
+		$(flat_env) TOP_NETLIST=$(TOP)/6_final.v MODE=$$mode CORNER=$$corner \
+		$(PNR) -threads $(TOP_BACK_THREADS) -exit scripts/flat_timing.tcl > $(FLAT)/flat_$${mode}_$$corner.log 2>&1 \
+			|| { status=1; tail -5 $(FLAT)/flat_$${mode}_$$corner.log; }; \
+		grep -h "^flat" $(FLAT)/flat_$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+# The report must first fail on a top whose u_slice2 leg buffer is weakened.
+clock-report: $(TOP)/6_final.gds
+	mkdir -p $(FLAT)/unbalanced
+	$(flat_env) OUT=$(FLAT)/unbalanced TOP_NETLIST=$(TOP)/6_final.v RUN="$(PNR) -threads $(TOP_BACK_THREADS) -exit" \
+		bash tests/cases/clock_report_unbalanced.sh
+	status=0; for corner in ss ff; do \
+		$(flat_env) TOP_NETLIST=$(TOP)/6_final.v CORNER=$$corner \
+		$(PNR) -threads $(TOP_BACK_THREADS) -exit scripts/clock_report.tcl > $(FLAT)/clock_$$corner.log 2>&1 || status=1; \
+		grep -h "^clock" $(FLAT)/clock_$$corner.log; \
+	done; exit $$status
+
+# Every stage of this file runs on four threads.
+TOP_BACK_STAGES := $(TOP)/4_1_htree.odb $(TOP)/4_cts.odb $(TOP)/5_route.odb $(TOP)/5_eco.odb $(TOP)/6_final.gds
+$(TOP_BACK_STAGES): THREADS = $(TOP_BACK_THREADS)
+$(TOP_BACK_STAGES): export FAST_LIBS = $(TOP_FAST_LIBS)

@@ -1,0 +1,252 @@
+# SESSION
+# One mode and one corner a session, as sign-off times them: with several corners loaded,
+# the clock arrivals of one corner leak into the others.
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set out $::env(OUT)
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+set_thread_count $::env(THREADS)
+file mkdir $out
+
+foreach name {TOP_NETLIST TOP_SPEF SLICE_NETLIST SLICE_SPEF} {
+    if {![file readable $::env($name)]} {
+        error "flat: $name $::env($name) can't be read"
+    }
+}
+
+# FLAT DESIGN
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach lib $::env([string toupper $corner]_LIBS) {
+    read_liberty $lib
+}
+read_verilog $::env(SLICE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier rob_top
+read_spef $::env(TOP_SPEF)
+foreach slice $slices {
+    read_spef -path $slice $::env(SLICE_SPEF)
+}
+set clock_tree_built 1
+read_sdc constraints/rob_top.$mode.sdc
+# The slice's own constraints derate its SRAMs, which have a typical view only.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_propagated_clock [all_clocks]
+
+# SLICE BUDGETS
+# The port delays and uncertainties of the slice's own constraints for this mode, read by
+# running them with every other command left out.
+interp create budgets
+budgets eval {
+    set found {}
+    set uncertainty {setup 0 hold 0}
+    proc get_ports {patterns} { return $patterns }
+    # Unbraced bus patterns such as scan_in[*] reach the commands with their brackets.
+    proc * {} { return {[*]} }
+    proc at_mean_arrival {clock} { return [list -clock $clock] }
+    proc record {direction args} {
+        global found
+        set ports [lindex $args end]
+        set side [expr {"-max" in $args ? "max" : "min"}]
+        set value [lindex $args [expr {[lsearch $args -$side] + 1}]]
+        foreach port $ports {
+            lappend found [list $direction $side $port $value]
+        }
+    }
+    set constant {}
+    proc set_case_analysis {value ports} {
+        global constant
+        lappend constant {*}$ports
+    }
+    proc set_input_delay {args} { record in {*}$args }
+    proc set_output_delay {args} { record out {*}$args }
+    proc set_clock_uncertainty {args} {
+        global uncertainty
+        foreach side {setup hold} {
+            if {"-$side" in $args} {
+                dict set uncertainty $side [lindex $args [expr {[lsearch $args -$side] + 1}]]
+            }
+        }
+    }
+    proc unknown {args} { return "" }
+}
+budgets eval [list source constraints/rob_slice.$mode.sdc]
+set budget_rows [budgets eval {set found}]
+set constant_ports [budgets eval {set constant}]
+set uncertainty [budgets eval {set uncertainty}]
+
+# The budget that the slice's constraints give a port: the last matching command wins.
+proc budget {port direction side} {
+    set value ""
+    foreach row $::budget_rows {
+        lassign $row row_direction row_side pattern row_value
+        if {$row_direction eq $direction && $row_side eq $side && [string match [string map {[ \\[ ] \\]} $pattern] $port]} {
+            set value $row_value
+        }
+    }
+    return $value
+}
+
+# SLICE PORTS
+# Each port's cells inside the slice, read from the slice's netlist: the loads of an input
+# port's net, the driver of an output port's net.
+proc port_cells {netlist} {
+    set file [open $netlist]
+    set text [read $file]
+    close $file
+    set module [string range $text [string first "module rob_slice" $text] end]
+    set ports {}
+    foreach {-> direction name} [regexp -all -inline {(input|output)\s+(?:\[\d+:\d+\]\s+)?(\w+)\s*;} $module] {
+        dict set ports $name $direction
+    }
+    set found {}
+    foreach statement [split $module ";"] {
+        if {![regexp {^\s*(\\\S+|\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$} $statement -> cell inst connections]} continue
+        if {$cell in {module input output wire assign}} continue
+        set inst [string trimleft $inst \\]
+        foreach {-> pin net} [regexp -all -inline {\.(\w+)\(\s*([^()]*?)\s*\)} $connections] {
+            regsub {\[\d+\]$} $net {} base
+            if {[dict exists $ports $base]} {
+                dict lappend found $net "$inst/$pin"
+            }
+        }
+    }
+    return [list $ports $found]
+}
+lassign [port_cells $::env(SLICE_NETLIST)] slice_ports slice_port_cells
+
+proc flat_pin {slice name} {
+    get_pins [string map {[ \\[ ] \\]} "$slice/$name"]
+}
+
+# Mean clock arrival at the slice's registers, midway between early and late.
+proc slice_mean {slice} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        set name [get_full_name $pin]
+        if {![string match $slice/* $name] || [get_property [get_property $pin instance] is_macro]} continue
+        set total [expr {$total + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+        incr count
+    }
+    return [expr {$total / max($count, 1)}]
+}
+
+# BOUNDARY
+# For every slice and port bus, the outside share measured from the slice's mean clock
+# arrival against the slice's budget, and the worst flat slack through the port.
+set period [get_property [get_clocks core_clk] period]
+set setup_uncertainty [dict get $uncertainty setup]
+set hold_uncertainty [dict get $uncertainty hold]
+set judge_setup [expr {$corner eq "ss"}]
+proc shown {value} {
+    expr {$::judge_setup ? [format %.1f $value] : "-"}
+}
+set report [open $out/flat_${mode}_$corner.rpt w]
+set failures 0
+set rows 0
+foreach slice $slices {
+    set mean [slice_mean $slice]
+    puts $report [format "%s %s %s: mean clock arrival %.1f ps" $mode $corner $slice $mean]
+    set buses {}
+    dict for {net cells} $slice_port_cells {
+        regsub {\[\d+\]$} $net {} port
+        if {$port eq "core_clk" || $port in $constant_ports} continue
+        set direction [expr {[dict get $slice_ports $port] eq "input" ? "in" : "out"}]
+        set worst_max -1e9
+        set worst_min 1e9
+        set setup_slack 1e9
+        set hold_slack 1e9
+        foreach cell $cells {
+            set pin [flat_pin $slice $cell]
+            if {[get_property $pin direction] ne [expr {$direction eq "in" ? "input" : "output"}]} continue
+            if {$direction eq "in"} {
+                set outside_max [expr {[get_property $pin arrival_max] - $mean}]
+                set outside_min [expr {[get_property $pin arrival_min] - $mean}]
+            } else {
+                set outside_max [expr {$period + $mean - $setup_uncertainty - [get_property $pin required_max]}]
+                set outside_min [expr {$mean + $hold_uncertainty - [get_property $pin required_min]}]
+            }
+            set worst_max [expr {max($worst_max, $outside_max)}]
+            set worst_min [expr {min($worst_min, $outside_min)}]
+            set setup_slack [expr {min($setup_slack, [get_property $pin slack_max])}]
+            set hold_slack [expr {min($hold_slack, [get_property $pin slack_min])}]
+        }
+        if {$worst_min == 1e9} continue
+        dict update buses "$direction $port" entry {
+            if {![info exists entry]} {
+                set entry [list 0 -1e9 1e9 1e9 1e9]
+            }
+            lassign $entry bits bus_max bus_min bus_setup bus_hold
+            set entry [list [incr bits] [expr {max($bus_max, $worst_max)}] [expr {min($bus_min, $worst_min)}] \
+                [expr {min($bus_setup, $setup_slack)}] [expr {min($bus_hold, $hold_slack)}]]
+        }
+    }
+    dict for {key entry} $buses {
+        lassign $key direction port
+        lassign $entry bits outside_max outside_min setup_slack hold_slack
+        set budget_max [budget $port\[0\] $direction max]
+        set budget_min [budget $port\[0\] $direction min]
+        if {$budget_max eq ""} {
+            set budget_max [budget $port $direction max]
+            set budget_min [budget $port $direction min]
+        }
+        if {$budget_max eq "" || $budget_min eq ""} {
+            error "flat: no budget for $direction port $port in constraints/rob_slice.$mode.sdc"
+        }
+        set missed {}
+        if {$judge_setup && $outside_max > $budget_max} { lappend missed "outside max" }
+        if {$outside_min < $budget_min} { lappend missed "outside min" }
+        if {$judge_setup && $setup_slack < 0} { lappend missed "setup" }
+        if {$hold_slack < 0} { lappend missed "hold" }
+        set line [format "%-5s %-3s %-8s %-3s %-16s %4d bits  outside max %7s / %6.1f  min %6.1f / %5.1f  setup %7s  hold %6.1f  %s" \
+            $mode $corner $slice $direction $port $bits [shown $outside_max] $budget_max $outside_min $budget_min \
+            [shown $setup_slack] $hold_slack [expr {[llength $missed] ? "MISS [join $missed {, }]" : "ok"}]]
+        puts $report $line
+        incr rows
+        if {[llength $missed]} {
+            incr failures
+            puts "flat: $line"
+        }
+    }
+}
+
+# WHOLE DESIGN
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap} > $out/flat_${mode}_${corner}_hold.txt
+if {$judge_setup} {
+    report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap} > $out/flat_${mode}_${corner}_setup.txt
+}
+set hold_area 0.0
+set cell_area 0.0
+set hold_count 0
+set areas {}
+set micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
+foreach inst [get_cells -hierarchical *] {
+    set cell [get_property $inst ref_name]
+    if {![dict exists $areas $cell]} {
+        # Standard cells only: macros, fill, decaps and taps are left out.
+        set master [[ord::get_db] findMaster $cell]
+        set physical [expr {$master eq "NULL" || [$master getType] ne "CORE" || [regexp {^(DECAP|FILLER|TAPCELL)} $cell]}]
+        dict set areas $cell [expr {$physical ? -1 : double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+    }
+    set area [dict get $areas $cell]
+    if {$area < 0} continue
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [lindex [split [get_full_name $inst] /] end]]} {
+        set hold_area [expr {$hold_area + $area}]
+        incr hold_count
+    }
+}
+set summary [format "flat %s %s: %d boundary rows, %d missed; setup WNS %s ps, hold WNS %.1f ps; %d hold buffers, %.2f%% of cell area" \
+    $mode $corner $rows $failures [shown $setup] $hold $hold_count [expr {100.0 * $hold_area / max($cell_area, 1e-9)}]]
+puts $report $summary
+close $report
+puts $summary
+if {$failures || $hold < 0 || ($judge_setup && $setup < 0)} {
+    exit 1
+}
