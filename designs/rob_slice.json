@@ -42,6 +42,7 @@
       "rtl/rob_csr_port.sv",
       "rtl/rob_regs.sv",
       "rtl/rob_regfile_128x64.sv",
+      "tb/models/fakeregfile_128x64.v",
       "rtl/rob_sync.sv",
       "rtl/rob_reset_sync.sv",
       "tb/rob_ref_pkg.sv",

@@ -68,13 +68,17 @@ set bank_row_west $east
 # vertically, they leave rows of 25 um and more above and below, which keep their taps.
 set link_width [microns [[[lindex $links 0] getMaster] getWidth]]
 set link_height [microns [[[lindex $links 0] getMaster] getHeight]]
-set link_y [expr {floor(($height - 2 * $link_height) / 2 / 0.048) * 0.048}]
+# A link macro's lowest pin lies 48 nm above its edge, inside the 72 nm that M4 keeps from
+# the wide obstruction of a macro abutting below, so the two rows stand 0.144 um apart.
+set link_gap 0.144
+set link_y [expr {floor(($height - 2 * $link_height - $link_gap) / 2 / 0.048) * 0.048}]
 lappend mouths $link_width [expr {$link_width + $channel}] $link_y
 foreach {left right} $links {
     place_macro -macro_name [$left getName] -location "0 $link_y" -orientation MY -exact
     place_macro -macro_name [$right getName] -location "[expr {$link_width + $channel}] $link_y" -orientation R0 -exact
-    set link_y [expr {$link_y + $link_height}]
+    set link_y [expr {$link_y + $link_height + $link_gap}]
 }
+set link_y [expr {$link_y - $link_gap}]
 lappend mouths $link_width [expr {$link_width + $channel}] $link_y
 set link_east [expr {2 * $link_width + $channel}]
 if {$bank_row_west - $link_east < 14} {

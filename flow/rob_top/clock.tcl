@@ -66,9 +66,9 @@ puts "clock: [llength $core_nets] core_clk nets and [llength $config_nets] cfg_c
 # clock gate and balance the gated registers with the rest. Leaves of up to 48 registers
 # and a 60 ps slew keep the gated branches to two levels.
 set tree_cells {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -clk_nets [concat [lrange $core_nets 1 end] [lrange $config_nets 1 end]] -max_skew 20 \
+clock_tree_synthesis -clk_nets [concat [lrange $core_nets 1 end] [lrange $config_nets 1 end]] {*}$::cts_skew_options(20) \
     -buf_list $tree_cells -sink_clustering_size 48 -max_slew 60
-clock_tree_synthesis -clk_nets [list [lindex $core_nets 0] [lindex $config_nets 0]] -max_skew 20 \
+clock_tree_synthesis -clk_nets [list [lindex $core_nets 0] [lindex $config_nets 0]] {*}$::cts_skew_options(20) \
     -buf_list $tree_cells -max_slew 60
 
 # Port budgets count from the mean arrival at the registers, which exists only now.

@@ -1,0 +1,28 @@
+source flow/rob_slice/setup.tcl
+source flow/common/abstract.tcl
+read_stage $::env(VIEW_STAGE)
+set views $build/views
+file mkdir $views
+
+# ABSTRACT
+# Written once, in the SS session. Every M6 track that the slice may use is closed, so the
+# reserved tracks show free.
+if {$::env(VIEW_CORNER) eq "ss"} {
+    write_abstract $views/rob_slice.lef
+}
+
+# TIMING VIEW
+# One corner a session, from the extracted routed slice with its propagated tree. The
+# constraints lose their driving cells, which the model would count into every arc.
+set source [open constraints/rob_slice.func.sdc]
+set text [read $source]
+close $source
+set copy [open $views/rob_slice.views_$::env(VIEW_CORNER).sdc w]
+puts $copy [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell}] \n]
+close $copy
+set ::clock_tree_built 1
+read_sdc $views/rob_slice.views_$::env(VIEW_CORNER).sdc
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_timing_model -library_name rob_slice_$::env(VIEW_CORNER) -cell_name rob_slice $views/rob_slice_$::env(VIEW_CORNER).lib
+puts [format "views: %s view from %s, setup WNS %.1f ps, hold WNS %.1f ps" $::env(VIEW_CORNER) $::env(VIEW_STAGE) [worst_slack -max] [worst_slack -min]]

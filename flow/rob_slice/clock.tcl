@@ -1,0 +1,72 @@
+source flow/common/two_corners.tcl
+source flow/rob_slice/setup.tcl
+source flow/common/clock_tools.tcl
+read_stage 3_place
+read_constraints func
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+# The clock is routed on M5 and M6, at a third of the resistance that the platform's
+# estimate assumes.
+set_wire_rc -clock -layer M5
+run_hook clock_start
+
+# SRAM CLOCK PINS
+# Left on the tree, the SRAMs would get a tree of their own, balanced to the registers.
+# They are taken off here and get a short branch of their own below.
+set srams [concat [insts_of_master fakeram_256x128] [insts_of_master fakeram7_256x32]]
+foreach sram $srams {
+    [$sram findITerm clk] disconnect
+}
+
+# REGISTER TREE
+# Every port register must stand within 30 ps of the mean, so the tree is bounded there.
+# Clock gates' branches are built and balanced with the rest.
+clock_tree_synthesis {*}$::cts_skew_options(30)
+estimate_parasitics -placement
+
+# SRAM CLOCKS
+# The SRAMs take their clock from a buffer at the clock pin, through one buffer for each
+# pair of facing clock pins, and so run 35 to 50 ps ahead of the registers at SS. That
+# covers part of the SRAMs' 55 ps hold and stays inside the 100 ps skew target. Hold
+# repair pads the rest.
+feed_sram_clocks $srams core_clk BUFx12f_ASAP7_75t_L 25
+detailed_placement
+estimate_parasitics -placement
+report_sram_clocks $srams
+
+# CONSTRAINTS WITH THE TREE
+# The port budgets count from the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_constraints func
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+run_hook clock_repair
+
+# SETUP REPAIR
+# LVT first. SLVT then goes only where LVT leaves a path short.
+repair_timing -setup -skip_last_gasp -setup_margin 10
+if {[worst_slack -max] < 0} {
+    allow_slvt
+    repair_timing -setup -setup_margin 10
+    set_dont_use $::env(PNR_DONT_USE)
+}
+
+# HOLD REPAIR
+# At SS and FF together. Hold buffers stay LVT, and their area is counted below against the
+# limit of 10% of the cell area.
+set hold_margin_ps 8
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
+detailed_placement
+check_placement
+global_connect
+
+puts [format "clock: SLVT %.1f%% of cells" [slvt_share]]
+puts [format "clock: hold buffers %.2f%% of cell area" [hold_buffer_share]]
+save_stage 4_cts
+
+# REPORTS
+estimate_parasitics -placement
+set stage_name 4_cts
+report_clock_skew > $build/reports/4_cts_skew.txt
+report_clock_latency > $build/reports/4_cts_latency.txt
+source flow/common/timing_report.tcl
+run_hook clock_end
