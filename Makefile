@@ -28,7 +28,7 @@ bench:
 # placed or synthesized. The three groups are independent and run side by side.
 ci: ci-top ci-slice ci-layout
 
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 ci-top:
 	signoff run signoff/rob_top.toml --only $(SIGNOFF_FUNCTION)

@@ -919,6 +919,11 @@ package rob_ref_pkg;
         fail($sformatf("cycle %0d: re-request for tag %0d carries page %011h pasid %05h, bound are %011h %05h", cycle,
                        tag_index, page, pasid, binding.page, binding.pasid));
 
+      // At most one translation of a tag is outstanding at the host.
+      if (binding.outstanding > 0)
+        fail($sformatf("cycle %0d: re-request for tag %0d while its translation is still outstanding at the host", cycle,
+                       tag_index));
+
       epoch_low = done.total();
       epoch_high = inval_accepts.total();
       epoch_offset = epoch - epoch_low[15:0];

@@ -9,8 +9,8 @@ module rob_tb;
   real  cfg_phase = 0.37;
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
-  logic core_rst_n;                   // no initial value, so that it falls at time zero
-  logic cfg_rst_n;
+  logic core_rst_n = 1'b1;            // falls before the first clock edge, see start_block
+  logic cfg_rst_n = 1'b1;
 
   // PORTS
   logic         req_valid = '0;
@@ -157,6 +157,16 @@ module rob_tb;
   int           iss_hold_faults = 0;
   int           rrq_hold_faults = 0;
   logic [95:0]  rrq_data_last = '0;
+
+  // OPEN OUTPUTS
+  bit iss_open_risen = 0;
+  bit rrq_open_risen = 0;
+
+  // ROUND-ROBIN WATCH
+  bit     fairness_on = 0;
+  longint slice_issues[SLICES] = '{default: 0};
+  longint stream_last_issue[STREAM_CODES] = '{default: -1};
+  int     fairness_worst = 1000;
 
   // STATISTICS
   longint     issues_seen = 0;
@@ -521,6 +531,31 @@ module rob_tb;
     return 1;
   endfunction
 
+  // ROUND ROBIN
+  // Between two reads of one stream, every other stream of its slice that
+  // still has requests queued issues once, give or take the few releases
+  // already on their way when the measurement starts.
+  function automatic void fairness_check(rob_request request);
+    int slice;
+    int busy;
+    longint gap;
+    slice = request.stream % SLICES;
+    slice_issues[slice]++;
+    busy = 0;
+    for (int stream = slice; stream < model.stream_count(); stream += SLICES)
+      if (stream != request.stream && model.streams[stream].entries.size() > 0)
+        busy++;
+    if (stream_last_issue[request.stream] >= 0) begin
+      gap = slice_issues[slice] - stream_last_issue[request.stream] - 1;
+      if (gap - busy < fairness_worst)
+        fairness_worst = int'(gap - busy);
+      if (gap < busy - 4)
+        error($sformatf("stream %0d issued again after %0d reads of its slice while %0d other streams of the slice wait",
+                        request.stream, gap, busy));
+    end
+    stream_last_issue[request.stream] = slice_issues[slice];
+  endfunction
+
   // CORE CYCLE
   // Outputs are sampled and inputs driven at the falling edge, so every
   // transfer belongs to the next rising edge, numbered now.
@@ -564,6 +599,20 @@ module rob_tb;
         core_in_reset = 1'b0;
     end
 
+    // OPEN OUTPUTS
+    // Once risen, iss_open and rrq_open stay high until the next core reset.
+    if (core_rst_n !== 1'b1) begin
+      iss_open_risen = 1'b0;
+      rrq_open_risen = 1'b0;
+    end else begin
+      if (iss_open_risen && iss_open !== 1'b1)
+        error($sformatf("cycle %0d: iss_open fell outside a core reset", now));
+      if (rrq_open_risen && rrq_open !== 1'b1)
+        error($sformatf("cycle %0d: rrq_open fell outside a core reset", now));
+      iss_open_risen = iss_open_seen;
+      rrq_open_risen = rrq_open_seen;
+    end
+
     // OUTPUT CHECKS
     if (started && !core_in_reset) begin
       if ($isunknown({req_ready, inv_ready, inv_done, rrq_valid, rrq_open, iss_valid, iss_open}))
@@ -600,6 +649,8 @@ module rob_tb;
         iss_credits_held--;
         issued = model.issue(iss_data, now);
         issues_seen++;
+        if (fairness_on && issued != null)
+          fairness_check(issued);
         if (iss_recycle)
           iss_owed++;
         if (now >= window_start && now < window_end)
@@ -1010,6 +1061,11 @@ module rob_tb;
   task automatic start_block();
     bit [31:0] config_value;
     rob_csr_command command;
+
+    // Both resets fall after time zero and before the first clock edge, so
+    // that the reset synchronizers see a falling edge whatever state they
+    // start in.
+    #(0.1);
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     run_cycles(10);
@@ -1266,7 +1322,119 @@ module rob_tb;
       hold_tag[tag] = 1'b0;
       run_cycles(90);
     end
+    drain();
+
+    // streams emptied beside streams with a backlog in the same slice
+    stream_isolation();
+
+    // every stream of every slice busy at once
+    prepare_tags(64, 8, -1);
+    csr_store(REG_CONTROL, 32'h1);
+    for (int round = 0; round < 4; round++)
+      for (int stream = 0; stream < model.stream_count(); stream++)
+        send(page_request(stream, 64 + (round * 3 + stream) % 8));
+    wait_sent();
+    run_cycles(100);
+    fairness_on = 1'b1;
+    csr_store(REG_CONTROL, 32'h0);
+    drain();
+    fairness_on = 1'b0;
+    $display("round robin: smallest margin between two reads of one stream %0d", fairness_worst);
+
+    // slices kept full while entries come free in scattered places
+    for (int slice = 0; slice < 3; slice++)
+      full_slice(slice, 100 + 40 * slice);
     end_checks();
+  endtask
+
+  // The slice's streams form twelve groups of four, each group behind one held
+  // tag. Each time the full slice stops the request port, one group's tag is
+  // let go, and the entries it frees, spread over the whole slice, are taken
+  // again at once by requests on a new held tag of the same group.
+  task automatic full_slice(int slice, int first_tag);
+    int group_tag[12];
+    bit group_bound[12];
+    int next_tag;
+    int sent;
+    int released;
+    int local_stream;
+    int group;
+    longint accepted_seen;
+    longint stalled_from;
+    next_tag = first_tag;
+    for (int g = 0; g < 12; g++) begin
+      group_tag[g] = next_tag++;
+      group_bound[g] = 1'b0;
+      hold_tag[group_tag[g]] = 1'b1;
+    end
+    sent = 0;
+    released = 0;
+    accepted_seen = model.accepted_total;
+    stalled_from = cycle;
+    while (released < 12) begin
+      @(posedge core_clk);
+      if (model.accepted_total != accepted_seen) begin
+        accepted_seen = model.accepted_total;
+        stalled_from = cycle;
+      end
+      while (request_queue.size() < 4) begin
+        local_stream = sent % model.streams_per_slice;
+        group = local_stream % 12;
+        if (!group_bound[group]) begin
+          send(bind_request(SLICES * local_stream + slice, group_tag[group], fresh_page(), 20'h00015));
+          group_bound[group] = 1'b1;
+        end else
+          send(page_request(SLICES * local_stream + slice, group_tag[group]));
+        sent++;
+      end
+      if (cycle - stalled_from > 60) begin
+        stalled_from = cycle;
+        group = released % 12;
+        hold_tag[group_tag[group]] = 1'b0;
+        group_tag[group] = next_tag++;
+        group_bound[group] = 1'b0;
+        hold_tag[group_tag[group]] = 1'b1;
+        released++;
+      end
+    end
+    for (int g = 0; g < 12; g++)
+      hold_tag[group_tag[g]] = 1'b0;
+    drain();
+  endtask
+
+  // Streams whose local number has an even count of ones keep a backlog behind
+  // held tags while every other stream is emptied and refilled, so that each
+  // emptied stream differs from some backlogged one in a single bit.
+  function automatic bit even_ones(int stream);
+    return ($countones(stream / SLICES) % 2) == 0;
+  endfunction
+
+  task automatic stream_isolation();
+    int held;
+    prepare_tags(80, 2, -1);
+    held = 0;
+    for (int stream = 0; stream < model.stream_count(); stream++)
+      if (even_ones(stream))
+        for (int i = 0; i < 2; i++) begin
+          if (held < 3) begin
+            hold_tag[84 + held] = 1'b1;
+            send(bind_request(stream, 84 + held, fresh_page(), 20'h00012));
+            held++;
+          end else
+            send(page_request(stream, 84 + stream % 3));
+        end
+    for (int stream = 0; stream < model.stream_count(); stream++)
+      if (!even_ones(stream))
+        send(page_request(stream, 80));
+    wait_sent();
+    run_cycles(200);
+    for (int stream = 0; stream < model.stream_count(); stream++)
+      send(page_request(stream, 81));
+    wait_sent();
+    run_cycles(100);
+    for (int k = 0; k < 3; k++)
+      hold_tag[84 + k] = 1'b0;
+    drain();
   endtask
 
   // TEST: CREDITS
@@ -1409,6 +1577,25 @@ module rob_tb;
       send(page_request(14, 79));
     drain();
 
+    // a bind faulted at the request port, bound again for another page one to
+    // four cycles after its held completion has come in
+    for (int delay = 1; delay <= 4; delay++) begin
+      request = bind_request(20 + delay, 90 + delay, fresh_page(), 20'h00012);
+      request.va[56] = 1'b1;
+      hold_tag[90 + delay] = 1'b1;
+      send(request);
+      wait_issued(request);
+      run_cycles(20);
+      hold_tag[90 + delay] = 1'b0;
+      while (translation_owed(90 + delay))
+        @(posedge core_clk);
+      run_cycles(delay - 1);
+      send(bind_request(24 + delay, 90 + delay, fresh_page(), 20'h00013));
+      for (int i = 0; i < 3; i++)
+        send(page_request(24 + delay, 90 + delay));
+      drain();
+    end
+
     // streams without a slot
     drops_sent = 0;
     foreach (drop_offsets[i]) begin
@@ -1433,6 +1620,16 @@ module rob_tb;
     end_checks();
   endtask
 
+  function automatic bit translation_owed(int tag);
+    foreach (completion_queue[i])
+      if (completion_queue[i].tag == tag)
+        return 1'b1;
+    foreach (model.host_requests[i])
+      if (model.host_requests[i].tag == tag)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic rob_translation make_stray(int tag);
     rob_host_request ask;
     ask = new();
@@ -1452,6 +1649,19 @@ module rob_tb;
     int purge_offsets[16] = '{-3, -1, 0, 1, 2, 3, 4, 6, 9, 14, 22, 35, 56, 90, 140, 200};
     start_block();
     sweep_registers(40);
+
+    // every tag bound and used by one to three requests, in rising and then in
+    // falling tag order, and bound once more, so that each waiter count has to
+    // return to zero on its own whichever other tag issues after it
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < TAGS; i++) begin
+        tag = round == 1 ? TAGS - 1 - i : i;
+        send(bind_request((tag * 5 + round) % model.stream_count(), tag, fresh_page(), engine_pasid_pick()));
+        for (int j = 0; j < (round < 2 ? (tag + round) % 3 : 0); j++)
+          send(page_request((tag + 7 * j + 1) % model.stream_count(), tag));
+      end
+      drain();
+    end
 
     // tags bound again for new pages as soon as the engine may
     for (int round = 0; round < 4; round++)
@@ -1522,6 +1732,32 @@ module rob_tb;
       error("waiter issued before its ordered stream's untranslated head");
     hold_tag[116] = 1'b0;
     drain();
+
+    // a request accepted in the cycles around its tag's completion, on an
+    // empty stream and on a stream where it comes into the window by a refill
+    prepare_tags(219, 1, 95);
+    for (int k = 0; k < 24; k++) begin
+      tag = 220 + k % 12;
+      hold_tag[tag] = 1'b1;
+      send(bind_request(64 + k % 12, tag, fresh_page(), 20'h00010));
+      wait_sent();
+      run_cycles(30);
+      if (k >= 12)
+        for (int i = 0; i < 2; i++)
+          send(page_request(80 + k % 12, 219));
+      request = page_request(80 + k % 12, tag);
+      if (k % 12 < 6) begin
+        send(request);
+        run_cycles(6 - k % 12);
+        hold_tag[tag] = 1'b0;
+      end else begin
+        hold_tag[tag] = 1'b0;
+        run_cycles(k % 12 - 6);
+        send(request);
+      end
+      wait_issued(request);
+      drain();
+    end
 
     // the waiter count cap
     hold_tag[120] = 1'b1;
@@ -1609,6 +1845,26 @@ module rob_tb;
       drain();
     end
 
+    // completions delivered two cycles apart over a walk that covers their
+    // tags, one tag per walker position, so that one completion meets the
+    // compare of its own tag whatever position the walk starts from
+    for (int round = 0; round < 2; round++) begin
+      for (tag = 0; tag < 128; tag++) begin
+        hold_tag[tag] = 1'b1;
+        send(bind_request(tag, tag, {12'h000, 32'h0020_0000 + 32'(tag)}, 20'h00016));
+      end
+      wait_sent();
+      run_cycles(60);
+      invalidate(44'd0, 20'h00016, 32'hFFFF_FFFF);
+      wait_sent();
+      run_cycles(round);
+      for (tag = 0; tag < 128; tag++) begin
+        hold_tag[tag] = 1'b0;
+        run_cycles(2);
+      end
+      drain();
+    end
+
     // invalidations that match nothing during traffic
     traffic_active = 32;
     traffic_limit = 1500;
@@ -1634,11 +1890,14 @@ module rob_tb;
     iss_starve = 1'b0;
     drain();
 
-    // rewinds on ordered streams with several entries in flight
+    // rewinds with several entries in flight on an ordered and a relaxed
+    // stream of every slice
+    for (int stream = 104; stream < 108; stream++)
+      csr_store(12'(stream), 32'h3);
     prepare_tags(156, 4, -1);
     exhaust_issue_credits(99, 159);
-    for (int i = 0; i < 24; i++)
-      send(page_request(100 + i % 3, 156 + i % 4));
+    for (int i = 0; i < 48; i++)
+      send(page_request(100 + i % 8, 156 + (i / 8 + i) % 4));
     run_cycles(150);
     invalidate_tag(157);
     wait_invalidations(400);
@@ -1857,17 +2116,19 @@ module rob_tb;
     // reset values, CONFIG as the specification gives it
     csr_expect(REG_CONFIG, CONFIG_VALUE, "CONFIG");
     for (int stream = 0; stream <= REG_ATTR_LAST; stream++)
-      csr_check(12'(stream), 1'b1);
+      if (stream % 3 == 0 && stream < model.stream_count() || stream % 37 == 1 || stream == REG_ATTR_LAST)
+        csr_check(12'(stream), 1'b1);
     for (int reg_address = REG_ID; reg_address <= REG_SCRATCH; reg_address++)
       csr_check(12'(reg_address), 1'b1);
 
-    // attribute write and read back on every third stream, which reaches every
-    // slice and every local stream bit, and on some streams without a slot
+    // attribute write on every stream, each to a relaxed value other than its
+    // reset value, and on some streams without a slot. A third is read back
+    // here, and the relaxed passes at the end show every write by behaviour.
     for (int stream = 0; stream <= REG_ATTR_LAST; stream++)
-      if (stream % 3 == 0 && stream < model.stream_count() || stream % 37 == 1 || stream == REG_ATTR_LAST)
-        csr_store(12'(stream), stream % 5 == 0 ? 32'hFFFF_FFFC : 32'(rng.word()));
+      if (stream < model.stream_count() || stream % 37 == 1 || stream == REG_ATTR_LAST)
+        csr_store(12'(stream), {rng.word() & 32'hFFFF_FFFC, 1'b1, stream % 8 != 5});
     for (int stream = 0; stream <= REG_ATTR_LAST; stream++)
-      if (stream % 3 == 0 && stream < model.stream_count() || stream % 37 == 1 || stream == REG_ATTR_LAST)
+      if (stream % 3 == 1 && stream < model.stream_count() || stream % 37 == 1 || stream == REG_ATTR_LAST)
         csr_check(12'(stream));
     for (int stream = 0; stream < 20; stream++)
       csr_store(12'(stream), 32'h1);
@@ -1984,7 +2245,49 @@ module rob_tb;
     csr_store(REG_CONTROL, 32'h0);
     csr_check(REG_CONTROL);
     drain();
+
+    // every stream relaxed, each passing an untranslated head twice over
+    for (int stream = 0; stream < model.stream_count(); stream++)
+      if (stream < 20 || stream % 8 == 5)
+        csr_store(12'(stream), 32'h3);
+    for (int round = 0; round < 2; round++)
+      relaxed_pass(23 + 2 * round);
     end_checks();
+  endtask
+
+  // Each stream gets a head on a held tag and a second request on a
+  // translated one. The seconds issue, the heads wait, and nothing is rewound,
+  // since no invalidation comes.
+  task automatic relaxed_pass(int held);
+    rob_request heads[$];
+    rob_request seconds[$];
+    rob_request request;
+    csr_store(REG_REWIND_COUNT, 32'd0);
+    for (int k = 0; k < 2; k++)
+      hold_tag[held + k] = 1'b1;
+    for (int stream = 0; stream < model.stream_count(); stream++) begin
+      if (stream < 2)
+        request = bind_request(stream, held + stream, fresh_page(), 20'h00010);
+      else
+        request = page_request(stream, held + stream % 2);
+      heads.push_back(request);
+      send(request);
+      request = page_request(stream, 30 + stream % 6);
+      seconds.push_back(request);
+      send(request);
+    end
+    wait_sent();
+    run_cycles(300);
+    foreach (seconds[i])
+      if (!seconds[i].issued)
+        error($sformatf("relaxed stream %0d did not pass its untranslated head", seconds[i].stream));
+    foreach (heads[i])
+      if (heads[i].issued)
+        error($sformatf("relaxed stream %0d issued a head whose tag is held", heads[i].stream));
+    csr_expect(REG_REWIND_COUNT, 32'd0, "rewinds without an invalidation");
+    for (int k = 0; k < 2; k++)
+      hold_tag[held + k] = 1'b0;
+    drain();
   endtask
 
   // TEST: STRESS
@@ -2033,8 +2336,6 @@ module rob_tb;
 
   // MAIN
   initial begin
-    core_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
     req_valid = 1'b0;
     req_data = '0;
     cpl_valid = 1'b0;
