@@ -98,7 +98,7 @@ foreach pin $sinks {
     $pin disconnect
 }
 set port_box [$port getBBox]
-set feed_buffer [add_buffer htree_feed $root_cell [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {[$port_box yMin] - [dbu 1.0]}]]
+set feed_buffer [add_buffer htree_feed_buffer $root_cell [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {[$port_box yMin] - [dbu 1.0]}]]
 [$feed_buffer findITerm A] connect $clock_net
 set feed [odb::dbNet_create [block] htree_feed]
 $feed setSigType CLOCK
