@@ -11,7 +11,7 @@ BUILD := build
 -include scripts/checks.mk
 -include model/Makefile.model
 
-.PHONY: help ci ci-top ci-slice ci-layout bench gate-slice signoff-function clean
+.PHONY: help ci ci-top ci-slice ci-layout signoff bench gate-slice signoff-function clean
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -50,6 +50,28 @@ gate-slice: build/rob_slice/3_place.odb
 	done
 	CELL_LIBS="$(CORNER_LIBS_ss)" MACRO_LIBS="$(call macro_libs,$(SLICE_MACROS))" PNR=$(PNR) \
 		bash tests/cases/placement_gate_unmatched.sh
+
+# SIGN-OFF
+# Both levels from RTL to GDS, the sign-off command at each level, flat timing, the clock
+# report and the own checks on the final layouts. Every step runs, and the target fails at
+# the end if any of them failed.
+SIGNOFF_STEPS := \
+	"$(MAKE) gds-slice views-slice" \
+	"signoff run signoff/rob_slice.toml" \
+	"$(MAKE) gds-top" \
+	"signoff run signoff/rob_top.toml" \
+	"$(MAKE) flat-timing clock-report" \
+	"$(MAKE) CHECK_STAGE=6_final hold-share vt-share utilization" \
+	"$(MAKE) CHECK_STAGE=6_final scan-shift" \
+	"$(MAKE) xcheck check-bad-inputs"
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "== $$step"; \
+		$$step || failed="$$failed; $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF STEPS FAILED$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/*

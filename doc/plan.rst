@@ -512,8 +512,9 @@ reservation (0.192 um) in the same place in every copy, mirrored or not.
 With the cell area of the first synthesis, scan flip-flops included
 (4,811.7 um2), the same steps give (7,022.4 + 4,811.7) / 0.54 = 21,915 um2 and
 a slice of 150.34 x 146.88 um, 55% filled after placement (trial netlist,
-run 5). The floorplan script computes the outline from the synthesized netlist,
-so these figures follow the RTL until it is frozen.
+run 5). The floorplan script computes the outline from the synthesized netlist.
+The RTL is frozen at this netlist, so these are the slice outline figures of the
+frozen design.
 
 The spine must take the top's cells, the table macros and the hold cells on
 the slice boundary. For the top's cells we use the slice's average cell area,
@@ -544,7 +545,9 @@ the slice boundary. For the top's cells we use the slice's average cell area,
 The first synthesis of the top gave 5,484 um2 of cells, well above the
 2,352 um2 above. Sized at 60% with the table macros, the spine of the trial
 floorplan is 41.47 um wide, the die 342.14 x 302.40 um (aspect 1.13, inside
-the 1:1 to 1.2:1 band) and the channel 8.64 um (trial netlist, run 5).
+the 1:1 to 1.2:1 band) and the channel 8.64 um (trial netlist, run 5). The
+routed top keeps this outline, so the die of the frozen design is
+342.144 x 302.400 um, or 103,464 um2.
 
 We give the spine 35 um rather than 22 um. Every slice port wire (960) and
 every top port wire (712) ends there, the clock trunk runs along it, and the

@@ -69,3 +69,53 @@ of the runs are the other files of this folder.
      - not routed
      - as trial 5
      - Placement gate
+   * - slice 6
+     - slice
+     - detailed route
+     - not read
+     - 0
+     - not read
+     - 25 edges
+     - 2
+     - not read
+     - Slice back end
+   * - slice 8
+     - slice
+     - ECO by mode
+     - +40.2
+     - 0
+     - +9.2 func, +6.1 shift
+     - 0 over tracks
+     - 0
+     - not read
+     - Slice back end
+   * - slice 10
+     - slice
+     - whole sign-off
+     - +48.6
+     - 0
+     - +9.2 func, +6.1 shift (FF)
+     - 0 edges
+     - 0
+     - 5,143
+     - Slice back end
+   * - top 7
+     - top
+     - global route
+     - not read
+     - not read
+     - not read
+     - none over tracks
+     - not routed
+     - not read
+     - Top back end
+   * - top 12
+     - top
+     - GDS, flat timing
+     - +38.7 (top), -68.0 (flat)
+     - 0
+     - +3.9 (top), -19.6 (flat) at FF
+     - none over tracks
+     - 2,452
+     - 7,807
+     - Top back end
