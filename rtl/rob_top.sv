@@ -167,11 +167,14 @@ module rob_top #(
     .reset_out_n (cfg_reset_n)
   );
 
-  // The slice reset is registered at both ends like every slice port, so the
-  // slices leave reset two cycles after the top. The ports open after them.
-  always_ff @(posedge core_clk) begin
-    slice_reset_n <= core_reset_n;
-  end
+  // The slices take their reset from a synchronizer of their own. A plain
+  // register here would hold a random value until the first clock edge, and the
+  // raw reset now clears the slices at once, as it clears the top.
+  rob_reset_sync u_slice_reset (
+    .clk         (core_clk),
+    .reset_in_n  (core_rst_n),
+    .reset_out_n (slice_reset_n)
+  );
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n)
