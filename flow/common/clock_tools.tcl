@@ -21,12 +21,12 @@ proc mean_register_arrival {} {
 # SRAMs whose clock pins lie within reach of each other share a buffer, placed among their
 # pins. These buffers hang on a root buffer of their own at the clock pin, so their clock
 # skips the register tree and adds one pin to the port's load.
-proc feed_sram_clocks {srams clock buffer reach_um} {
-    set port [[block] findBTerm $clock]
+proc feed_sram_clocks {srams source buffer reach_um} {
+    set port [[block] findBTerm core_clk]
     set root [odb::dbInst_create [block] [[ord::get_db] findMaster $buffer] sram_clock_root_buffer]
     set feed [odb::dbNet_create [block] sram_clock_root]
     $feed setSigType CLOCK
-    [$root findITerm A] connect [$port getNet]
+    [$root findITerm A] connect $source
     [$root findITerm Y] connect $feed
     set pin_box [[lindex [$port getBPins] 0] getBBox]
     $root setLocation [$pin_box xMin] [expr {[$pin_box yMin] - [dbu 2.0]}]

@@ -17,6 +17,32 @@ foreach sram $srams {
     [$sram findITerm clk] disconnect
 }
 
+# CLOCK ROOT DELAY
+# The top's own tree below its H-tree tap is about 160 ps longer at SS than this tree, so
+# the slice's clock waits in a chain of buffers at its pin. That keeps the skew between the
+# two levels inside the target, with the SRAMs still fed ahead of the registers.
+set root_delay_cells 5
+set port [[block] findBTerm core_clk]
+set port_net [$port getNet]
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set sinks [$port_net getITerms]
+set delayed $port_net
+for {set index 1} {$index <= $root_delay_cells} {incr index} {
+    set cell [odb::dbInst_create [block] $chain_master clock_delay_${index}_buffer]
+    set net [odb::dbNet_create [block] clock_delay_$index]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $delayed
+    [$cell findITerm Y] connect $net
+    $cell setLocation [$pin_box xMin] [expr {[$pin_box yMin] + [dbu [expr {2.0 + 1.0 * $index}]]}]
+    $cell setPlacementStatus PLACED
+    set delayed $net
+}
+foreach pin $sinks {
+    $pin disconnect
+    $pin connect $delayed
+}
+
 # REGISTER TREE
 # Every port register must stand within 30 ps of the mean, so the tree is bounded there.
 # Clock gates' branches are built and balanced with the rest.
@@ -28,7 +54,7 @@ estimate_parasitics -placement
 # pair of facing clock pins, and so run 35 to 50 ps ahead of the registers at SS. That
 # covers part of the SRAMs' 55 ps hold and stays inside the 100 ps skew target. Hold
 # repair pads the rest.
-feed_sram_clocks $srams core_clk BUFx12f_ASAP7_75t_L 25
+feed_sram_clocks $srams $delayed BUFx12f_ASAP7_75t_L 25
 detailed_placement
 estimate_parasitics -placement
 report_sram_clocks $srams
