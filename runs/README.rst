@@ -119,3 +119,23 @@ of the runs are the other files of this folder.
      - 2,452
      - 7,807
      - Top back end
+   * - slice 11
+     - slice
+     - final, root delay
+     - +44.3
+     - 0
+     - +9.4 (FF)
+     - 0 edges
+     - 0
+     - not read
+     - Slice back end
+   * - top 13
+     - top
+     - GDS, flat timing
+     - +16.3 (flat)
+     - 0
+     - +2.2 (flat, FF)
+     - none over tracks
+     - 2,398
+     - not read
+     - Top back end

@@ -99,3 +99,13 @@ the final netlist alike. The top's assertion ``no_beat_beyond_credit`` fires
 while the top's synchronized reset is still random. The bench now drops both
 resets after time zero, so that the reset synchronizers see an edge, and the
 check has not been run again since.
+
+Run 11: clock root delay
+------------------------
+
+The slice's tree now starts behind five BUFx4 cells at the clock pin (top
+back end, run 13). The register mean moved from about 130 ps to 313 ps from
+the pin before routing, the SRAMs stay 40 to 55 ps ahead of it, and the final
+slice meets setup by 44.3 ps and hold by 27.5 ps (SS) and 9.4 ps (FF), with
+1.18% hold buffers and 6.0% SLVT cells. The whole sign-off of this layout was
+started at the end of the pass and its result is not part of this record.
