@@ -54,7 +54,10 @@ set_input_delay {*}$outside -max $outside_ps [get_ports done_*]
 set_input_delay {*}$outside -min $hold_delay_ps [get_ports done_*]
 
 # stream attribute bus
-set_input_delay {*}$outside -max $outside_ps [get_ports {reg_valid reg_write reg_stream[*] reg_wdata[*]}]
+# The bus is launched next to the control port at the north end of the spine and crosses
+# a whole slice row to reach the south slices, so it keeps 100 ps more outside. Each bit
+# meets a register at the pin, so the slice needs little of the cycle.
+set_input_delay {*}$outside -max [expr {$outside_ps + 100}] [get_ports {reg_valid reg_write reg_stream[*] reg_wdata[*]}]
 set_input_delay {*}$outside -min $hold_delay_ps [get_ports {reg_valid reg_write reg_stream[*] reg_wdata[*]}]
 set_output_delay {*}$outside -max $outside_ps [get_ports reg_rdata[*]]
 set_output_delay {*}$outside -min 0 [get_ports reg_rdata[*]]
@@ -63,8 +66,10 @@ set_output_delay {*}$outside -min 0 [get_ports reg_rdata[*]]
 set_input_delay {*}$outside -max $outside_ps [get_ports core_rst_n]
 set_input_delay {*}$outside -min $hold_delay_ps [get_ports core_rst_n]
 
-# scan chains, registered in the spine like the data ports
+# scan chains
+# No spine register stands between the top's scan pins and these ports, so no hold delay
+# is counted on them.
 set_input_delay {*}$outside -max $outside_ps [get_ports scan_in[*]]
-set_input_delay {*}$outside -min $hold_delay_ps [get_ports scan_in[*]]
+set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$outside -max $outside_ps [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

@@ -83,14 +83,14 @@ set_output_delay {*}$config -min 0 [get_ports {csr_ack csr_rdata[*]}]
 
 # scan chains, south: bits 0 to 18 shift on core_clk and bit 19 on cfg_clk
 # No spine register stands between these pins and the slices' scan ports, so they keep
-# 400 ps outside and leave the rest of the cycle to the wire across the die.
+# 300 ps outside and leave the rest of the cycle to the wire across the die.
 for {set bit 0} {$bit < 19} {incr bit} {
     lappend core_scan_in scan_in\[$bit\]
     lappend core_scan_out scan_out\[$bit\]
 }
-set_input_delay {*}$core -max 400 [get_ports $core_scan_in]
+set_input_delay {*}$core -max 300 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 400 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 300 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$config -max 2000 [get_ports {scan_in[19]}]
 set_input_delay {*}$config -min 0 [get_ports {scan_in[19]}]

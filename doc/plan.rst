@@ -864,8 +864,18 @@ Every input is driven by a register or a hold-delay buffer in the spine, so the 
 assumes a BUFx4 driver. Every output drives up to 50 um of spine wire and one register or
 buffer pin, 10 fF. The clock pin is driven by the last H-tree buffer, taken as a BUFx8.
 
-In shift mode the scan ports see the top's pins through no spine register, and every port
-gets 60% of the 10 ns shift period outside, with no minimum delay.
+Two groups of ports differ from this:
+
+- The stream attribute bus (``reg_valid``, ``reg_write``, ``reg_stream``, ``reg_wdata``)
+  is launched at the north end of the spine, next to the control port, and must cross a
+  whole slice row to reach the south slices. It gets 700 ps outside. Each bit meets a
+  register at the slice pin, so 270 ps inside is ample.
+- The scan ports see the top's scan pins through no spine register. In functional mode
+  the top gives its scan pins 300 ps outside the die, and the wire across the die takes
+  up to about 290 ps, so the slice keeps 600 ps outside with a minimum of 0 ps.
+
+In shift mode every port gets 60% of the 10 ns shift period outside, with no minimum
+delay.
 
 Verification
 ------------

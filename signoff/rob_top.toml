@@ -28,8 +28,8 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "*"
