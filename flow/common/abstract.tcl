@@ -63,7 +63,8 @@ proc write_abstract {file} {
             puts $out [format "    LAYER %s ;\n      RECT 0 0 %.3f %.3f ;" $layer $width $height]
             continue
         }
-        set spacing [microns [[[[ord::get_db] getTech] findLayer $layer] getSpacing]]
+        # The strips between pins are wide metal, which keeps its wider spacing from a wire.
+        set spacing [microns [[[[ord::get_db] getTech] findLayer $layer] getSpacing [dbu $strip]]]
         puts $out [format "    LAYER %s ;\n      RECT 0 0 %.3f %.3f ;" $layer [expr {$width - $strip}] $height]
         foreach gap [open_gaps [dict get $edge_pins $layer] $spacing $height] {
             puts $out [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {$width - $strip}] [lindex $gap 0] $width [lindex $gap 1]]
