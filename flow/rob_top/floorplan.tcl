@@ -63,6 +63,14 @@ foreach table $tables {
     set table_y [expr {$table_y + $table_height}]
 }
 
+# Each macro has 210 pins on one long edge, every third M4 track. Cells that abut that
+# edge leave the router too few tracks to bring the pins out, so a strip along it stays
+# free of cells.
+set pin_strip 2.0
+set column_low [expr {$table_y - 4 * $table_height}]
+create_blockage -region "[expr {$table_x - $pin_strip}] $column_low $table_x $table_y"
+create_blockage -region "[expr {$table_x + $table_width}] $column_low [expr {$table_x + $table_width + $pin_strip}] $table_y"
+
 # ROWS AND TAPS
 set halo 2.0
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
@@ -144,14 +152,38 @@ set east_ports [ports_matching {cpl_valid cpl_data* inv_valid inv_data* inv_read
 place_on_tracks $west_ports $west_tracks [expr {$pin_length / 2}]
 place_on_tracks $east_ports $east_tracks [expr {$width - $pin_length / 2}]
 
+# POWER
+# The grid comes before the north and south pins, which must keep clear of its straps.
+source flow/rob_top/pdn.tcl
+
+# The M5 and M7 straps run to the die's north and south edges. A pin beside one was left
+# shorted to it by the router, so a pin keeps 0.2 um from every strap end.
+set keep_clear 0.2
+set die_top [[[block] getDieArea] yMax]
+set excluded {}
+foreach net {VDD VSS} {
+    foreach wire [[[block] findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ni {M5 M7}} continue
+            set x0 [format %.3f [expr {[microns [$box xMin]] - $keep_clear}]]
+            set x1 [format %.3f [expr {[microns [$box xMax]] + $keep_clear}]]
+            if {$x1 < $spine_west || $x0 > $spine_east} continue
+            if {[$box yMax] > $die_top - [dbu 1.0]} {
+                lappend excluded -exclude top:$x0-$x1
+            }
+            if {[$box yMin] < [dbu 1.0]} {
+                lappend excluded -exclude bottom:$x0-$x1
+            }
+        }
+    }
+}
+
 set north_ports [ports_matching {core_clk cfg_clk core_rst_n cfg_rst_n csr_*}]
 set south_ports [ports_matching {scan_*}]
 set_io_pin_constraint -pin_names $north_ports -region top:[expr {$spine_west + 1}]-[expr {$spine_east - 1}]
 set_io_pin_constraint -pin_names $south_ports -region bottom:[expr {$spine_west + 1}]-[expr {$spine_east - 1}]
-place_pins -hor_layers M6 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
-
-# POWER
-source flow/rob_top/pdn.tcl
+place_pins -hor_layers M6 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks {*}$excluded
+puts "floorplan: [expr {[llength $excluded] / 2}] strap ends kept clear of pins"
 
 # SCAN
 source flow/common/scan_swap.tcl

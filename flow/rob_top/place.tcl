@@ -20,6 +20,40 @@ global_placement -density $density -timing_driven
 # scan_en is held by case analysis in functional mode, so its tree is built on request.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# PORT BUFFERS
+# The west and east pins sit on M6 tracks over the slices, where no cell can stand. Left
+# to legalization, their buffers crowd the ends of the channel between the slice rows.
+# Each one moves to the spine's edge on its pin's track instead, so that its wire runs
+# straight along that track to the pin.
+set die_middle [[[block] getDieArea] xCenter]
+set spine_west 0
+set spine_east [[[block] getDieArea] xMax]
+foreach slice [insts_of_master rob_slice] {
+    set box [$slice getBBox]
+    if {[$box xMax] < $die_middle} {
+        set spine_west [expr {max($spine_west, [$box xMax])}]
+    } else {
+        set spine_east [expr {min($spine_east, [$box xMin])}]
+    }
+}
+set edge_margin [dbu 1.0]
+set moved 0
+foreach port [[block] getBTerms] {
+    set pin [lindex [$port getBPins] 0]
+    if {$pin eq "" || [$port getSigType] ne "SIGNAL"} continue
+    set pin_x [[$pin getBBox] xCenter]
+    set pin_y [[$pin getBBox] yCenter]
+    if {$pin_x > $spine_west && $pin_x < $spine_east} continue
+    foreach term [[$port getNet] getITerms] {
+        set buffer [$term getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} continue
+        set x [expr {$pin_x < $spine_west ? $spine_west + $edge_margin : $spine_east - $edge_margin - [[$buffer getMaster] getWidth]}]
+        $buffer setLocation $x $pin_y
+        incr moved
+    }
+}
+puts "placement: $moved port buffers moved to the spine's edges"
 repair_design -case_ports
 run_hook place_repair
 
