@@ -67,9 +67,10 @@ set_input_delay {*}$outside -max $outside_ps [get_ports core_rst_n]
 set_input_delay {*}$outside -min $hold_delay_ps [get_ports core_rst_n]
 
 # scan chains
-# No spine register stands between the top's scan pins and these ports, so no hold delay
-# is counted on them.
-set_input_delay {*}$outside -max $outside_ps [get_ports scan_in[*]]
+# No spine register stands between the top's scan pins and these ports. The wire runs
+# across the die from the south edge, so the ports keep 150 ps more outside, and no hold
+# delay is counted on them.
+set_input_delay {*}$outside -max [expr {$outside_ps + 150}] [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$outside -max $outside_ps [get_ports scan_out[*]]
+set_output_delay {*}$outside -max [expr {$outside_ps + 150}] [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

@@ -871,8 +871,10 @@ Two groups of ports differ from this:
   whole slice row to reach the south slices. It gets 700 ps outside. Each bit meets a
   register at the slice pin, so 270 ps inside is ample.
 - The scan ports see the top's scan pins through no spine register. In functional mode
-  the top gives its scan pins 300 ps outside the die, and the wire across the die takes
-  up to about 290 ps, so the slice keeps 600 ps outside with a minimum of 0 ps.
+  the top gives its scan pins 300 ps outside the die, and the wire from the south edge to
+  the north slices took up to 396 ps in top run 14, since nothing in the top asks it to
+  be faster. The slice keeps 750 ps outside, with a minimum of 0 ps, and 220 ps inside
+  for the chain's first or last flip-flop.
 
 In shift mode every port gets 60% of the 10 ns shift period outside, with no minimum
 delay.
