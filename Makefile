@@ -4,6 +4,17 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 BUILD := build
 
+# CONTENT STAMPS
+# A stage depends on the checksums of the files that it reads. A checksum is taken again
+# whenever its file is newer, but its file is rewritten only when the content has changed,
+# so a stage is redone when what it reads changes, not when a file is merely newer.
+SUMS := $(BUILD)/.sums
+sums = $(patsubst %,$(SUMS)/%.sum,$(1))
+$(SUMS)/%.sum: %
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 -include tools/tools.mk
 -include flow/Makefile.flow
 -include flow/slice_back.mk
@@ -53,25 +64,34 @@ gate-slice: build/rob_slice/3_place.odb
 
 # SIGN-OFF
 # Both levels from RTL to GDS, the sign-off command at each level, flat timing, the clock
-# report and the own checks on the final layouts. Every step runs, and the target fails at
-# the end if any of them failed.
-SIGNOFF_STEPS := \
-	"$(MAKE) gds-slice views-slice" \
-	"signoff run signoff/rob_slice.toml" \
+# report, the own checks on the final layouts and the hand-off views. The slice's sign-off
+# runs beside the top's layout, which needs only the slice's GDS and views, and the top's
+# sign-off runs last, since it reads the slice's result. Every step runs, and the target
+# fails at the end if any of them failed.
+SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
+SIGNOFF_SLICE_STEPS := \
+	"signoff run signoff/rob_slice.toml -j 8"
+SIGNOFF_TOP_STEPS := \
 	"$(MAKE) gds-top" \
-	"signoff run signoff/rob_top.toml" \
 	"$(MAKE) flat-timing clock-report" \
 	"$(MAKE) CHECK_STAGE=6_final hold-share vt-share utilization" \
 	"$(MAKE) CHECK_STAGE=6_final scan-shift" \
-	"$(MAKE) xcheck check-bad-inputs"
+	"$(MAKE) xcheck check-bad-inputs" \
+	"$(MAKE) handoff"
+
+# $(1) steps, each quoted
+run_steps = for step in $(1); do echo "== $$step"; $$step || echo "$$step" >> $(SIGNOFF_FAILED); done
 
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-		echo "== $$step"; \
-		$$step || failed="$$failed; $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "SIGN-OFF STEPS FAILED$$failed"; exit 1; fi
+	mkdir -p $(BUILD)
+	rm -f $(SIGNOFF_FAILED)
+	$(call run_steps,"$(MAKE) gds-slice views-slice")
+	{ $(call run_steps,$(SIGNOFF_SLICE_STEPS)); } > $(BUILD)/signoff_slice.log 2>&1 & \
+	$(call run_steps,$(SIGNOFF_TOP_STEPS)); \
+	wait; \
+	cat $(BUILD)/signoff_slice.log
+	$(call run_steps,"signoff run signoff/rob_top.toml")
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "SIGN-OFF STEPS FAILED:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/*

@@ -25,28 +25,28 @@ STAGE_COMMON := flow/common/setup.tcl flow/common/two_corners.tcl flow/common/cl
 .PHONY: cts-slice route-slice eco-slice final-slice gds-slice views-slice signoff-slice slice-route-picture
 
 cts-slice: $(SLICE)/4_cts.odb
-$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb flow/rob_slice/clock.tcl flow/common/timing_report.tcl $(STAGE_COMMON)
+$(SLICE)/4_cts.odb: $(call sums,$(SLICE)/3_place.odb flow/rob_slice/clock.tcl flow/common/timing_report.tcl $(STAGE_COMMON))
 	$(call slice_stage,clock,clock)
 
 route-slice: $(SLICE)/5_route.odb
-$(SLICE)/5_route.odb: $(SLICE)/4_cts.odb flow/rob_slice/route.tcl $(STAGE_COMMON)
+$(SLICE)/5_route.odb: $(call sums,$(SLICE)/4_cts.odb flow/rob_slice/route.tcl $(STAGE_COMMON))
 	$(call slice_stage,route,route)
 
 # The ECO repairs what extraction shows on the routed database and routes the changes, in
 # scan shift first and then in the functional mode.
 eco-slice: $(SLICE)/5_eco.odb
-$(SLICE)/5_eco.odb: $(SLICE)/5_route.odb flow/rob_slice/eco.tcl flow/common/eco_tools.tcl \
-		constraints/rob_slice.shift.sdc $(STAGE_COMMON)
+$(SLICE)/5_eco.odb: $(call sums,$(SLICE)/5_route.odb flow/rob_slice/eco.tcl flow/common/eco_tools.tcl \
+		constraints/rob_slice.shift.sdc $(STAGE_COMMON))
 	$(call slice_stage,eco,eco_shift,ECO_MODE=shift ECO_FROM=5_route)
 	$(call slice_stage,eco,eco_func,ECO_MODE=func ECO_FROM=5_eco)
 
 final-slice: $(SLICE)/6_final.odb
-$(SLICE)/6_final.odb: $(SLICE)/5_eco.odb flow/rob_slice/finish.tcl $(STAGE_COMMON)
+$(SLICE)/6_final.odb: $(call sums,$(SLICE)/5_eco.odb flow/rob_slice/finish.tcl $(STAGE_COMMON))
 	$(call slice_stage,finish,finish)
 
 # The SRAMs have no layout in the kit, so they stay empty cells (black boxes) in the GDS.
 gds-slice: $(SLICE)/6_final.gds
-$(SLICE)/6_final.gds: $(SLICE)/6_final.odb flow/common/merge_gds.py
+$(SLICE)/6_final.gds: $(call sums,$(SLICE)/6_final.odb flow/common/merge_gds.py)
 	TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(SLICE_MACRO_LEFS)" \
 	CELL_GDS="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_*.gds) $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_*.gds)" \
 	LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt ALLOW_EMPTY='fakeram.*' \
@@ -56,8 +56,8 @@ $(SLICE)/6_final.gds: $(SLICE)/6_final.odb flow/common/merge_gds.py
 
 # Views of the routed slice: the abstract and one timing view a session and corner.
 views-slice: $(SLICE_VIEWS)/rob_slice_ff.lib
-$(SLICE_VIEWS)/rob_slice_ff.lib: $(SLICE)/6_final.odb constraints/rob_slice.func.sdc \
-		flow/common/routed_views.tcl flow/common/abstract.tcl
+$(SLICE_VIEWS)/rob_slice_ff.lib: $(call sums,$(SLICE)/6_final.odb constraints/rob_slice.func.sdc \
+		flow/common/routed_views.tcl flow/common/abstract.tcl)
 	$(foreach corner,ss tt ff,$(call slice_view,$(corner))$(newline))
 
 define newline

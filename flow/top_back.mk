@@ -13,34 +13,34 @@ SLICE_FINAL_NETLIST ?= build/rob_slice/6_final.v
 SLICE_FINAL_SPEF ?= build/rob_slice/6_final.spef
 SLICE_FINAL_GDS ?= build/rob_slice/6_final.gds
 
-.PHONY: htree-top cts-top route-top eco-top gds-top top-route-picture flat-timing clock-report
+.PHONY: htree-top cts-top route-top eco-top gds-top top-route-picture flat-timing clock-report views-top handoff
 
 htree-top: $(TOP)/4_1_htree.odb
-$(TOP)/4_1_htree.odb: $(TOP)/3_place.odb flow/rob_top/htree.tcl
+$(TOP)/4_1_htree.odb: $(call sums,$(TOP)/3_place.odb flow/rob_top/htree.tcl)
 	$(call place_and_route,rob_top,htree,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
 
 cts-top: $(TOP)/4_cts.odb
-$(TOP)/4_cts.odb: $(TOP)/4_1_htree.odb flow/rob_top/clock.tcl flow/common/two_corners.tcl \
-		flow/common/timing_report.tcl
+$(TOP)/4_cts.odb: $(call sums,$(TOP)/4_1_htree.odb flow/rob_top/clock.tcl flow/common/two_corners.tcl \
+		flow/common/timing_report.tcl)
 	$(call place_and_route,rob_top,clock,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
 
 route-top: $(TOP)/5_route.odb
-$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/rob_top/route.tcl flow/common/two_corners.tcl \
-		flow/common/clock_tools.tcl flow/common/fill.tcl
+$(TOP)/5_route.odb: $(call sums,$(TOP)/4_cts.odb flow/rob_top/route.tcl flow/common/two_corners.tcl \
+		flow/common/clock_tools.tcl flow/common/fill.tcl)
 	$(call place_and_route,rob_top,route,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
 
 # The ECO repairs what extraction shows on the routed top and routes the changes.
 eco-top: $(TOP)/5_eco.odb
-$(TOP)/5_eco.odb: $(TOP)/5_route.odb flow/rob_top/eco.tcl flow/common/eco_tools.tcl \
-		flow/common/clock_tools.tcl flow/common/fill.tcl
+$(TOP)/5_eco.odb: $(call sums,$(TOP)/5_route.odb flow/rob_top/eco.tcl flow/common/eco_tools.tcl \
+		flow/common/clock_tools.tcl flow/common/fill.tcl)
 	$(call place_and_route,rob_top,eco,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
 
 # The table macros have no layout in the kit and stay empty cells, like the slice's SRAMs.
 # Until the slice's own GDS exists, the slice stays an empty cell too.
 TOP_ALLOW_EMPTY = fake.*$(if $(wildcard $(SLICE_FINAL_GDS)),,|rob_slice)
 gds-top: $(TOP)/6_final.gds
-$(TOP)/6_final.gds: $(TOP)/5_eco.odb flow/rob_top/finish.tcl flow/common/two_corners.tcl \
-		flow/common/clock_tools.tcl flow/common/timing_report.tcl flow/common/merge_gds.py
+$(TOP)/6_final.gds: $(call sums,$(TOP)/5_eco.odb $(wildcard $(SLICE_FINAL_GDS)) flow/rob_top/finish.tcl flow/common/two_corners.tcl \
+		flow/common/clock_tools.tcl flow/common/timing_report.tcl flow/common/merge_gds.py)
 	$(call place_and_route,rob_top,finish,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
 	TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS)" LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	CELL_GDS="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_*.gds) $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_*.gds) $(wildcard $(SLICE_FINAL_GDS))" \
@@ -90,3 +90,40 @@ clock-report: $(TOP)/6_final.gds
 TOP_BACK_STAGES := $(TOP)/4_1_htree.odb $(TOP)/4_cts.odb $(TOP)/5_route.odb $(TOP)/5_eco.odb $(TOP)/6_final.gds
 $(TOP_BACK_STAGES): THREADS = $(TOP_BACK_THREADS)
 $(TOP_BACK_STAGES): export FAST_LIBS = $(TOP_FAST_LIBS)
+
+# HAND-OFF VIEWS
+# The top's abstract and one timing view a session and corner, each with the slices' view
+# of the same corner.
+TOP_VIEWS := $(TOP)/views
+HANDOFF := build/handoff
+
+views-top: $(TOP_VIEWS)/rob_top_ff.lib
+$(TOP_VIEWS)/rob_top_ff.lib: $(call sums,$(TOP)/6_final.gds $(SLICE_VIEWS)/rob_slice_ff.lib constraints/rob_top.func.sdc \
+		flow/rob_top/views.tcl)
+	$(foreach corner,ss tt ff,$(call top_view,$(corner))$(newline))
+
+# $(1) corner
+define top_view
+	$(call place_and_route,rob_top,views,$(call macro_libs,$(TOP_MACROS)) $(SLICE_VIEWS)/rob_slice_$(1).lib,$(TOP_MACRO_LEFS),$(1))
+endef
+
+# GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, the H-tree script and the
+# hand-off note, with a list of checksums.
+handoff: views-top $(SLICE)/6_final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef \
+		$(HANDOFF)/sdc $(HANDOFF)/scripts $(HANDOFF)/doc
+	cp $(TOP)/6_final.gds $(HANDOFF)/gds/rob_top.gds
+	cp $(SLICE)/6_final.gds $(HANDOFF)/gds/rob_slice.gds
+	cp $(TOP_VIEWS)/rob_top.lef $(SLICE_VIEWS)/rob_slice.lef $(HANDOFF)/lef/
+	cp $(foreach corner,ss tt ff,$(TOP_VIEWS)/rob_top_$(corner).lib $(SLICE_VIEWS)/rob_slice_$(corner).lib) $(HANDOFF)/lib/
+	cp $(TOP)/6_final.v $(HANDOFF)/netlist/rob_top.v
+	cp $(SLICE)/6_final.v $(HANDOFF)/netlist/rob_slice.v
+	cp $(TOP)/6_final.spef $(HANDOFF)/spef/rob_top.spef
+	cp $(SLICE)/6_final.spef $(HANDOFF)/spef/rob_slice.spef
+	cp constraints/rob_top.func.sdc constraints/rob_top.shift.sdc constraints/rob_slice.func.sdc \
+		constraints/rob_slice.shift.sdc $(HANDOFF)/sdc/
+	cp flow/rob_top/htree.tcl $(HANDOFF)/scripts/
+	cp doc/handoff.rst doc/integration.rst $(HANDOFF)/doc/
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
