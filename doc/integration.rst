@@ -22,26 +22,30 @@ Views
      - ``rob_top`` with the slices and macros merged in, and ``rob_slice`` on
        its own
    * - LEF
-     - abstract of ``rob_top``: outline, pins, routing obstructions M1 to M9
+     - abstract of ``rob_top`` (outline, pins, every layer it uses closed), and
+       the abstract of ``rob_slice`` that the top was routed on
    * - Liberty
-     - timing model of ``rob_top``, one per corner: SS (0.63 V, 100 C) and FF
-       (0.77 V, 0 C)
+     - timing models of ``rob_top`` and ``rob_slice``, one per corner and
+       session: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
    * - netlist
      - routed Verilog netlist of ``rob_top`` and ``rob_slice``, with the scan
        chains stitched
    * - SPEF
-     - extracted parasitics of both levels, one per corner
+     - extracted parasitics of each level, one file that serves every corner,
+       since the kit has one set of extraction rules
    * - SDC
      - constraints by mode, ``func`` and ``shift``
 
-With the views come the script that builds the H-tree, the budgets at the
-slice ports, and a single page giving the measured tap spread, skew and share
-of hold buffers.
+With the views come the script that builds the H-tree, the slice port
+budgets (in the slice's constraints), the Sardonyx-ROB hand-off note with the
+measured tap spread, skew and share of hold buffers, and a list of checksums
+of every file.
 
 Placement
 ---------
 
-The outline is about 308 x 304 um and is fixed at RTL freeze. The block
+The outline is 342.144 x 302.400 um (103,464 um2) and was fixed at RTL
+freeze. The block
 contains SRAM macros that cannot be turned by 90 degrees, so it is placed in R0,
 MX, MY or R180 only. It uses M1 to M7 for signals and M8 and M9 for power, so no
 chip wire crosses it.
@@ -115,4 +119,3 @@ Estimates
 - Macro powers are the planned full-rate figures, not measured ones.
 - SRAM timing comes from typical-only Liberty views with a 10% derate, so paths
   that start or end at a macro are estimates at SS and FF.
-- The outline and the cell counts are estimates until RTL freeze.
