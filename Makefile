@@ -68,9 +68,11 @@ gate-slice: build/rob_slice/3_place.odb
 # runs beside the top's layout, which needs only the slice's GDS and views, and the top's
 # sign-off runs last, since it reads the slice's result. Every step runs, and the target
 # fails at the end if any of them failed.
+# A full run renews the figures in runs/signoff.csv, which are then committed with it.
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
+SIGNOFF_RECORD ?= --record
 SIGNOFF_SLICE_STEPS := \
-	"signoff run signoff/rob_slice.toml -j 8"
+	"signoff run signoff/rob_slice.toml -j 8 $(SIGNOFF_RECORD)"
 SIGNOFF_TOP_STEPS := \
 	"$(MAKE) gds-top" \
 	"$(MAKE) flat-timing clock-report" \
@@ -90,7 +92,7 @@ signoff:
 	$(call run_steps,$(SIGNOFF_TOP_STEPS)); \
 	wait; \
 	cat $(BUILD)/signoff_slice.log
-	$(call run_steps,"signoff run signoff/rob_top.toml")
+	$(call run_steps,"signoff run signoff/rob_top.toml $(SIGNOFF_RECORD)")
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "SIGN-OFF STEPS FAILED:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 clean:
