@@ -56,7 +56,7 @@ $(SLICE)/6_final.gds: $(call sums,$(SLICE)/6_final.odb flow/common/merge_gds.py)
 
 # Views of the routed slice: the abstract and one timing view a session and corner.
 views-slice: $(SLICE_VIEWS)/rob_slice_ff.lib
-$(SLICE_VIEWS)/rob_slice_ff.lib: $(call sums,$(SLICE)/6_final.odb constraints/rob_slice.func.sdc \
+$(SLICE_VIEWS)/rob_slice_ff.lib: $(call sums,$(SLICE)/6_final.odb $(SLICE)/6_final.spef constraints/rob_slice.func.sdc \
 		flow/common/routed_views.tcl flow/common/abstract.tcl)
 	$(foreach corner,ss tt ff,$(call slice_view,$(corner))$(newline))
 

@@ -98,7 +98,7 @@ TOP_VIEWS := $(TOP)/views
 HANDOFF := build/handoff
 
 views-top: $(TOP_VIEWS)/rob_top_ff.lib
-$(TOP_VIEWS)/rob_top_ff.lib: $(call sums,$(TOP)/6_final.gds $(SLICE_VIEWS)/rob_slice_ff.lib constraints/rob_top.func.sdc \
+$(TOP_VIEWS)/rob_top_ff.lib: $(call sums,$(TOP)/6_final.gds $(TOP)/6_final.spef $(SLICE_VIEWS)/rob_slice_ff.lib constraints/rob_top.func.sdc \
 		flow/rob_top/views.tcl)
 	$(foreach corner,ss tt ff,$(call top_view,$(corner))$(newline))
 

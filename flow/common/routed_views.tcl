@@ -12,7 +12,7 @@ if {$::env(VIEW_CORNER) eq "ss"} {
 }
 
 # TIMING VIEW
-# One corner a session, from the extracted routed slice with its propagated tree. The
+# One corner a session, from the routed slice with its parasitics and propagated tree. The
 # constraints lose their driving cells, which the model would count into every arc.
 set source [open constraints/rob_slice.func.sdc]
 set text [read $source]
@@ -23,6 +23,8 @@ close $copy
 set ::clock_tree_built 1
 read_sdc $views/rob_slice.views_$::env(VIEW_CORNER).sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# The parasitics of the final stage. Extraction alone leaves the timer on its estimates,
+# so the views would carry no wire delay.
+read_spef $build/$::env(VIEW_STAGE).spef
 write_timing_model -library_name rob_slice_$::env(VIEW_CORNER) -cell_name rob_slice $views/rob_slice_$::env(VIEW_CORNER).lib
 puts [format "views: %s view from %s, setup WNS %.1f ps, hold WNS %.1f ps" $::env(VIEW_CORNER) $::env(VIEW_STAGE) [worst_slack -max] [worst_slack -min]]

@@ -11,7 +11,7 @@ if {$::env(VIEW_CORNER) eq "ss"} {
 }
 
 # TIMING VIEW
-# One corner a session, from the extracted routed top with its propagated tree and the
+# One corner a session, from the routed top with its parasitics, its propagated tree and the
 # slices' views of the same corner. The constraints lose their driving cells, which the
 # model would count into every arc.
 set source [open constraints/rob_top.func.sdc]
@@ -23,8 +23,8 @@ close $copy
 set ::clock_tree_built 1
 read_sdc $views/rob_top.views_$::env(VIEW_CORNER).sdc
 set_propagated_clock [all_clocks]
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::extract_options
+# The parasitics of the final stage. Extraction alone leaves the timer on its estimates,
+# so the views would carry no wire delay.
+read_spef $build/6_final.spef
 write_timing_model -library_name rob_top_$::env(VIEW_CORNER) -cell_name rob_top $views/rob_top_$::env(VIEW_CORNER).lib
 puts [format "views: %s view of rob_top, setup WNS %.1f ps, hold WNS %.1f ps" $::env(VIEW_CORNER) [worst_slack -max] [worst_slack -min]]
