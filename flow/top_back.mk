@@ -32,6 +32,7 @@ $(TOP)/5_route.odb: $(call sums,$(TOP)/4_cts.odb flow/rob_top/route.tcl flow/com
 # The ECO repairs what extraction shows on the routed top and routes the changes.
 eco-top: $(TOP)/5_eco.odb
 $(TOP)/5_eco.odb: $(call sums,$(TOP)/5_route.odb flow/rob_top/eco.tcl flow/common/eco_tools.tcl \
+		flow/common/slice_budgets.tcl constraints/rob_slice.func.sdc $(SLICE_VIEWS)/rob_slice_clock_ss.txt \
 		flow/common/clock_tools.tcl flow/common/fill.tcl)
 	$(call place_and_route,rob_top,eco,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
 

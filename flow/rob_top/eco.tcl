@@ -23,6 +23,43 @@ proc extract_both_corners {name} {
     read_spef -corner ff $::build/$name.spef
 }
 extract_both_corners 5_eco_before
+
+# SLICE PORT BUDGETS
+# The slices' views let a boundary input arrive as late as the slice's own registers
+# allow, which can lie well past the outside share that the slice's constraints budget.
+# An input that comes within the margin of its budget gets a maximum delay, in this
+# session alone, that moves its required time to the budget, so that the repair below
+# meets it. Budgets count from the mean clock arrival at the slice's registers, which the
+# slice's views give as a latency from its clock pin.
+set budget_mode func
+source flow/common/slice_budgets.tcl
+set latency_file [open build/rob_slice/views/rob_slice_clock_ss.txt]
+set slice_latency [string trim [read $latency_file]]
+close $latency_file
+set budget_margin_ps 15
+set period [get_property [get_clocks core_clk] period]
+set held 0
+foreach slice [insts_of_master rob_slice] {
+    set mean [expr {[get_property [get_pins [$slice getName]/core_clk] arrival_max_rise] + $slice_latency}]
+    foreach term [$slice getITerms] {
+        if {![$term isInputSignal]} continue
+        set port [[$term getMTerm] getName]
+        regsub {\[\d+\]$} $port {} bus
+        if {$bus in {core_clk} || $bus in $constant_ports} continue
+        set limit [budget $port in max]
+        if {$limit eq ""} {
+            error "eco: no budget for slice input $port"
+        }
+        set pin [get_pins [string map {[ \\[ ] \\]} "[$slice getName]/$port"]]
+        set arrival [get_property $pin arrival_max]
+        set target [expr {$mean + $limit - $budget_margin_ps}]
+        if {![finite $arrival] || $arrival <= $target} continue
+        set required [expr {$arrival + [get_property $pin slack_max]}]
+        set_max_delay [expr {$period - ($required - $target)}] -to $pin
+        incr held
+    }
+}
+puts "eco: $held slice inputs held to their budgets"
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts [format "eco: before, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup_before [total_negative_slack -max] $hold_before]
