@@ -76,10 +76,14 @@ module rob_regs #(
     end
   end
 
+  // The access fields come from cfg_clk and are steady only while a request is
+  // granted, so they are taken only then.
   always_ff @(posedge clk) begin
-    reg_write <= access_write;
-    reg_stream <= access_address[8:2];
-    reg_wdata <= access_write_data[1:0];
+    if (access_valid) begin
+      reg_write <= access_write;
+      reg_stream <= access_address[8:2];
+      reg_wdata <= access_write_data[1:0];
+    end
     slice_data <= reg_rdata;
   end
 
