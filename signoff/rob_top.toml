@@ -81,3 +81,37 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 module = "rob_link_store"
 text = ["bypass_q <= hit_tail ?"]
 reason = "a link read is accepted only into a bank whose write queue is not full, so the queue slot behind the head is never valid when a read is taken and hit_tail is always 0 there"
+
+[[allow]]
+what = "unread_input"
+names = ["cpl_data[61]", "cpl_data[62]", "cpl_data[63]", "cpl_data[64]", "cpl_data[67]", "cpl_data[68]", "cpl_data[69]", "cpl_data[70]", "cpl_data[76]", "cpl_data[77]", "cpl_data[78]", "cpl_data[79]", "cpl_data[80]", "cpl_data[81]", "cpl_data[82]", "cpl_data[83]", "cpl_data[84]", "cpl_data[85]", "cpl_data[86]", "cpl_data[87]", "cpl_data[88]", "cpl_data[89]", "cpl_data[90]", "cpl_data[91]", "cpl_data[92]", "cpl_data[93]", "cpl_data[94]", "cpl_data[95]"]
+reason = "the write, execute, privileged, global, size and memory-attribute bits and the PASID of a completion are not used by the block, as the interface specification's completion layout states"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_port.transfer_request", "u_csr_port.core_ack"]
+reason = "four-phase handshake of the control port: the request level enters core_clk and the acknowledge level returns to cfg_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_port.access_write", "u_csr_port.access_address", "u_csr_port.access_write_data"]
+reason = "held from before the request rises until the acknowledge is seen; core_clk reads them only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_port.core_read_data"]
+reason = "held from before the acknowledge rises until the request falls; cfg_clk takes it into csr_rdata only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage", "u_slice_reset.first_stage", "u_slice_reset.second_stage"]
+reason = "the raw core reset clears only the two stages of the top's and the slices' reset synchronizers, which release it on core_clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.first_stage", "u_cfg_reset.second_stage"]
+reason = "the raw control reset clears only the two stages of its reset synchronizer, which releases it on cfg_clk"
