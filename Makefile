@@ -75,10 +75,10 @@ SIGNOFF_SLICE_STEPS := \
 	"signoff run signoff/rob_slice.toml -j 8 $(SIGNOFF_RECORD)"
 SIGNOFF_TOP_STEPS := \
 	"$(MAKE) gds-top" \
-	"$(MAKE) flat-timing clock-report" \
-	"$(MAKE) CHECK_STAGE=6_final hold-share vt-share utilization" \
+	"$(MAKE) -k flat-timing clock-report" \
+	"$(MAKE) -k CHECK_STAGE=6_final hold-share vt-share utilization" \
 	"$(MAKE) CHECK_STAGE=6_final scan-shift" \
-	"$(MAKE) xcheck check-bad-inputs" \
+	"$(MAKE) -k xcheck check-bad-inputs" \
 	"$(MAKE) handoff"
 
 # $(1) steps, each quoted
