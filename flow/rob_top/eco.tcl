@@ -24,6 +24,12 @@ proc extract_both_corners {name} {
 }
 extract_both_corners 5_eco_before
 
+# The port delays count from the register nearest the mean clock arrival, which the
+# constraints pick when they are read. Read before the parasitics, they can pick one well
+# off the extracted mean, and sign-off found input-port hold misses of up to 10 ps at FF
+# that this session had not seen. They are read again on the extracted route.
+read_constraints func
+
 # SLICE PORT BUDGETS
 # The slices' views let a boundary input arrive as late as the slice's own registers
 # allow, which can lie well past the outside share that the slice's constraints budget.
@@ -60,6 +66,7 @@ foreach slice [insts_of_master rob_slice] {
     }
 }
 puts "eco: $held slice inputs held to their budgets"
+
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts [format "eco: before, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup_before [total_negative_slack -max] $hold_before]
@@ -75,6 +82,11 @@ if {$setup_before < $setup_margin_ps || $hold_before < $hold_margin_ps} {
     global_route -start_incremental
     if {$setup_before < $setup_margin_ps} {
         repair_timing -setup -setup_margin $setup_margin_ps
+    }
+    if {[worst_slack -max] < 0} {
+        allow_slvt
+        repair_timing -setup -setup_margin $setup_margin_ps
+        set_dont_use $::env(PNR_DONT_USE)
     }
     repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
 

@@ -18,6 +18,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$:
 write_spef $build/6_final.spef
 read_spef -corner ss $build/6_final.spef
 read_spef -corner ff $build/6_final.spef
+read_constraints func
 
 # REPORTS
 set reports $build/reports

@@ -47,6 +47,10 @@ set_global_routing_layer_adjustment M6 0
 set_global_routing_layer_adjustment M7 0.04
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_1_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The port delays count from a register picked at the mean clock arrival when the
+# constraints are read, so they are read again on the global routes.
+read_constraints func
+set_wire_rc -clock -layer M5
 puts [format "route: after global route, setup WNS %.1f ps, hold WNS %.1f ps at SS, %.1f ps at FF" \
     [worst_slack -max] [worst_slack -min -scene ss] [worst_slack -min -scene ff]]
 
@@ -63,6 +67,11 @@ foreach pin [concat [lmap slice [insts_of_master rob_slice] {set pin [$slice get
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp -setup_margin 5
+if {[worst_slack -max] < 0} {
+    allow_slvt
+    repair_timing -setup -setup_margin 5
+    set_dont_use $::env(PNR_DONT_USE)
+}
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10 {*}$::hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
@@ -75,8 +84,10 @@ save_stage 5_1_grt
 
 # Detailed routing starts only when global routing has nearly met setup and hold. The
 # ECO on extracted parasitics closes the last 10 ps of hold, as it did from -8.0 ps at
-# global route to +2.2 ps flat at FF once the slices delayed their clock root.
-set setup_limit_ps -20
+# global route to +2.2 ps flat at FF once the slices delayed their clock root. Setup on the
+# extracted route read from 29.5 ps better to 47 ps worse than at global route in top runs
+# 15 and 16, so the route goes ahead from -50 ps and the ECO and sign-off judge it.
+set setup_limit_ps -50
 set hold_limit_ps -10
 if {[worst_slack -max] < $setup_limit_ps || [worst_slack -min] < $hold_limit_ps} {
     error "route: timing too far from met at global route; not routed in detail"
