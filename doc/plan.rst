@@ -810,8 +810,21 @@ pair, so its own lateral path is short, and we give it the smaller share.
 
 A slice's macros take 22.0 mW, and the die's macros 4 x 22.0 + 10.0 = 98 mW.
 The power of the cells is taken from the switching activity of the sustained
-workload run. The SRAM models are abstracts with no internal grid, so every IR
-figure built on them is an estimate and is labelled as one.
+workload run.
+
+Each slice drew 56.65 mW in its own sign-off, 81 mA at the typical 0.70 V, all of
+it through its M6 strap pins. The first full sign-off of the top, with M7 straps
+every 10.752 um and M8 and M9 every 21.6 um, found 2.75% on VDD at the middle of a
+slice, where sign-off takes each slice's current. The drop sat in the M6 between
+the nearest M7 straps and in the M7 between M8 straps. The top grid therefore has:
+
+- M7 strap pairs (0.544 um wide) every 10.752 um, placed so that a pair straddles
+  the middle of the east slices and passes within 2 um of the middle of the west
+  ones; twice as many cost the spine's long wires about 75 ps,
+- M8 and M9 straps (1.6 um wide) every 10.8 um, since they carry no signals.
+
+The SRAM models are abstracts with no internal grid, so every IR figure built on
+them is an estimate and is labelled as one.
 
 Slice port budgets
 ------------------
