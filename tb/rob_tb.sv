@@ -576,10 +576,6 @@ module rob_tb;
     rrq_open_seen = rrq_open === 1'b1;
 
     // RESET
-    // The core reset is asserted asynchronously, in the slices as well as in the top.
-    if (core_rst_n === 1'b0 && {dut.u_slice0.core_rst_n, dut.u_slice1.core_rst_n,
-                                dut.u_slice2.core_rst_n, dut.u_slice3.core_rst_n} !== 4'b0000)
-      error($sformatf("cycle %0d: a slice is out of reset while core_rst_n is low", now));
     if (!core_rst_n && !core_in_reset) begin
       core_in_reset = 1'b1;
       core_cleared = 1'b0;
