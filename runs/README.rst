@@ -139,3 +139,43 @@ of the runs are the other files of this folder.
      - 2,398
      - not read
      - Top back end
+   * - top 14
+     - top, slice of run 11
+     - GDS, flat timing
+     - +16.0 (flat)
+     - 0
+     - +2.4 (flat, FF)
+     - none over tracks
+     - 8
+     - not read
+     - Top back end
+   * - top 15
+     - top, slice 12
+     - whole sign-off
+     - +41.2 (sign-off), +22.1 (flat)
+     - 0
+     - -10.1 (sign-off, FF ports), +4.1 (flat, FF)
+     - none over tracks
+     - 0
+     - 7,703
+     - Top back end
+   * - top 16 E
+     - top, slice 12
+     - GDS
+     - -44.4
+     - -1.65
+     - +4.7 (FF)
+     - none over tracks
+     - 0
+     - not read
+     - Top back end
+   * - slice 12
+     - slice
+     - whole sign-off, PASS
+     - +23.5
+     - 0
+     - +9.5 (FF)
+     - 0 edges
+     - 0
+     - 5,209
+     - Slice back end

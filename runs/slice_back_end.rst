@@ -109,3 +109,59 @@ the pin before routing, the SRAMs stay 40 to 55 ps ahead of it, and the final
 slice meets setup by 44.3 ps and hold by 27.5 ps (SS) and 9.4 ps (FF), with
 1.18% hold buffers and 6.0% SLVT cells. The whole sign-off of this layout was
 started at the end of the pass and its result is not part of this record.
+
+Run 12: first full make signoff
+-------------------------------
+
+``make signoff`` ran from a clean clone of commit 79f3768. The slice was built
+from synthesis with the scan ports at 750 ps and the attribute bus at 700 ps
+outside, and its whole sign-off ended **SIGNOFF PASS** with 26 checks passed
+(lock, antenna, levels, goals, faults and record not applicable to the slice).
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   SIGNOFF PASS rob_slice: 26 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 11
+     - Run 12
+   * - Setup WNS, SS (sign-off)
+     - +44.3 ps (flow)
+     - +23.5 ps
+   * - Hold WNS, FF (sign-off)
+     - +9.4 ps (flow)
+     - +9.5 ps
+   * - Register skew, port-register skew
+     - not read
+     - 21.6 ps, 13.7 ps
+   * - Mean register clock arrival, SS and FF
+     - not read
+     - 277.0 ps and 163.8 ps
+   * - Hold buffers (own check), SLVT cells
+     - 1.18%, 6.0%
+     - 1.29%, 11.74%
+   * - Power, static IR drop (estimates)
+     - not read
+     - 56.65 mW, 0.33% (2.3 mV)
+   * - Cell area, utilization (sign-off)
+     - not read
+     - 5,209 um2, 56.1%
+
+Setup fell by about 20 ps and SLVT rose because the scan ports now leave 220
+ps inside the slice, where they had 370 ps.
+
+The view sessions of this run and of every earlier one ran extraction but
+never gave its result to the timer, so the slice's Liberty views carried no
+wire delay. The SS session reported setup +67.2 ps and hold -12.1 ps where
+the final database reads +19.9 and +28.5 ps, and the SRAM clocks arrived
+220.7 ps after the clock pin instead of 309.2. The top had been placed,
+repaired and routed against those views, and only flat timing, which reads
+the slice's netlist and SPEF, saw the real slice. The view sessions now read
+the final SPEF and agree with the final database to 0.1 ps.

@@ -151,3 +151,158 @@ The rows still over budget are the scan ports of every slice (up to 685 ps
 against 600), ``reg_*`` into the south slices (up to 642 ps) and, at FF, the
 minimum on ``scan_in`` of the south slices (17.4 ps against 20). Every
 boundary path still meets setup and hold.
+
+Run 14: router markers at the slice pins, the port buffers and the tables
+--------------------------------------------------------------------------
+
+Top run 13 ended with 2,398 router markers, and the router stopped after its
+third pass with "violations at obstructions, pins or supply wires do not
+move". They fell into three places:
+
+.. code-block:: text
+
+   Metal Spacing M4   x 150.3 and 191.8     1,920   slice pin gaps
+   Short, EOL    M6   x 166 to 177          ~300    table macro column
+   Cut Short     V6   x 338 to 342          ~130    east port pins
+
+- The abstract closed M4 around each slice pin at the minimum spacing, 24 nm.
+  The strips between pins are 0.12 um high, which the kit treats as wide metal
+  with 72 nm of spacing. The abstract now opens each gap by the spacing of the
+  strip's width, and the pieces left between pins are a wire wide.
+- ``buffer_ports`` puts each port buffer at its pin, and the pins of the west
+  and east edges lie over the slices, where legalization could only move the
+  buffers into the ends of the channel. 430 east wires then turned on M7
+  within 4 um of the die's edge. Each port buffer is now moved to the spine's
+  edge on its pin's track before repair.
+- The cells abutted the pin edges of the table macros, whose 210 pins sit on
+  every third M4 track, and the router reported more nets than tracks there.
+  A 2 um strip along each macro's pin edge is now kept free of cells.
+
+The trial ran on the slice of run 11 with its abstract written again, and the
+top built from its floorplan on. The router went on to 24 passes and ended
+with 10 markers, all M7 shorts and spacing between north or south pins and
+the M7 strap ends at the die's edge. The pins are now placed after the grid,
+with 0.2 um kept clear of every strap end. Placing them so again on this
+run's floorplan left no pin within 80 nm of a strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 13
+     - Run 14
+   * - Router markers after route, after ECO
+     - 2,599 and 2,398
+     - 10 and 8
+   * - Setup WNS at global route, after repair
+     - +24.4 ps
+     - -10.3 ps
+   * - Final setup WNS, hold WNS at FF (top alone)
+     - +16.3 and +2.2 ps
+     - +16.0 and +2.4 ps
+   * - Flat setup WNS, hold WNS at SS and FF
+     - +16.3, +9.3 and +2.2 ps
+     - +16.0, +14.8 and +2.4 ps
+   * - Tap spread, SS and FF
+     - 7.6 and 5.7 ps
+     - 2.9 and 2.9 ps
+   * - Skew, SS and FF
+     - 68.5 and 43.3 ps
+     - 70.1 and 44.1 ps
+   * - Insertion delay, SS and FF
+     - 490.2 and 309.7 ps
+     - 486.5 and 306.6 ps
+   * - Hold buffers, top alone and both levels
+     - 8.29% and 3.12%
+     - 8.53% and 3.20%
+   * - Slice boundary rows over budget
+     - 11 of 84 (SS), 2 (FF)
+     - 2 of 84 (SS), 0 (FF)
+
+The budgets of run 14 were those of commit f0db499, with ``reg_*`` at 700 ps
+and the scan ports at 600 ps with no minimum. The two rows left are the
+``scan_out`` ports of the north slices, which reached the top's south pins
+692 and 696 ps after the slice's clock: with the top's scan pins at 300 ps
+outside, no path in the top asks those wires to be faster. The scan ports now
+keep 750 ps outside. The top's hold buffers grew to 8.53% of its own cell
+area, close to the 10% limit, most of them on the slice boundary paths.
+
+Run 15: first full make signoff
+-------------------------------
+
+``make signoff`` ran from a clean clone of commit 79f3768 and built both
+levels from RTL. The slice signed off (slice back end, run 12). The top
+routed with no router marker, met setup by 34.7 ps and hold by 4.1 ps at FF
+on its own, and flat timing met setup by 22.1 ps and hold by 4.1 ps at FF. The
+own checks passed: scan shift through all 20 chains, the four-state check and
+every bad-input case. The run found five faults:
+
+- Flat timing put ``tag_set_valid`` into the south slices at 606.1 and 608.3
+  ps outside against 600. The path ran through seven BUFx2 that the top's
+  repair had strung along the broadcast, since the slice's view let the input
+  arrive another 187 ps later. The ECO now holds every slice input that comes
+  within 15 ps of its budget to it, with a maximum delay for that session
+  only, counted from the slice's mean register clock that its views record.
+- The slice's timing views had no wire delay (slice back end, run 12).
+- The top's sign-off, which no longer stopped on the name clash, failed slack
+  on 11 input-port hold paths at FF, the worst ``cpl_data[60]`` at -10.1 ps
+  and ``req_data[100]`` at -7.3 ps at SS, where the flow had seen +4.1 ps.
+  The port delays count from the register that the constraints find nearest
+  the mean clock arrival when they are read, and the flow read them before
+  the parasitics, so its reference register was off the extracted mean. The
+  route, ECO and final stages now read the constraints again once the
+  parasitics are in.
+- The crossing check found ``reg_write``, ``reg_stream`` and ``reg_wdata``
+  loaded from the control port's fields in every cycle. They now load only
+  while an access is granted (commit 64aa801). The structure check asked for
+  the 28 unused completion bits to be listed, and the crossings for entries.
+- Static IR drop at the top was 2.75% (VDD) and 2.84% (VSS), 19.3 and 19.9 mV
+  at the middle of ``u_slice1``, against the top's 2% share. Sign-off takes
+  each slice's 81 mA at the middle of its M6 strap pins, so the drop is set by
+  the M6 between the nearest M7 straps, 10.752 um apart, and the M7 between
+  M8 straps, 21.6 um apart. M7 now stands every 5.376 um and M8 and M9 every
+  10.8 um.
+
+Gate simulation, LVS, routing, power, equivalence and parasitics passed, and
+their pending rows were stale.
+
+Run 16: trials on the real slice views
+--------------------------------------
+
+Three trials rebuilt the top from synthesis on the slice of run 12 with its
+corrected views, the budget ECO and the RTL fix of the attribute bus. Each ran
+beside another job, so their run times are not comparable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Top grid
+     - Setup at global route, after repair
+     - Result
+   * - C
+     - as run 15
+     - -23.2 ps
+     - detailed route still at 195 to 212 markers after 25 minutes, stopped
+   * - E
+     - M7 every 5.376 um everywhere, M8 and M9 every 10.8 um
+     - -15.7 ps
+     - routed clean, but setup fell to -63.0 ps on the extracted route and
+       the ECO left -44.4 ps (u_ingress to the ingress slot clock gates)
+   * - F
+     - M7 every 5.376 um over the slices only, M8 and M9 every 10.8 um
+     - -59.9 ps (-72.8 ps without reading the constraints again)
+     - stopped at the route gate
+
+The critical paths of every trial run from ``u_merge`` and ``u_ingress``
+through ``u_waiters``, where a few weak gates drive long wires (an OA331x2
+driving 26.5 fF with 182 ps slew, an AND4x1 driving 25.4 fF with 324 ps slew).
+Denser M7 lengthened these wires. The next full run therefore keeps M7 at
+10.752 um, placed so that a VDD and a VSS strap straddle the middle of the east
+slices, and doubles only M8 and M9. The route gate stands at -50 ps, since
+setup moved between +29.5 and -47 ps from global route to the extracted
+route.
+
+Trial E's ECO held one slice input to its budget and found the reference
+register of the port delays 0.2 ps off the mean at the worst corner once the
+constraints were read again on the extracted route.

@@ -122,7 +122,7 @@ cycles after that completion (+test=faults), and M2 is the bind held behind wait
 Survivors and their fates
 -------------------------
 
-Top level, survivors of the first run and of the second:
+Top level, survivors of the first run, of the second and of the first make signoff run (top back end, run 15):
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +167,10 @@ Top level, survivors of the first run and of the second:
      - top, all
      - open_delay bit 1 forced high, so the ports open up to two cycles early after a core reset
      - survivor: the slices and every unit behind a port are out of reset by then, so no transfer is lost and nothing the specification fixes changes; it only says the ports open a few cycles after the pin
+   * - 23
+     - top, all
+     - second stage of the slices' reset synchronizer not reset, so the slices never see the core reset
+     - survivor, a listed miss: a bench check on the slices' reset inputs caught it, but reached inside the design, which the sign-off's design check refuses, so it was taken out again; no run at the ports shows it yet
    * - 24
      - top, all
      - first stage of the core reset synchronizer not reset
