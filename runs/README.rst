@@ -179,3 +179,23 @@ of the runs are the other files of this folder.
      - 0
      - 5,209
      - Slice back end
+   * - slice 13
+     - slice
+     - whole sign-off, PASS
+     - +23.5
+     - 0
+     - +9.5 (FF)
+     - 0 edges
+     - 0
+     - 5,209
+     - Slice back end
+   * - top 17
+     - top, slice 13
+     - whole sign-off, PASS; flat timing
+     - +31.2 (sign-off), +20.1 (flat)
+     - 0
+     - +5.8 (sign-off, FF), +6.0 (flat, FF)
+     - none over tracks
+     - 0
+     - 7,793
+     - Top back end

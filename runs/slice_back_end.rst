@@ -165,3 +165,13 @@ the final database reads +19.9 and +28.5 ps, and the SRAM clocks arrived
 repaired and routed against those views, and only flat timing, which reads
 the slice's netlist and SPEF, saw the real slice. The view sessions now read
 the final SPEF and agree with the final database to 0.1 ps.
+
+Run 13: second full make signoff
+--------------------------------
+
+The second full run (top back end, run 17) rebuilt the slice from RTL in a
+clean clone of commit 7430b91. Its layout came out identical to run 12: the
+same cell count, wire length and slacks, since the slice's inputs had not
+changed and every stage runs with pinned threads. Its sign-off, run again on
+commit e9ae8d9 once the bench no longer reached inside the design, ended
+**SIGNOFF PASS** with 26 checks passed and the figures of run 12.

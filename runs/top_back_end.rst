@@ -306,3 +306,69 @@ route.
 Trial E's ECO held one slice input to its budget and found the reference
 register of the port delays 0.2 ps off the mean at the worst corner once the
 constraints were read again on the extracted route.
+
+Run 17: second full make signoff
+--------------------------------
+
+Both levels were built from RTL in a clean clone of commit 7430b91 by ``make
+signoff``. The slice's sign-off had started beside the top's layout when CI
+showed that the bench of that commit reached inside the design, which the
+sign-off's design check refuses. The slice's sign-off was stopped and the
+bench change taken back (commit e9ae8d9), and that stop also ended the make
+run after the top's GDS. The remaining steps then ran by hand in the same clone
+on commit e9ae8d9, in the order of the ``signoff`` target: the slice's
+sign-off, and beside it flat timing, the clock report, the own checks and the
+hand-off views, and the top's sign-off. No layout stage depends on the bench,
+so none was redone.
+
+.. code-block:: text
+
+   eco: 49 slice inputs held to their budgets
+   eco: after, setup WNS 1.5 ps, TNS 0.0 ps, hold WNS 6.0 ps
+   final: setup WNS 20.3 ps at SS, hold WNS 20.9 ps at SS and 5.9 ps at FF
+   final: 0 router markers
+   flat func ss: 84 boundary rows, 1 missed; setup WNS 20.1 ps, hold WNS 20.9 ps
+   flat func ff: 84 boundary rows, 0 missed; hold WNS 6.0 ps
+   clock ss: tap spread 7.1 ps, skew 95.4 ps, insertion 484.3 ps
+   clock ff: tap spread 5.3 ps, skew 60.3 ps, insertion 309.9 ps
+   SIGNOFF PASS rob_slice: 26 passed
+   SIGNOFF PASS rob_top: 28 passed; not applicable: lock, frozen, antenna,
+   rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 15
+     - Run 17
+   * - Setup at global route after repair
+     - +5.2 ps
+     - +4.1 ps
+   * - Top setup, hold at FF (sign-off)
+     - +41.2 ps, -10.1 ps
+     - +31.2 ps, +5.8 ps
+   * - Static IR drop, VDD and VSS (sign-off, estimate)
+     - 2.75% and 2.84%
+     - 1.64% and 1.31%
+   * - Flat setup, hold at FF
+     - +22.1 ps, +4.1 ps
+     - +20.1 ps, +6.0 ps
+   * - Slice boundary rows over budget
+     - 2 (``tag_set_valid``, south slices)
+     - 1 (``scan_in``, ``u_slice0``)
+   * - Tap spread, skew at SS
+     - not run (the flat step stopped first)
+     - 7.1 ps, 95.4 ps
+   * - Hold buffers, top and both levels
+     - 7.01%, 4.27%
+     - 7.21%, 4.56%
+
+The ECO held 49 slice inputs to their budgets, against one or two in the
+trials: the views now carry the slice's wire delay, so more inputs came
+within 15 ps of the budget. The one row over is ``scan_in`` of ``u_slice0``,
+761.0 ps against 750. In the top's own session the worst of these pins
+arrives 1,135.9 ps after the clock edge, 31 ps inside the ECO's target, and
+the flat script measures at the first cell behind the slice pin, so its
+figure also holds the slice's own wire from the pin to that cell. The skew
+of 95.4 ps at SS runs from a merge register of the top to an SRAM clock of
+``u_slice0``, 4.6 ps inside the limit.

@@ -122,7 +122,7 @@ cycles after that completion (+test=faults), and M2 is the bind held behind wait
 Survivors and their fates
 -------------------------
 
-Top level, survivors of the first run, of the second and of the first make signoff run (top back end, run 15):
+Top level, survivors of the first run, of the second and of the full make signoff runs (top back end, runs 15 and 17):
 
 .. list-table::
    :header-rows: 1
@@ -175,6 +175,10 @@ Top level, survivors of the first run, of the second and of the first make signo
      - top, all
      - first stage of the core reset synchronizer not reset
      - survivor: the release can come one edge earlier, which the specification leaves open ("a few cycles")
+   * - 104
+     - top, control
+     - reset value of every release FIFO slot's drop mark stuck at 1
+     - survivor: each slot's drop mark is written together with the beat that fills it, and a head is read only while the FIFO holds a beat, so the reset value is never read
    * - 29
      - top, all
      - waiter count of one tag written by the issues of the tag 64 away
