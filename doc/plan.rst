@@ -873,6 +873,12 @@ adds no hold buffers of its own at its inputs. The minimum output delay of 0 ps 
 hold of the spine's capture register to the same hold delay in the spine. Flat timing
 checks both in every placed context.
 
+The slice's timing view lets an input arrive as late as the slice's own registers
+allow, which can be far past the outside share, so the top's repair alone does not
+keep the budget. The top's ECO reads the slice's mean register clock latency, which
+the slice's view sessions write beside the views, and holds every slice input that
+comes near its budget to it for that session.
+
 Every input is driven by a register or a hold-delay buffer in the spine, so the slice
 assumes a BUFx4 driver. Every output drives up to 50 um of spine wire and one register or
 buffer pin, 10 fF. The clock pin is driven by the last H-tree buffer, taken as a BUFx8.
