@@ -372,3 +372,8 @@ the flat script measures at the first cell behind the slice pin, so its
 figure also holds the slice's own wire from the pin to that cell. The skew
 of 95.4 ps at SS runs from a merge register of the top to an SRAM clock of
 ``u_slice0``, 4.6 ps inside the limit.
+
+One more ECO on the routed database of run 17 raised the budget margin from
+15 to 60 ps. It held 101 inputs instead of 49 and brought ``scan_in`` of
+``u_slice0`` from 761.0 to 752.1 ps, still over, while the top's setup slack fell
+from +20.3 to +6.6 ps, so it was not kept. The row stays open.
