@@ -156,8 +156,8 @@ Run 14: router markers at the slice pins, the port buffers and the tables
 --------------------------------------------------------------------------
 
 Top run 13 ended with 2,398 router markers, and the router stopped after its
-third pass with "violations at obstructions, pins or supply wires do not
-move". They fell into three places:
+third pass, since most of the markers lay against obstructions, pins or
+supply wires, which it cannot move. They fell into three places:
 
 .. code-block:: text
 
