@@ -76,3 +76,7 @@ max = 16
 [[goal]]
 figure = "bench_inval_done_cycles"
 max = 300
+
+[[goal]]
+figure = "die_area_um2"
+max = 103500
