@@ -1,7 +1,6 @@
-# The routed top still has shorts at the table macro column, so extraction is told to
-# go on past them instead of stopping.
-set ::extract_options {-allow_connection_faults}
-# Hold repair stops at its buffer cap with a warning instead of an error.
+# Hold repair on global routes stops at its buffer cap with a warning, since the ECO
+# repairs on extracted wires what is left. The route stage prints the buffers it added and
+# the hold it left, and stops there when hold is more than 10 ps short.
 set ::hold_repair_options {-warn_on_max_buffer_count}
 # The tree builder trades skew for timing unless a bound is given, in ps.
 set ::cts_skew_options(20) {-max_skew 20}
