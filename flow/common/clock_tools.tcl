@@ -83,6 +83,17 @@ proc report_sram_clocks {srams} {
     }
 }
 
+# Instances that hold repair has added, by their names.
+proc hold_buffers {} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[string match -nocase hold* [lindex [split [$inst getName] /] end]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
 # Area of the hold buffers over all standard-cell area, in percent.
 proc hold_buffer_share {} {
     set all 0.0

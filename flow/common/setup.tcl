@@ -98,7 +98,6 @@ proc dbu {microns} {
 }
 
 # Options that only some tools take come from the tool layer, and are empty elsewhere.
-set ::extract_options {}
 set ::hold_repair_options {}
 array set ::cts_skew_options {20 {} 30 {}}
 run_hook settings

@@ -14,10 +14,8 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_db $build/5_eco.odb
 
 # EXTRACTED TIMING
-# The route still has shorts and opens, so extraction keeps its result despite them, and
-# the router's count stands in the run record.
 proc extract_both_corners {name} {
-    extract_parasitics -ext_model_file $::rules {*}$::extract_options
+    extract_parasitics -ext_model_file $::rules
     write_spef $::build/$name.spef
     read_spef -corner ss $::build/$name.spef
     read_spef -corner ff $::build/$name.spef

@@ -12,9 +12,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 save_stage 6_final
 
 # PARASITICS
-# The kit has one set of extraction rules, so one SPEF serves both corners. The route still
-# has shorts and opens, so extraction keeps its result despite them.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::extract_options
+# The kit has one set of extraction rules, so one SPEF serves both corners.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef -corner ss $build/6_final.spef
 read_spef -corner ff $build/6_final.spef

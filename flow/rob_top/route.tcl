@@ -72,7 +72,16 @@ if {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 5
     set_dont_use $::env(PNR_DONT_USE)
 }
+# This repair stops at its cap of buffers and leaves the rest to the ECO, which repairs
+# on extracted wires. What it added and the hold it leaves are printed for the run record.
+set instances_before [llength [[block] getInsts]]
+set hold_before [llength [hold_buffers]]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10 {*}$::hold_repair_options
+set hold_added [expr {[llength [hold_buffers]] - $hold_before}]
+set hold_cap [expr {$instances_before / 10}]
+puts [format "rob_top route: hold repair added %d buffers against its cap of %d%s, hold WNS %.1f ps at SS and %.1f ps at FF" \
+    $hold_added $hold_cap [expr {$hold_added >= $hold_cap ? " (cap reached)" : ""}] \
+    [worst_slack -min -scene ss] [worst_slack -min -scene ff]]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
 estimate_parasitics -global_routing
