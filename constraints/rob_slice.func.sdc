@@ -67,10 +67,14 @@ set_input_delay {*}$outside -max $outside_ps [get_ports core_rst_n]
 set_input_delay {*}$outside -min $hold_delay_ps [get_ports core_rst_n]
 
 # scan chains
-# No spine register stands between the top's scan pins and these ports. The wire runs
-# across the die from the south edge, so the ports keep 150 ps more outside, and no hold
-# delay is counted on them.
+# The chains carry data only in shift mode. Here scan_en is held low, and every scan
+# flip-flop takes its scan enable from the scan_en port through buffers and inverter
+# pairs alone (the scan enable check on the final netlists), so no flip-flop loads SI and
+# nothing captures scan_out. Their setup checks are removed in this mode, and hold stays
+# checked. The delays keep the ports constrained; the shift mode's are their budget.
 set_input_delay {*}$outside -max [expr {$outside_ps + 150}] [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$outside -max [expr {$outside_ps + 150}] [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+set_false_path -setup -from [get_ports scan_in[*]]
+set_false_path -setup -to [get_ports scan_out[*]]

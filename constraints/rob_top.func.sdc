@@ -82,8 +82,11 @@ set_output_delay {*}$config -max 2000 [get_ports {csr_ack csr_rdata[*]}]
 set_output_delay {*}$config -min 0 [get_ports {csr_ack csr_rdata[*]}]
 
 # scan chains, south: bits 0 to 18 shift on core_clk and bit 19 on cfg_clk
-# No spine register stands between these pins and the slices' scan ports, so they keep
-# 300 ps outside and leave the rest of the cycle to the wire across the die.
+# The chains carry data only in shift mode. Here scan_en is held low, and every scan
+# flip-flop and slice takes its scan enable from the scan_en port through buffers and inverter
+# pairs alone (the scan enable check on the final netlists), so no flip-flop loads SI and
+# nothing captures scan_out. Their setup checks are removed in this mode, and hold stays
+# checked. The delays keep the ports constrained; the shift mode's are their budget.
 for {set bit 0} {$bit < 19} {incr bit} {
     lappend core_scan_in scan_in\[$bit\]
     lappend core_scan_out scan_out\[$bit\]
@@ -96,3 +99,5 @@ set_input_delay {*}$config -max 2000 [get_ports {scan_in[19]}]
 set_input_delay {*}$config -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$config -max 2000 [get_ports {scan_out[19]}]
 set_output_delay {*}$config -min 0 [get_ports {scan_out[19]}]
+set_false_path -setup -from [get_ports scan_in[*]]
+set_false_path -setup -to [get_ports scan_out[*]]

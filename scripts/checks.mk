@@ -9,7 +9,7 @@ slice_check = $(checks_env) MACRO_LEFS="$(SLICE_MACRO_LEFS)" CHECK_DEF=$(2) open
 top_check = $(checks_env) MACRO_LEFS="$(TOP_MACRO_LEFS)" CHECK_DEF=$(2) openroad -no_init -exit $(1)
 check_log = build/checks/logs
 
-.PHONY: hold-share vt-share utilization scan-shift xcheck check-bad-inputs
+.PHONY: hold-share vt-share utilization scan-shift scan-enable xcheck check-bad-inputs
 
 # Each check prints its result line last; the full log stays in build/checks/logs.
 define run_check
@@ -35,6 +35,14 @@ scan-shift:
 	$(call run_check,bash scripts/scan_shift.sh rob_slice build/rob_slice/$(CHECK_STAGE).v,scan_shift_rob_slice)
 	$(call run_check,bash scripts/scan_shift.sh rob_top build/rob_top/$(CHECK_STAGE).v build/rob_slice/$(CHECK_STAGE).v,scan_shift_rob_top)
 
+# Every scan flip-flop and slice must follow scan_en, which the functional mode's scan
+# port exceptions rest on.
+scan-enable:
+	$(call run_check,$(checks_env) MACRO_LEFS="$(SLICE_MACRO_LEFS)" CHECK_NETLIST=build/rob_slice/$(CHECK_STAGE).v \
+		CHECK_LEVEL=rob_slice openroad -no_init -exit scripts/scan_enable.tcl,scan_enable_rob_slice)
+	$(call run_check,$(checks_env) MACRO_LEFS="$(TOP_MACRO_LEFS)" CHECK_NETLIST=build/rob_top/$(CHECK_STAGE).v \
+		CHECK_LEVEL=rob_top openroad -no_init -exit scripts/scan_enable.tcl,scan_enable_rob_top)
+
 xcheck:
 	$(call run_check,bash scripts/xcheck.sh,xcheck_rob_top)
 
@@ -42,7 +50,8 @@ xcheck:
 # Each case breaks a copy of an input and passes only when its check fails on it.
 bad_input_cases := tests/cases/hold_share_buffers.sh tests/cases/vt_share_slvt.sh \
 	tests/cases/utilization_grown.sh tests/cases/utilization_channel.sh \
-	tests/cases/scan_shift_open_enable.sh tests/cases/scan_shift_cut_link.sh tests/cases/xcheck_no_reset.sh
+	tests/cases/scan_shift_open_enable.sh tests/cases/scan_shift_cut_link.sh tests/cases/scan_enable_functional_net.sh \
+	tests/cases/xcheck_no_reset.sh
 check-bad-inputs:
 	@failed=0; for case in $(bad_input_cases); do \
 		$(checks_env) MACRO_LEFS="$(SLICE_MACRO_LEFS)" SLICE_MACRO_LEFS="$(SLICE_MACRO_LEFS)" TOP_MACRO_LEFS="$(TOP_MACRO_LEFS)" \

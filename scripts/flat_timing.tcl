@@ -92,8 +92,8 @@ set period [get_property [get_clocks core_clk] period]
 set setup_uncertainty [dict get $uncertainty setup]
 set hold_uncertainty [dict get $uncertainty hold]
 set judge_setup [expr {$corner eq "ss"}]
-proc shown {value} {
-    expr {$::judge_setup ? [format %.1f $value] : "-"}
+proc shown {value judged} {
+    expr {$judged ? [format %.1f $value] : "-"}
 }
 set report [open $out/flat_${mode}_$corner.rpt w]
 set failures 0
@@ -147,14 +147,19 @@ foreach slice $slices {
         if {$budget_max eq "" || $budget_min eq ""} {
             error "flat: no budget for $direction port $port in constraints/rob_slice.$mode.sdc"
         }
+        # Ports whose setup checks the slice's constraints remove in this mode have no
+        # setup budget, only their hold.
+        set setup_budget [expr {[setup_checked $port\[0\]] && [setup_checked $port]}]
+        set judged [expr {$judge_setup && $setup_budget}]
         set missed {}
-        if {$judge_setup && $outside_max > $budget_max} { lappend missed "outside max" }
+        if {$judged && $outside_max > $budget_max} { lappend missed "outside max" }
         if {$outside_min < $budget_min} { lappend missed "outside min" }
-        if {$judge_setup && $setup_slack < 0} { lappend missed "setup" }
+        if {$judged && $setup_slack < 0} { lappend missed "setup" }
         if {$hold_slack < 0} { lappend missed "hold" }
-        set line [format "%-5s %-3s %-8s %-3s %-16s %4d bits  outside max %7s / %6.1f  min %6.1f / %5.1f  setup %7s  hold %6.1f  %s" \
-            $mode $corner $slice $direction $port $bits [shown $outside_max] $budget_max $outside_min $budget_min \
-            [shown $setup_slack] $hold_slack [expr {[llength $missed] ? "MISS [join $missed {, }]" : "ok"}]]
+        set line [format "%-5s %-3s %-8s %-3s %-16s %4d bits  outside max %7s / %6s  min %6.1f / %5.1f  setup %7s  hold %6.1f  %s" \
+            $mode $corner $slice $direction $port $bits [shown $outside_max $judged] \
+            [expr {$setup_budget ? [format %.1f $budget_max] : "none"}] $outside_min $budget_min \
+            [shown $setup_slack $judged] $hold_slack [expr {[llength $missed] ? "MISS [join $missed {, }]" : "ok"}]]
         puts $report $line
         incr rows
         if {[llength $missed]} {
@@ -193,7 +198,7 @@ foreach inst [get_cells -hierarchical *] {
     }
 }
 set summary [format "flat %s %s: %d boundary rows, %d missed; setup WNS %s ps, hold WNS %.1f ps; %d hold buffers, %.2f%% of cell area" \
-    $mode $corner $rows $failures [shown $setup] $hold $hold_count [expr {100.0 * $hold_area / max($cell_area, 1e-9)}]]
+    $mode $corner $rows $failures [shown $setup $judge_setup] $hold $hold_count [expr {100.0 * $hold_area / max($cell_area, 1e-9)}]]
 puts $report $summary
 close $report
 puts $summary

@@ -22,6 +22,17 @@ budgets eval {
         global constant
         lappend constant {*}$ports
     }
+    set setup_free {}
+    proc set_false_path {args} {
+        global setup_free
+        if {"-setup" ni $args} return
+        foreach side {-from -to} {
+            set at [lsearch $args $side]
+            if {$at >= 0} {
+                lappend setup_free {*}[lindex $args [expr {$at + 1}]]
+            }
+        }
+    }
     proc set_input_delay {args} { record in {*}$args }
     proc set_output_delay {args} { record out {*}$args }
     proc set_clock_uncertainty {args} {
@@ -38,6 +49,7 @@ budgets eval [list source constraints/rob_slice.$budget_mode.sdc]
 set budget_rows [budgets eval {set found}]
 set constant_ports [budgets eval {set constant}]
 set uncertainty [budgets eval {set uncertainty}]
+set setup_free_ports [budgets eval {set setup_free}]
 
 # The budget that the slice's constraints give a port: the last matching command wins.
 proc budget {port direction side} {
@@ -49,4 +61,14 @@ proc budget {port direction side} {
         }
     }
     return $value
+}
+
+# Ports whose setup checks the slice's constraints remove in budget_mode.
+proc setup_checked {port} {
+    foreach pattern $::setup_free_ports {
+        if {[string match [string map {[ \\[ ] \\]} $pattern] $port]} {
+            return 0
+        }
+    }
+    return 1
 }

@@ -49,7 +49,7 @@ foreach slice [insts_of_master rob_slice] {
         if {![$term isInputSignal]} continue
         set port [[$term getMTerm] getName]
         regsub {\[\d+\]$} $port {} bus
-        if {$bus in {core_clk} || $bus in $constant_ports} continue
+        if {$bus in {core_clk} || $bus in $constant_ports || ![setup_checked $port]} continue
         set limit [budget $port in max]
         if {$limit eq ""} {
             error "eco: no budget for slice input $port"
