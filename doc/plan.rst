@@ -21,22 +21,41 @@ Levels and sizes
 
    * - Level
      - Placed as
-     - Cells of its own, planned
+     - Cells of its own, synthesis
+     - Cells of its own, placed and routed
      - SRAM macros
    * - ``rob_slice``
      - ``u_slice0``, ``u_slice1``, ``u_slice2``, ``u_slice3``
-     - 22,000
+     - 31,847
+     - 36,425
      - entry banks, 4 x ``fakeram_256x128``, and link store,
        4 x ``fakeram7_256x32``
    * - ``rob_top``
      - top level
-     - 14,000
+     - 36,256
+     - 53,607
      - translation table, 4 x ``fakeregfile_128x64``
+   * - whole design
+     - 
+     - 163,644
+     - 199,307
+     - 36
 
-The parameter ``STREAMS`` sets the number of streams per slice. It is planned
-at 64, may lie anywhere from 48 to 96, and is chosen once from the first
-synthesis so that a slice comes closest to 22,000 cells. Throughput is the same
-for any value. Slice ``s % 4`` owns stream ``s`` as its local stream ``s / 4``,
+The placed counts are standard cells of the final layouts (slice back end run 13,
+top back end run 17), without taps, fill and decaps. The whole design holds
+about twice the 102,000 cells that were first estimated for it, and each level
+holds more than the 22,000 and 14,000 cells that this plan first gave it. No
+unit was cut or padded to meet those figures. The causes, by unit, are given
+under First synthesis below. Placement and routing add 4,600 cells to each
+slice, of which 1,900 are hold buffers and the rest the clock tree and repair
+buffers, and 17,400 to the top, of which 8,100 are hold buffers, most of them
+on the slice boundary, and the rest the clock trees and repair buffers of its
+long spine wires.
+
+The parameter ``STREAMS`` sets the number of streams per slice. It was planned
+at 64, may lie anywhere from 48 to 96, and was chosen once from the first
+synthesis so that a slice comes closest to its planned size. Throughput is the
+same for any value. Slice ``s % 4`` owns stream ``s`` as its local stream ``s / 4``,
 which spreads consecutive stream numbers over all four slices. Stream numbers
 are 9 bits wide at the request port and 7 bits wide at the slice ports.
 
