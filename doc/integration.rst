@@ -44,18 +44,41 @@ of every file.
 Placement
 ---------
 
-The outline is 342.144 x 302.400 um (103,464 um2) and was fixed at RTL
-freeze. The block
-contains SRAM macros that cannot be turned by 90 degrees, so it is placed in R0,
-MX, MY or R180 only. It uses M1 to M7 for signals and M8 and M9 for power, so no
-chip wire crosses it.
+The block contains SRAM macros that cannot be turned by 90 degrees, so it is
+placed in R0, MX, MY or R180 only. It uses M1 to M7 for signals and M8 and M9
+for power, so no chip wire crosses it.
+
+What must not change
+~~~~~~~~~~~~~~~~~~~~
+
+The top was routed on the slices as they stand, and its timing rests on the
+following. Any rebuild or ECO of the top or of a slice must keep them.
+
+- Each slice leaves one M6 track in three empty for the top. The top's east
+  port wires and the H-tree legs run on these tracks over the slices, so no
+  slice may route on them.
+- The channel between the upper and lower slice rows carries the request wires
+  from the west pins to the spine. Its position and width are those of the
+  Sardonyx-ROB plan, section Floorplan, and the slices must not grow into it.
+- ``u_slice0`` and ``u_slice2`` are placed in R0 and ``u_slice1`` and
+  ``u_slice3`` in MY, so that every slice's port edge faces the spine. The
+  slice port budgets and the H-tree legs assume exactly these positions and
+  orientations.
+
+Ports and pins
+--------------
 
 In R0 the request pins are on the west edge, toward the descriptor engine, and
 the pins of the four PCIe-side interfaces on the east edge, toward the PCIe
 controller. Control port, clock and reset pins are grouped on the north edge
-above the spine, and scan pins on the south edge. The edge of each port is
+above the spine, and scan pins on the south edge. The ports themselves are
 listed in the Sardonyx-ROB interface specification, section Top ports. Every
 port except the clocks, resets and scan is registered just inside its pin.
+
+The pins as the hand-off abstract has them are listed below. ``VDD`` and
+``VSS`` are left out and described under Power.
+
+.. include:: pins.rst
 
 Clocks and resets
 -----------------
@@ -63,13 +86,61 @@ Clocks and resets
 - ``core_clk`` runs at 1.0 GHz and ``cfg_clk`` at 200 MHz, asynchronous to each
   other. In ``shift`` both pins carry the 100 MHz scan clock.
 - Port budgets are measured from the average clock arrival at the block's port
-  registers. The chip drives ``core_clk`` early by the block's insertion delay
-  (600 ps at most, reported with the hand-off), so that its own registers and
-  the port registers see the clock together. The same holds for ``cfg_clk``
-  and the control port.
-- Both reset pins are low-active and may be asserted and released at any time.
-  Both are synchronized inside the block, and either domain may be reset alone
-  (the Sardonyx-ROB interface specification, section Resets).
+  registers. The chip must drive ``core_clk`` early by the block's insertion
+  delay, so that its own registers and the port registers see the clock
+  together. The same holds for ``cfg_clk`` and the control port. The insertion
+  delay below is the latest arrival at any sink of the block, measured flat.
+
+.. include:: clock_arrival.rst
+
+- Both reset pins are low-active and may be asserted at any time, without a
+  clock. Each is released through a synchronizer in the top, so the logic
+  behind a port leaves reset a few cycles after its pin rises.
+- The slices take the synchronized core reset through a register on each side
+  of their boundary, so they leave reset two cycles after the top's own logic.
+  The top holds ``req_ready``, ``inv_ready``, ``iss_open`` and ``rrq_open``
+  low for those two cycles as well.
+- No port accepts a transfer while the logic behind it is in reset. After a
+  core reset the chip may send requests and invalidations once ``req_ready``
+  or ``inv_ready`` is high, and completions once ``iss_open`` has risen.
+- Issue and re-request credits may be returned once ``iss_open`` or
+  ``rrq_open`` has risen, from that cycle on. A credit returned while the
+  output is still low is lost, so the chip returns its slots only after the
+  rising edge (the Sardonyx-ROB interface specification, section Credits).
+
+Modes and resets
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Pins
+     - Behaviour
+   * - ``func``
+     - ``scan_en`` low, ``core_clk`` at 1.0 GHz, ``cfg_clk`` at 200 MHz
+     - Requests are queued by stream, released once translated and issued,
+       one per cycle. The control port sets stream attributes on its
+       own clock.
+   * - ``shift``
+     - ``scan_en`` high, both clocks at 100 MHz, neither reset asserted
+     - Every flip-flop shifts along its chain. The functional inputs reach
+       only data pins, which shift ignores, and the chip must ignore the
+       functional outputs.
+   * - ``core_rst_n`` low
+     - any mode
+     - Every queued request, tag binding, translation, invalidation, counter
+       and core register returns to its reset value, and the ready and open
+       outputs are low. The control port keeps working, and a control request
+       that arrives meanwhile is acknowledged after the core leaves reset.
+   * - ``cfg_rst_n`` low
+     - any mode
+     - The control port returns to idle with ``csr_ack`` low. A write in
+       flight may or may not take effect. Core traffic and the register values
+       are unaffected.
+
+The full rules are in the Sardonyx-ROB interface specification, section
+Resets.
 
 Port rules
 ----------
@@ -82,12 +153,10 @@ specification named after it.
 - The translation request for a binding is sent only after its bind request is
   accepted, and a tag is bound again only after the old binding's completion
   (section Normal operation).
-- Completions are always accepted, and after a core reset only once ``iss_open``
-  has risen (section Resets).
+- Completions are always accepted once ``iss_open`` is high (section Resets).
 - Invalidations use valid and ready, and ``inv_done`` pulses once for each, in
   acceptance order (section Invalidation).
-- Issue and re-request slots are returned by credit pulses only after
-  ``iss_open`` or ``rrq_open`` has risen, and a credit returned earlier is lost
+- Issue and re-request slots are returned by credit pulses, one a cycle
   (section Credits).
 - On the control port each transfer runs a four-phase handshake, and the next
   request waits until ``csr_ack`` is low (section Control port).
@@ -95,11 +164,24 @@ specification named after it.
 Scan
 ----
 
-The block has 20 full-scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``.
-Bits ``4k`` to ``4k+3`` are the chains of ``u_slice<k>``, bits 16 to 18 the
-top's ``core_clk`` chains and bit 19 the top's ``cfg_clk`` chain. For shifting,
-``scan_en`` is high, the 100 MHz shift clock drives both clock pins and neither
-reset is asserted. The ``shift`` SDC constrains the chains at that clock.
+Every flip-flop is on a full-scan chain from a ``scan_in`` pin to the
+``scan_out`` pin of the same bit. Each slice has four chains and the top has
+its own, and no chain crosses between the two clocks. For shifting, ``scan_en`` is high, the 100 MHz shift clock drives both
+clock pins and neither reset is asserted. The ``shift`` SDC constrains the
+chains at that clock. In ``func`` the scan ports have no setup check, because
+``scan_en`` is held low and no flip-flop then takes its scan input.
+
+.. include:: scan_chains.rst
+
+Slice port budgets
+------------------
+
+The slices' ports are grouped as in the slice's constraints. The table gives
+each group's budgets and the worst flat figure over every placed slice. The
+derivation of the budgets is in the Sardonyx-ROB plan, section Slice port
+budgets.
+
+.. include:: slice_budgets.rst
 
 Power
 -----

@@ -21,7 +21,11 @@ def read_lef(path, macro):
         fail(f"{path}: no SIZE of {macro}")
     width, height = float(size.group(1)), float(size.group(2))
     pins = []
-    for name, pin in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", body.group(1), re.S | re.M):
+    blocks = re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", body.group(1), re.S | re.M)
+    declared = re.findall(r"^\s*PIN (\S+)", body.group(1), re.M)
+    if len(declared) != len(blocks):
+        fail(f"{path}: {len(declared)} pins declared, {len(blocks)} read")
+    for name, pin in blocks:
         use = re.search(r"USE (\w+) ;", pin)
         if not use:
             fail(f"{path}: pin {name} has no USE")
