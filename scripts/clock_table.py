@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Clock arrival at the top's sinks, from the flat clock reports."""
-
 import argparse
 import re
 

@@ -1,5 +1,3 @@
-"""Shared pieces of the generators of the integration tables."""
-
 import os
 import sys
 

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Signal pins of the top's abstract by edge, as buses in their order along the edge."""
-
 import argparse
 import re
 

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Scan chains of the top with their lengths, owners and clocks."""
-
 import argparse
 import re
 

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Slice port budgets by port group, with the worst flat figures of every placed slice."""
-
 import argparse
 import fnmatch
 import re
