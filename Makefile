@@ -64,10 +64,10 @@ gate-slice: build/rob_slice/3_place.odb
 
 # SIGN-OFF
 # Both levels from RTL to GDS, the sign-off command at each level, flat timing, the clock
-# report, the own checks on the final layouts and the hand-off views. The slice's sign-off
-# runs beside the top's layout, which needs only the slice's GDS and views, and the top's
-# sign-off runs last, since it reads the slice's result. Every step runs, and the target
-# fails at the end if any of them failed.
+# report, the own checks on the final layouts, and the hand-off views, each read back. The
+# slice's sign-off runs beside the top's layout, which needs only the slice's GDS and views,
+# and the top's sign-off runs last, since it reads the slice's result. Every step runs, and
+# the target fails at the end if any of them failed.
 # A full run renews the figures in runs/signoff.csv, which are then committed with it.
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 SIGNOFF_RECORD ?= --record
@@ -79,7 +79,8 @@ SIGNOFF_TOP_STEPS := \
 	"$(MAKE) -k CHECK_STAGE=6_final hold-share vt-share utilization" \
 	"$(MAKE) CHECK_STAGE=6_final scan-shift" \
 	"$(MAKE) -k xcheck check-bad-inputs" \
-	"$(MAKE) handoff"
+	"$(MAKE) handoff" \
+	"$(MAKE) handoff-readback"
 
 # $(1) steps, each quoted
 run_steps = for step in $(1); do echo "== $$step"; $$step || echo "$$step" >> $(SIGNOFF_FAILED); done

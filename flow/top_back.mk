@@ -128,3 +128,42 @@ handoff: views-top $(SLICE)/6_final.gds
 	cp doc/handoff.rst doc/integration.rst $(HANDOFF)/doc/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
+
+# HAND-OFF READBACK
+# Every view read back once, a session each, by the open tools: the abstract of each level
+# with one Liberty corner through a generated wrapper, each netlist with its SPEF at SS, and
+# each GDS against its LEF outline. make handoff-readback HANDOFF=<folder> reads another
+# hand-off. Each bad-input case of the readback must fail first.
+READBACK := build/readback
+readback_cases := tests/cases/readback_liberty_pin.sh tests/cases/readback_spef_net.sh \
+	tests/cases/readback_gds_outline.sh
+readback_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" CELL_LIBS="$(CORNER_LIBS_ss)" HANDOFF=$(HANDOFF)
+READBACK_SLICE_LIBS = $(call macro_libs,$(SLICE_MACROS))
+READBACK_TOP_LIBS = $(call macro_libs,$(TOP_MACROS)) $(HANDOFF)/lib/rob_slice_ss.lib
+
+# $(1) log name, $(2) command
+define readback_session
+	$(2) > $(READBACK)/$(1).log 2>&1 || status=1; \
+	grep -h "^READBACK" $(READBACK)/$(1).log || { status=1; echo "READBACK FAIL $(1): no result, see $(READBACK)/$(1).log"; };
+endef
+
+.PHONY: handoff-readback
+handoff-readback:
+	rm -rf $(READBACK)
+	mkdir -p $(READBACK)
+	@status=0; for case in $(readback_cases); do \
+		$(readback_env) SLICE_MACRO_LIBS="$(READBACK_SLICE_LIBS)" READBACK=$(READBACK)/cases bash $$case || status=1; \
+	done; \
+	for level in rob_slice rob_top; do for corner in ss tt ff; do \
+		$(call readback_session,abstract_$${level}_$$corner,$(readback_env) VIEW=abstract LEVEL=$$level CORNER=$$corner \
+			OUT=$(READBACK) openroad -no_init -threads 1 -exit scripts/readback.tcl) \
+	done; done; \
+	$(call readback_session,parasitics_rob_slice,$(readback_env) VIEW=parasitics LEVEL=rob_slice CORNER=ss \
+		MACRO_LIBS="$(READBACK_SLICE_LIBS)" OUT=$(READBACK) sta -no_init -threads $(TOP_BACK_THREADS) -exit scripts/readback.tcl) \
+	$(call readback_session,parasitics_rob_top,$(readback_env) VIEW=parasitics LEVEL=rob_top CORNER=ss \
+		MACRO_LIBS="$(READBACK_TOP_LIBS)" OUT=$(READBACK) sta -no_init -threads $(TOP_BACK_THREADS) -exit scripts/readback.tcl) \
+	for level in rob_slice rob_top; do \
+		$(call readback_session,gds_$$level,$(PYTHON_EXE) scripts/readback_gds.py $$level $(HANDOFF)/gds/$$level.gds \
+			$(HANDOFF)/lef/$$level.lef) \
+	done; \
+	exit $$status
