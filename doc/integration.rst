@@ -41,6 +41,55 @@ budgets (in the slice's constraints), the Sardonyx-ROB hand-off note with the
 measured tap spread, skew and share of hold buffers, and a list of checksums
 of every file.
 
+Readback
+--------
+
+``make handoff-readback`` reads every view back once, each in a session of
+its own and with the open tools that an integrator would use, and prints one
+result line per view. It fails if any view cannot be read, linked, annotated
+or matched. ``HANDOFF=`` names another hand-off folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read by
+     - Passes when
+   * - LEF and Liberty, each level and corner
+     - OpenROAD, with the kit's technology and cell LEFs and a wrapper,
+       generated at run time, that instantiates the block with every pin
+       brought out
+     - the wrapper links, every LEF signal pin has a Liberty pin of the same
+       direction and the other way round, and every pin that has a Liberty arc
+       is timed with ``core_clk`` (and ``cfg_clk``) defined
+   * - netlist and SPEF, each level
+     - OpenSTA at SS, with the kit's Liberty, the SRAM views, the ``func`` SDC
+       and, for ``rob_top``, the hand-off ``rob_slice`` Liberty of SS
+     - every net that has a load is annotated from the SPEF in full
+   * - GDS, each level
+     - KLayout
+     - the only top cell is named after the level and its bounding box is the
+       LEF outline
+
+Nets without a load (unused SRAM read bits) have no SPEF entry and are
+counted only. Some pins have no arc in the Liberty views, so the wrapper
+leaves them untimed: ``scan_en`` at both levels, which the ``func``
+constraints hold at 0, ``done_entry[9:0]`` of ``rob_slice``, which no logic
+in the slice reads, and the 28 ``cpl_data`` bits that the top does not read.
+The target first runs the readback on three broken copies and fails unless
+each is refused: a slice Liberty without ``rel_marker``, a slice SPEF without
+its first net and a slice LEF one site wider than its GDS.
+
+The following are not read back:
+
+- the ``shift`` SDC, and the ``func`` SDC other than as the constraints of the
+  SPEF session
+- the SPEF at TT and FF, since the same file serves every corner
+- the GDS beyond its top cell and outline, because layers, pin shapes and
+  obstructions are not compared with the LEF and DRC and LVS belong to
+  sign-off
+- the H-tree script and the documents
+
 Placement
 ---------
 
