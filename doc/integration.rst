@@ -71,8 +71,10 @@ or matched. ``HANDOFF=`` names another hand-off folder.
      - the only top cell is named after the level and its bounding box is the
        LEF outline
 
-Nets without a load (unused SRAM read bits) have no SPEF entry and are
-counted only. Some pins have no arc in the Liberty views, so the wrapper
+Nets without a load have no SPEF entry and are counted only: 221 in the
+slice (unused SRAM read bits and a spare carry output) and 20 in the top
+(spare carry outputs and 14 gate outputs in the tag table that drive
+nothing). Some pins have no arc in the Liberty views, so the wrapper
 leaves them untimed: ``scan_en`` at both levels, which the ``func``
 constraints hold at 0, ``done_entry[9:0]`` of ``rob_slice``, which no logic
 in the slice reads, and the 28 ``cpl_data`` bits that the top does not read.
