@@ -2,6 +2,7 @@ source flow/common/two_corners.tcl
 source flow/rob_top/setup.tcl
 source flow/common/clock_tools.tcl
 read_stage 4_cts
+set hold_at_start [llength [hold_buffers]]
 set clock_tree_built 1
 read_constraints func
 set_wire_rc -clock -layer M5
@@ -73,13 +74,14 @@ if {[worst_slack -max] < 0} {
     set_dont_use $::env(PNR_DONT_USE)
 }
 # This repair stops at its cap of buffers and leaves the rest to the ECO, which repairs
-# on extracted wires. What it added and the hold it leaves are printed for the run record.
+# on extracted wires. The cap is a tenth of the instances, and it counts every hold buffer
+# that this session has added. What it added and the hold it leaves are printed for the
+# run record.
 set instances_before [llength [[block] getInsts]]
-set hold_before [llength [hold_buffers]]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10 {*}$::hold_repair_options
-set hold_added [expr {[llength [hold_buffers]] - $hold_before}]
+set hold_added [expr {[llength [hold_buffers]] - $hold_at_start}]
 set hold_cap [expr {$instances_before / 10}]
-puts [format "rob_top route: hold repair added %d buffers against its cap of %d%s, hold WNS %.1f ps at SS and %.1f ps at FF" \
+puts [format "rob_top route: hold repair added %d buffers in this stage against its cap of %d%s, hold WNS %.1f ps at SS and %.1f ps at FF" \
     $hold_added $hold_cap [expr {$hold_added >= $hold_cap ? " (cap reached)" : ""}] \
     [worst_slack -min -scene ss] [worst_slack -min -scene ff]]
 detailed_placement
