@@ -115,3 +115,10 @@ modes = ["func"]
 from = ["cfg_rst_n"]
 to = ["u_cfg_reset.first_stage", "u_cfg_reset.second_stage"]
 reason = "the raw control reset clears only the two stages of its reset synchronizer, which releases it on cfg_clk"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "functional mode holds scan_en low and removes the scan pins' setup checks, so these pins count as asynchronous; inside each slice they reach only the SI pins of scan flip-flops whose SE follows scan_en (the scan enable check), so no register takes them in this mode; shift mode times them on core_clk"

@@ -21,6 +21,15 @@ global_placement -density $density -timing_driven
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
+# The reset pins' buffers stay as they are. A setup repair once put a buffer of its own in
+# place of the core_rst_n buffer, and a later repair removed that one, so that the pin
+# drove reset flip-flops with no buffer between.
+foreach name {core_rst_n cfg_rst_n} {
+    foreach term [[[[block] findBTerm $name] getNet] getITerms] {
+        set_dont_touch [[$term getInst] getName]
+    }
+}
+
 # PORT BUFFERS
 # The west and east pins sit on M6 tracks over the slices, where no cell can stand. Left
 # to legalization, their buffers crowd the ends of the channel between the slice rows.
