@@ -23,4 +23,7 @@ module rob_reset_sync (
 
   assign reset_out_n = second_stage;
 
+  // CHECKS
+  held_in_reset: assert property (@(posedge clk) !reset_in_n |-> !reset_out_n);
+
 endmodule
