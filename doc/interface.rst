@@ -558,7 +558,7 @@ Events that meet
    * - Two invalidations finishing at one walker position
      - Two ``inv_done`` cycles, in acceptance order.
    * - Attribute write to a stream with queued requests
-     - Takes effect at the stream's next choice. Reads already issued stay issued.
+     - Takes effect at the stream's next choice. Reads already issued stay issued. Every stream takes an attribute write the same number of core cycles after the transfer reaches the core, so two streams with the same traffic in step with both clocks stop or change after the same read.
    * - Stream number without a slot
      - Dropped and counted. Attribute registers of such streams read 0 and ignore writes.
 
@@ -631,7 +631,7 @@ Counters count up, wrap at 2^32 and clear when written with any value.
      - REWIND_COUNT
      - RW
      - 0x0
-     - Releases rewound at issue
+     - Releases rewound at issue, see Rewind count
    * - 0x188
      - RRQ_COUNT
      - RW
@@ -653,12 +653,61 @@ Counters count up, wrap at 2^32 and clear when written with any value.
      - 0x0
      - Free for software
 
+Rewind count
+~~~~~~~~~~~~
+
+REWIND_COUNT counts the releases that the issue check rewinds. The releases of
+the same slice that are dropped behind a rewind until its flush marker are not
+counted. Without an invalidation the count stays 0.
+
+The count is fixed in one case. When the issue pause has held every release in
+the top for 64 cycles or more, with no request accepted and no completion
+arrived in that time, an invalidation accepted then rewinds exactly one
+release of each slice that holds any, once issue resumes. The slice's replay
+releases no entry whose tag the walk has purged, so nothing else is counted
+until the next invalidation.
+
+In other cases the count depends on which releases are between a slice and the
+issue check when the epoch steps or a tag is purged. The ports do not show
+these internal positions, and a release that was granted in the same cycle as
+the epoch step may be marked stale or may pass on its tag check. The protocol
+models found the stale mark redundant with the tag check at issue, so either
+outcome is correct, and the count is not fixed.
+
 Resets
 ------
 
-Both resets are asserted asynchronously and released through synchronizers,
-so the logic behind each port leaves reset a few cycles after the pin rises.
-No port accepts a transfer while the logic behind it is in reset.
+Both resets are asserted asynchronously and released through two-stage
+synchronizers. No port accepts a transfer while the logic behind it is in
+reset. Edges below are counted from the pin's rise, so edge 1 is the first
+rising edge of the port's clock after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Port
+     - Opens
+   * - ``core_rst_n``
+     - ``req_ready``, ``inv_ready``, ``iss_open``, ``rrq_open``
+     - All four rise together at ``core_clk`` edge 5, so a request,
+       invalidation, credit or completion driven in the cycle after it is
+       taken at edge 6.
+   * - ``core_rst_n``
+     - control port
+     - A transfer that waits for the core is started at ``core_clk`` edge 5.
+       A global register access then completes in the core at edge 6, and
+       ``csr_ack`` rises at the third ``cfg_clk`` edge after that, or at the
+       fourth when the acknowledge synchronizer resolves late.
+   * - ``cfg_rst_n``
+     - control port
+     - ``csr_req`` is first sampled at ``cfg_clk`` edge 3. A request raised
+       before then is taken at that edge and acknowledged as one first seen
+       there in normal operation. An acknowledge of an abandoned transfer that
+       is still being withdrawn delays it further.
+
+The core domain leaves reset at ``core_clk`` edge 2, and the ports open three
+edges later.
 
 ``core_rst_n`` alone
    Every queued request, tag binding, translation, invalidation, counter and
