@@ -9,6 +9,9 @@ package rob_ref_pkg;
   localparam int WAITER_CAP = 127;
   localparam int INVAL_BOUND = 300;
   localparam int HIT_BOUND = 16;
+  localparam int CORE_OPEN_EDGE = 5;      // ready and open outputs after core_rst_n rises
+  localparam int CORE_ACCESS_EDGE = 6;    // core acknowledge of a held global register access
+  localparam int CFG_SAMPLE_EDGE = 3;     // first csr_req sample after cfg_rst_n rises
 
   // Port events reach the state they change a few cycles late, so an event
   // this close to another one may be seen by the block in either order.
@@ -431,6 +434,9 @@ package rob_ref_pkg;
     bit        aborted = 0;
     longint    request_cycle = 0;
     longint    ack_cycle = 0;
+    longint    raise_edge = 0;
+    longint    ack_edge = 0;
+    bit        core_up = 0;
   endclass
 
   // REFERENCE MODEL

@@ -162,6 +162,15 @@ module rob_tb;
   bit iss_open_risen = 0;
   bit rrq_open_risen = 0;
 
+  // RELEASE EDGES
+  longint core_edges = 0;
+  longint cfg_edges = 0;
+  longint core_release_edge = -1;
+  longint cfg_release_edge = -1;
+  longint cfg_edge_at_core_access = -1;
+  bit [3:0] open_cycle_transfers = '0;      // request, invalidation, issue credit, re-request credit
+  longint global_latency = -1;              // cfg edges from the first csr_req sample to csr_ack
+
   // ROUND-ROBIN WATCH
   bit     fairness_on = 0;
   longint slice_issues[SLICES] = '{default: 0};
@@ -216,6 +225,24 @@ module rob_tb;
     forever
       #(cfg_period / 2.0) cfg_clk = ~cfg_clk;
   end
+
+  // EDGE COUNTS
+  // Reset releases and control acknowledges are checked in edges of their
+  // own clock, counted here.
+  always @(posedge core_clk) begin
+    core_edges++;
+    if (core_release_edge >= 0 && core_edges == core_release_edge + CORE_ACCESS_EDGE)
+      cfg_edge_at_core_access = cfg_edges;
+  end
+
+  always @(posedge cfg_clk)
+    cfg_edges++;
+
+  always @(posedge core_rst_n)
+    core_release_edge = core_edges;
+
+  always @(posedge cfg_rst_n)
+    cfg_release_edge = cfg_edges;
 
   // WATCHDOG
   always @(posedge core_clk)
@@ -568,6 +595,7 @@ module rob_tb;
     rob_request request;
     rob_request issued;
     rob_invalidation inv;
+    longint since_release;
 
     now = cycle;
     ready = req_ready === 1'b1;
@@ -598,6 +626,18 @@ module rob_tb;
       if (core_rst_n && iss_open_seen && rrq_open_seen)
         core_in_reset = 1'b0;
     end
+
+    // RELEASE TIMING
+    // Ready and open outputs rise together at a fixed edge after core_rst_n
+    // rises. The transfers driven in that cycle are kept for the core reset run.
+    since_release = core_release_edge >= 0 && core_rst_n === 1'b1 ? core_edges - core_release_edge : -1;
+    if (since_release >= 0 && since_release < CORE_OPEN_EDGE &&
+        (req_ready !== 1'b0 || inv_ready !== 1'b0 || iss_open !== 1'b0 || rrq_open !== 1'b0))
+      error($sformatf("cycle %0d: edge %0d after core_rst_n rose, ready or open already high (req_ready %b inv_ready %b iss_open %b rrq_open %b), expected at edge %0d",
+                      now, since_release, req_ready, inv_ready, iss_open, rrq_open, CORE_OPEN_EDGE));
+    if (since_release == CORE_OPEN_EDGE && !(ready && inv_ready_seen && iss_open_seen && rrq_open_seen))
+      error($sformatf("cycle %0d: edge %0d after core_rst_n rose, req_ready %b inv_ready %b iss_open %b rrq_open %b, expected all high",
+                      now, since_release, req_ready, inv_ready, iss_open, rrq_open));
 
     // OPEN OUTPUTS
     // Once risen, iss_open and rrq_open stay high until the next core reset.
@@ -752,6 +792,9 @@ module rob_tb;
         rrq_grant--;
     end
 
+    if (since_release == CORE_OPEN_EDGE)
+      open_cycle_transfers = {req_valid & ready, inv_valid & inv_ready_seen, iss_credit, rrq_credit};
+
     if (model.errors >= model.error_limit)
       end_run();
   endfunction
@@ -771,6 +814,8 @@ module rob_tb;
 
   function automatic void csr_begin(rob_csr_command command);
     command.request_cycle = cycle;
+    command.raise_edge = cfg_edges;
+    command.core_up = !core_in_reset && core_rst_n === 1'b1;
     if (!command.write)
       return;
     if (command.address <= REG_ATTR_LAST)
@@ -781,6 +826,10 @@ module rob_tb;
 
   function automatic void csr_end(rob_csr_command command);
     command.ack_cycle = cycle;
+    command.ack_edge = cfg_edges;
+    if (command.address > REG_ATTR_LAST && command.core_up && !core_in_reset &&
+        command.raise_edge > cfg_release_edge + CFG_SAMPLE_EDGE)
+      global_latency = command.ack_edge - command.raise_edge - 1;
     if (command.write) begin
       if (command.rdata != 0)
         error($sformatf("csr_rdata %08h with the acknowledge of a write, expected 0", command.rdata));
@@ -1996,6 +2045,7 @@ module rob_tb;
 
       // every port is driven from the first cycle after the reset ends
       invalidate(fresh_page(), 20'hFFFFE, 32'd0);
+      open_cycle_transfers = '0;
       #(0.41);
       core_rst_n = 1'b1;
       run_cycles(1);
@@ -2011,6 +2061,9 @@ module rob_tb;
       if (during.ack_cycle <= core_reset_end)
         error("control read raised in core reset was acknowledged before the core left reset");
       wait_open();
+      if (open_cycle_transfers != 4'b1111)
+        error($sformatf("transfers in the first open cycle after the core reset %b, expected a request, an invalidation and both credits",
+                        open_cycle_transfers));
       iss_force_credit = 1'b0;
       rrq_force_credit = 1'b0;
       csr_expect(12'd7, 32'h1, "stream attribute after core reset");
@@ -2041,6 +2094,24 @@ module rob_tb;
     traffic_on = 1'b0;
     drain();
     csr_check(REG_SCRATCH);
+
+    // control read held through a core reset, taken at the core's open edge
+    #(0.29);
+    core_rst_n = 1'b0;
+    run_cycles(10);
+    during = csr_post(1'b0, REG_SCRATCH, 32'd0, 1'b0, 1'b0);
+    run_cycles(40);
+    #(0.41);
+    core_rst_n = 1'b1;
+    csr_wait_done(during);
+    $display("control read held through the core reset: csr_ack at cfg edge %0d, core access at cfg edge %0d",
+             during.ack_edge, cfg_edge_at_core_access);
+    if (during.ack_edge < cfg_edge_at_core_access + 3 || during.ack_edge > cfg_edge_at_core_access + 4)
+      error($sformatf("control read held through the core reset acknowledged %0d cfg_clk edges after the core's access edge, expected 3 or 4",
+                      during.ack_edge - cfg_edge_at_core_access));
+    if (during.rdata != 32'd0)
+      error($sformatf("SCRATCH read %08h after the core reset, expected 0", during.rdata));
+    wait_open();
     end_checks();
   endtask
 
@@ -2061,6 +2132,7 @@ module rob_tb;
     run_cycles(500);
 
     // write in flight abandoned, then an access in the first cycle after
+    csr_check(REG_SCRATCH);
     abandoned = csr_post(1'b1, REG_SCRATCH, 32'h8765_4321, 1'b0, 1'b0);
     while (abandoned.request_cycle == 0)
       @(posedge core_clk);
@@ -2075,6 +2147,12 @@ module rob_tb;
     csr_wait_done(first);
     if (first.request_cycle > cfg_release_cycle + 6)
       error("control request after the control reset was not raised in the first cycle");
+    if (first.raise_edge >= cfg_release_edge + CFG_SAMPLE_EDGE || global_latency < 0)
+      error("no normal access latency, or the first request was raised too late to check the sample edge");
+    else if (first.ack_edge != cfg_release_edge + CFG_SAMPLE_EDGE + global_latency)
+      error($sformatf("first control read after the control reset acknowledged at cfg edge %0d, expected %0d (sample edge %0d, then %0d edges as in normal operation)",
+                      first.ack_edge, cfg_release_edge + CFG_SAMPLE_EDGE + global_latency,
+                      cfg_release_edge + CFG_SAMPLE_EDGE, global_latency));
     if (first.rdata != 32'h1234_5678 && first.rdata != 32'h8765_4321)
       error($sformatf("SCRATCH read %08h after an abandoned write", first.rdata));
     model.scratch = first.rdata;
