@@ -468,6 +468,7 @@ package rob_ref_pkg;
     longint     stray_base_min = 0;
     longint     stray_base_max = 0;
     longint     rewind_epoch_base = 0;
+    longint     rewind_expected = 0;   // -1 where the count is not fixed
     bit [31:0]  scratch = 0;
     bit         control_pause = 0;
     longint     pause_from = 0;
@@ -536,6 +537,7 @@ package rob_ref_pkg;
       stray_base_min = 0;
       stray_base_max = 0;
       rewind_epoch_base = 0;
+      rewind_expected = 0;
       scratch = 0;
       control_pause = 0;
       pause_from = 0;
@@ -1019,6 +1021,56 @@ package rob_ref_pkg;
             trace(trace_tag, cycle, $sformatf("invalidation %0d accepted, covers the tag", inv.serial));
       inval_accepts.add(cycle);
       inval_accepted_total++;
+      rewind_step(cycle);
+    endfunction
+
+    // REWIND COUNT
+    // An epoch step while the issue pause has held every release in the top
+    // for a while rewinds exactly one release of each slice that holds any.
+    // Every other epoch step leaves the count open until it is cleared.
+    function void rewind_step(longint cycle);
+      int holding;
+      if (rewind_expected < 0)
+        return;
+      if (!control_pause || cycle < pause_from + 64 || !releases_settled(cycle - 64)) begin
+        rewind_expected = -1;
+        return;
+      end
+      holding = 0;
+      for (int slice = 0; slice < SLICES; slice++)
+        if (slice_holds_release(slice))
+          holding++;
+      rewind_expected += holding;
+    endfunction
+
+    function bit releasable(int stream, int position);
+      rob_request request;
+      if (!streams[stream].enabled || position >= streams[stream].entries.size())
+        return 0;
+      if (position > 0 && !streams[stream].relaxed)
+        return 0;
+      request = streams[stream].entries[position];
+      return request.faulted || tag_translated(request.tag);
+    endfunction
+
+    function bit slice_holds_release(int slice);
+      for (int stream = slice; stream < stream_count(); stream += SLICES)
+        if (releasable(stream, 0) || releasable(stream, 1))
+          return 1;
+      return 0;
+    endfunction
+
+    // No request or translation arrived after the given cycle.
+    function bit releases_settled(longint since);
+      if (ingress.size() != 0)
+        return 0;
+      foreach (outstanding[id])
+        if (outstanding[id].accept_cycle > since)
+          return 0;
+      foreach (tags[t])
+        if (tags[t].binding != null && tags[t].binding.last_arrival > since)
+          return 0;
+      return 1;
     endfunction
 
     function void invalidation_done(longint cycle);
@@ -1130,7 +1182,10 @@ package rob_ref_pkg;
         REG_FAULT_COUNT: faults.clear(low, high);
         REG_RRQ_COUNT: rerequests.clear(low, high);
         REG_INV_COUNT: done.clear(low, high);
-        REG_REWIND_COUNT: rewind_epoch_base = inval_accepts.total();
+        REG_REWIND_COUNT: begin
+          rewind_epoch_base = inval_accepts.total();
+          rewind_expected = 0;
+        end
         REG_STRAY_COUNT: begin
           stray_range(stray_low, stray_high);
           stray_base_min = stray_low;
@@ -1192,6 +1247,11 @@ package rob_ref_pkg;
         REG_REWIND_COUNT: begin
           if (inval_accepts.total() == rewind_epoch_base && data != 0) begin
             fail($sformatf("REWIND_COUNT read %0d with no invalidation since it was cleared", data));
+            return 0;
+          end
+          if (quiet && rewind_expected >= 0 && data != rewind_expected) begin
+            fail($sformatf("REWIND_COUNT read %0d, expected %0d for the epoch steps under the issue pause", data,
+                           rewind_expected));
             return 0;
           end
           return 1;

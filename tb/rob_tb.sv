@@ -1977,6 +1977,7 @@ module rob_tb;
     if (rewinds_after == rewinds_before)
       error("REWIND_COUNT did not move although a release in flight lost its tag");
     csr_store(12'd104, 32'h1);
+    paused_rewind(3, 7, 186);
 
     // steady invalidations while purged tags have waiters
     prepare_tags(170, 12, -1);
@@ -2012,6 +2013,37 @@ module rob_tb;
     traffic_on = 1'b0;
     drain(40000);
     end_checks();
+  endtask
+
+  // Slice 3 holds releases of two ordered streams in the top under the issue
+  // pause when an invalidation purges the first stream's tag. When issue
+  // resumes, the first release is rewound and the rest of the slice dropped,
+  // which must count exactly one rewind. The purged tag's new translation is
+  // held until the slice has rebuilt its windows, and the second stream's
+  // releases are the newest, so a head rebuilt with the wrong tag releases
+  // early and is rewound a second time.
+  task automatic paused_rewind(int first, int second, int tag);
+    prepare_tags(tag, 2, first);
+    csr_store(REG_CONTROL, 32'h1);
+    csr_store(REG_REWIND_COUNT, 32'd0);
+    for (int i = 0; i < 2; i++)
+      send(page_request(first, tag));
+    wait_sent();
+    for (int i = 0; i < 6; i++)
+      send(page_request(second, tag + 1));
+    wait_sent();
+    run_cycles(80);
+    hold_tag[tag] = 1'b1;
+    invalidate_tag(tag);
+    wait_invalidations(400);
+    run_cycles(20);
+    csr_store(REG_CONTROL, 32'h0);
+    run_cycles(200);
+    hold_tag[tag] = 1'b0;
+    drain();
+    csr_check(REG_REWIND_COUNT, 1'b1);
+    if (model.rewind_expected != 1)
+      error($sformatf("paused rewind case expected %0d rewinds, planned one", model.rewind_expected));
   endtask
 
   // TEST: CORE RESET
