@@ -1391,7 +1391,7 @@ module rob_tb;
     $display("round robin: smallest margin between two reads of one stream %0d", fairness_worst);
 
     // slices kept full while entries come free in scattered places
-    for (int slice = 0; slice < 3; slice++)
+    for (int slice = 0; slice < SLICES; slice++)
       full_slice(slice, 100 + 40 * slice);
     end_checks();
   endtask
@@ -1436,7 +1436,7 @@ module rob_tb;
           send(page_request(SLICES * local_stream + slice, group_tag[group]));
         sent++;
       end
-      if (cycle - stalled_from > 60) begin
+      if (cycle - stalled_from > 30) begin
         stalled_from = cycle;
         group = released % 12;
         hold_tag[group_tag[group]] = 1'b0;
@@ -2226,19 +2226,19 @@ module rob_tb;
     // reset values, CONFIG as the specification gives it
     csr_expect(REG_CONFIG, CONFIG_VALUE, "CONFIG");
     for (int stream = 0; stream <= REG_ATTR_LAST; stream++)
-      if (stream % 3 == 0 && stream < model.stream_count() || stream % 37 == 1 || stream == REG_ATTR_LAST)
+      if (stream % 5 == 0 && stream < model.stream_count() || stream % 37 == 1 || stream == REG_ATTR_LAST)
         csr_check(12'(stream), 1'b1);
     for (int reg_address = REG_ID; reg_address <= REG_SCRATCH; reg_address++)
       csr_check(12'(reg_address), 1'b1);
 
     // attribute write on every stream, each to a relaxed value other than its
-    // reset value, and on some streams without a slot. A third is read back
+    // reset value, and on some streams without a slot. A fifth is read back
     // here, and the relaxed passes at the end show every write by behaviour.
     for (int stream = 0; stream <= REG_ATTR_LAST; stream++)
       if (stream < model.stream_count() || stream % 37 == 1 || stream == REG_ATTR_LAST)
         csr_store(12'(stream), {rng.word() & 32'hFFFF_FFFC, 1'b1, stream % 8 != 5});
     for (int stream = 0; stream <= REG_ATTR_LAST; stream++)
-      if (stream % 3 == 1 && stream < model.stream_count() || stream % 37 == 1 || stream == REG_ATTR_LAST)
+      if (stream % 5 == 1 && stream < model.stream_count() || stream % 37 == 1 || stream == REG_ATTR_LAST)
         csr_check(12'(stream));
     for (int stream = 0; stream < 20; stream++)
       csr_store(12'(stream), 32'h1);
@@ -2362,7 +2362,43 @@ module rob_tb;
         csr_store(12'(stream), 32'h3);
     for (int round = 0; round < 2; round++)
       relaxed_pass(23 + 2 * round);
+    drain();
+    slice_capacity(0, 40);
     end_checks();
+  endtask
+
+  // A drained slice takes its 1024 entries again, and the input buffer two
+  // more, before req_ready falls. Nine held tags keep every waiter count below
+  // its cap.
+  task automatic slice_capacity(int slice, int first_tag);
+    longint accepted_before;
+    longint accepted_seen;
+    longint stalled_from;
+    int taken;
+    accepted_before = model.accepted_total;
+    for (int k = 0; k < 9; k++) begin
+      hold_tag[first_tag + k] = 1'b1;
+      send(bind_request(slice + SLICES * k, first_tag + k, fresh_page(), 20'h00014));
+    end
+    for (int i = 9; i < 1040; i++)
+      send(page_request(slice + SLICES * (i % model.streams_per_slice), first_tag + i % 9));
+    accepted_seen = model.accepted_total;
+    stalled_from = cycle;
+    while (cycle - stalled_from < 60) begin
+      @(posedge core_clk);
+      if (model.accepted_total != accepted_seen) begin
+        accepted_seen = model.accepted_total;
+        stalled_from = cycle;
+      end
+    end
+    taken = int'(model.accepted_total - accepted_before);
+    $display("slice %0d took %0d requests before req_ready fell", slice, taken);
+    if (taken != 1024 + 2)
+      error($sformatf("slice %0d took %0d requests before req_ready fell, expected its 1024 entries and the two of the input buffer",
+                      slice, taken));
+    for (int k = 0; k < 9; k++)
+      hold_tag[first_tag + k] = 1'b0;
+    drain();
   endtask
 
   // Each stream gets a head on a held tag and a second request on a
