@@ -1219,6 +1219,8 @@ module rob_tb;
     longint worst;
     longint took;
     start_block();
+    last_pair_in_group(140);
+    attribute_timing(152);
     prepare_tags(20, 8, -1);
     csr_store(12'd5, 32'h3);
     csr_store(12'd66, 32'h3);
@@ -1238,6 +1240,90 @@ module rob_tb;
       error($sformatf("only %0d of 12 latency attempts met the idle conditions", hit_count));
     $display("FIGURE hit_latency_cycles %0d", worst);
     end_checks();
+  endtask
+
+  // Slice 0 is filled from reset, when it hands out entries in bank order with
+  // the lowest free index of each bank, so request k takes entry
+  // 256 * (k % 4) + k / 4. Requests 531 and 535 hold the two entries 900 and
+  // 901 of one group of bank 3 and are freed alone. Two requests sent back to
+  // back must then take both, the second after the group's last pair was
+  // found.
+  task automatic last_pair_in_group(int first_tag);
+    bit bound[10];
+    int stream;
+    int tag;
+    rob_request pair_request[2];
+    foreach (bound[k])
+      bound[k] = 1'b0;
+    for (int k = 0; k < 10; k++)
+      hold_tag[first_tag + k] = 1'b1;
+    prepare_tags(first_tag + 11, 1, 1);
+    for (int k = 0; k < 1024; k++) begin
+      if (k == 531 || k == 535) begin
+        stream = 0;
+        tag = first_tag + 9;
+      end else begin
+        stream = SLICES * (1 + k % (model.streams_per_slice - 1));
+        tag = first_tag + k % 9;
+      end
+      if (!bound[tag - first_tag]) begin
+        send(bind_request(stream, tag, fresh_page(), 20'h00016));
+        bound[tag - first_tag] = 1'b1;
+      end else
+        send(page_request(stream, tag));
+    end
+    wait_sent();
+    run_cycles(20);
+    hold_tag[first_tag + 9] = 1'b0;
+    run_cycles(100);
+    for (int i = 0; i < 2; i++) begin
+      pair_request[i] = page_request(SLICES, first_tag + 11);
+      send(pair_request[i]);
+    end
+    wait_sent();
+    run_cycles(30);
+    for (int k = 0; k < 9; k++)
+      hold_tag[first_tag + k] = 1'b0;
+    drain();
+  endtask
+
+  // The same pause is written to local streams 21 and 20 of slice 0, each
+  // with a backlog that releases one read per cycle and starts at the same
+  // phase of both clocks. Every stream takes an attribute write at the same
+  // distance from the control transfer, so both issue the same number of
+  // reads before the pause holds.
+  task automatic attribute_timing(int first_tag);
+    rob_request backlog[$];
+    int stream;
+    int issued[2];
+    for (int k = 0; k < 2; k++) begin
+      stream = SLICES * (21 - k);
+      hold_tag[first_tag + k] = 1'b1;
+      backlog.delete();
+      backlog.push_back(bind_request(stream, first_tag + k, fresh_page(), 20'h00010));
+      for (int i = 1; i < 40; i++)
+        backlog.push_back(page_request(stream, first_tag + k));
+      foreach (backlog[i])
+        send(backlog[i]);
+      wait_sent();
+      run_cycles(60);
+      @(posedge cfg_clk);
+      hold_tag[first_tag + k] = 1'b0;
+      csr_store(12'(stream), 32'h0);
+      run_cycles(100);
+      issued[k] = 0;
+      foreach (backlog[i])
+        if (backlog[i].issued)
+          issued[k]++;
+      $display("stream %0d issued %0d of 40 reads before its pause held", stream, issued[k]);
+      if (issued[k] == 0 || issued[k] == 40)
+        error($sformatf("pause of stream %0d landed outside its backlog (%0d of 40 issued)", stream, issued[k]));
+      csr_store(12'(stream), 32'h1);
+      drain();
+    end
+    if (issued[0] != issued[1])
+      error($sformatf("the same pause stopped local stream 21 after %0d reads and local stream 20 after %0d",
+                      issued[0], issued[1]));
   endtask
 
   // TEST: INVALIDATION WALK
@@ -1556,12 +1642,54 @@ module rob_tb;
   endtask
 
   // TEST: FAULTS
+  // Slice 0 is filled from reset under the issue pause, so request k takes
+  // entry 256 * (k % 4) + k / 4 and request 556 holds entry 139. That request
+  // heads a stream on a translated tag and waits in the top until the pause
+  // ends, so its entry is the next one whose notice the slice expects. The
+  // entry must stay taken while more requests are allocated in its bank.
+  task automatic released_entry_reuse(int first_tag);
+    bit bound[8];
+    int stream;
+    int tag;
+    foreach (bound[k])
+      bound[k] = 1'b0;
+    prepare_tags(first_tag + 6, 2, 1);
+    csr_store(REG_CONTROL, 32'h1);
+    for (int k = 0; k < 6; k++)
+      hold_tag[first_tag + k] = 1'b1;
+    for (int k = 0; k < 564; k++) begin
+      if (k == 556 || k == 560) begin
+        stream = 0;
+        tag = first_tag + 6;
+      end else begin
+        stream = SLICES * (1 + k % (model.streams_per_slice - 1));
+        tag = first_tag + k % 6;
+      end
+      if (tag < first_tag + 6 && !bound[tag - first_tag]) begin
+        send(bind_request(stream, tag, fresh_page(), 20'h00016));
+        bound[tag - first_tag] = 1'b1;
+      end else
+        send(page_request(stream, tag));
+    end
+    wait_sent();
+    run_cycles(40);
+    for (int i = 0; i < 40; i++)
+      send(page_request(SLICES * (1 + i % 8), first_tag + 6 + i % 2));
+    wait_sent();
+    run_cycles(40);
+    csr_store(REG_CONTROL, 32'h0);
+    for (int k = 0; k < 6; k++)
+      hold_tag[first_tag + k] = 1'b0;
+    drain();
+  endtask
+
   task automatic test_faults();
     rob_request request;
     rob_translation stray;
     int drops_sent;
     int drop_offsets[4] = '{0, 44, 127, 255};
     start_block();
+    released_entry_reuse(60);
 
     // faulted and special completions on one ordered stream and spread
     for (int kind = 1; kind <= 7; kind++) begin
