@@ -1817,6 +1817,20 @@ module rob_tb;
   endfunction
 
   // TEST: BINDINGS
+  // Each tag and the tag 64 away are mixed at random on one stream whose
+  // reads issue as fast as they arrive, so that a raise of one tag's waiter
+  // count meets a read of the other in the same cycle at any pipeline
+  // distance. The bind round that follows holds on any count left standing.
+  task automatic waiter_pairs();
+    int tag;
+    for (int pair = 0; pair < TAGS / 2; pair++) begin
+      tag = pair % 64 + 128 * (pair / 64);
+      for (int i = 0; i < 12; i++)
+        send(page_request(3, rng.chance(50) ? tag : tag ^ 64));
+    end
+    drain();
+  endtask
+
   task automatic test_bind();
     rob_request head;
     rob_request waiter;
@@ -1831,6 +1845,8 @@ module rob_tb;
     // falling tag order, and bound once more, so that each waiter count has to
     // return to zero on its own whichever other tag issues after it
     for (int round = 0; round < 3; round++) begin
+      if (round == 2)
+        waiter_pairs();
       for (int i = 0; i < TAGS; i++) begin
         tag = round == 1 ? TAGS - 1 - i : i;
         send(bind_request((tag * 5 + round) % model.stream_count(), tag, fresh_page(), engine_pasid_pick()));
