@@ -660,12 +660,17 @@ REWIND_COUNT counts the releases that the issue check rewinds. The releases of
 the same slice that are dropped behind a rewind until its flush marker are not
 counted. Without an invalidation the count stays 0.
 
-The count is fixed in one case. When the issue pause has held every release in
-the top for 64 cycles or more, with no request accepted and no completion
-arrived in that time, an invalidation accepted then rewinds exactly one
-release of each slice that holds any, once issue resumes. The slice's replay
-releases no entry whose tag the walk has purged, so nothing else is counted
-until the next invalidation.
+The count is fixed in one case. The issue pause has been set for 64 cycles or
+more, with no request accepted and no completion arrived in that time, and
+every slice holds at most eight requests (its release credits), all translated
+and on enabled streams, so that all of them wait in the top as releases. An
+invalidation accepted then rewinds exactly one release of each slice that holds
+any, once issue resumes. A rewound slice rebuilds the window of every stream
+with a dropped release from the tag state, so it releases no entry whose tag
+the walk has purged, and nothing else is counted until the next invalidation.
+A window slot that became ready before a purge and has no release in flight is
+not rebuilt, and is rewound when it is released, which is why the count is
+fixed only when every request is in the top.
 
 In other cases the count depends on which releases are between a slice and the
 issue check when the epoch steps or a tag is purged. The ports do not show

@@ -1037,10 +1037,32 @@ package rob_ref_pkg;
         return;
       end
       holding = 0;
-      for (int slice = 0; slice < SLICES; slice++)
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (!all_in_top(slice)) begin
+          rewind_expected = -1;
+          return;
+        end
         if (slice_holds_release(slice))
           holding++;
+      end
       rewind_expected += holding;
+    endfunction
+
+    // Every waiting request of the slice is a release in the top: at most one
+    // per release credit of the slice, each translated and on an enabled
+    // stream. A rewind then rebuilds every window that could hold a purged tag.
+    function bit all_in_top(int slice);
+      int waiting;
+      rob_request request;
+      waiting = 0;
+      for (int stream = slice; stream < stream_count(); stream += SLICES)
+        foreach (streams[stream].entries[i]) begin
+          request = streams[stream].entries[i];
+          waiting++;
+          if (!streams[stream].enabled || !(request.faulted || tag_translated(request.tag)))
+            return 0;
+        end
+      return waiting <= 8;
     endfunction
 
     function bit releasable(int stream, int position);
