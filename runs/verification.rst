@@ -4,8 +4,8 @@ Bench coverage and mutants
 
 Both levels run the same bench, rob_tb with its reference model, twelve runs. The slice
 level takes its mutants from u_slice0 only. Every figure below comes from the sign-off
-command, ``--only coverage,mutants``, one run at a time on the loaded machine, with -j 3
-from the second run on.
+command, with the checks that each item names, on the loaded machine; items 1 to 5 ran
+``--only coverage,mutants`` one at a time, with -j 3 from the second run on.
 
 1. First top run, bench as it stood first.
 
@@ -46,24 +46,106 @@ from the second run on.
    read-back was cut. Coverage and mutants were not run again on the final bench: its
    last changes are the re-request check, the reset edge and the shorter read-back.
 
+6. Mutant runs at both levels on the bench as it stood, ``--only mutants -j 4``, to fix the
+   draw that this round answers.
+
+   - Top: all 27 of 30 caught (90%), 1 proved equivalent, 1 set aside; control 16 of 20
+     (80%). Survivors 20, 23, 29, 93, 102, 103 and 104. Run time 1114 s.
+   - Slice: all 26 of 30 caught (86.7%); control 19 of 20 (95%). Survivors 8, 14, 15, 20
+     and 103. Run time 426 s.
+   - Each new case was then tried against these survivors with the mutant bench that the
+     sign-off command had built, compiled again with the new bench by its own command
+     line, all twelve runs with the survivor switched on and with no mutant on.
+
+7. Runs of CI's function checks at both levels with the new bench,
+   ``--only lock,design,bench,coverage,mutants -j 4``, both at once on the loaded machine.
+   The lock check failed at both levels because the branch had been started before the
+   die-area goals joined the locked limits; after the branch was brought onto them, the
+   lock, design and bench checks were run again (item 8).
+
+   .. list-table::
+      :header-rows: 1
+
+      * - level
+        - mutants, all
+        - mutants, control
+        - lines, branches
+        - bench runs
+      * - top, before (items 3, 5 and 6)
+        - 27 of 30 (90%)
+        - 16 of 20 (80%)
+        - 100%, 100%
+        - 33.2 s
+      * - top, after
+        - 29 of 30 (96.7%), 1 proved equivalent, 1 set aside
+        - 18 of 20 (90%)
+        - 100% (1048), 100% (401)
+        - 42 s
+      * - slice, before (items 4, 5 and 6)
+        - 26 of 30 (86.7%)
+        - 19 of 20 (95%)
+        - 100%, 100%
+        - 38.8 s, on an earlier bench
+      * - slice, after
+        - 29 of 30 (96.7%)
+        - 20 of 20 (100%)
+        - 100% (493), 100% (196)
+        - 40 s
+
+   - Survivors left: top 23, 102 and 104, slice 15. Each is argued equivalent below.
+   - Run time at the top 1314 s for the mutants, 466 s for coverage, 417 s for the bench
+     check; at the slice 715 s, 500 s and 501 s.
+   - The bench check passed at both levels with the note "the runs took 42 s in all; over
+     40 s makes gatesim and mutants slow" (40 s at the slice). The runs simulate 151 us
+     against 138 us before; on one loaded machine the Verilator runs took 35.5 s of
+     processor time against 31.4 s for the bench as it stood.
+   - The reference model's fixed case of REWIND_COUNT was narrowed after these runs (at
+     most eight waiting requests per slice, all translated and on enabled streams). It
+     only leaves the count open in more cases, and the races case still expects exactly
+     one rewind, so the figures stand; bash tb/run_bench.sh passed all twelve runs on the
+     final bench (46.2 s wall on the loaded machine).
+
+8. The branch brought onto the locked limits with their die-area goals, then
+   ``--only lock,design,bench -j 4`` at both levels on the final bench: lock, design and
+   bench pass at both levels (16 of 16 bench items at the top, 15 of 15 at the slice).
+   The runs took 38.3 s together at the top and 36.9 s at the slice (rtl_simulation_s),
+   with no note. Coverage and mutants were not run again on this tree, whose bench and
+   RTL differ from run 7 only in the narrowed rewind case of the reference model.
+   The simulator passed latency, faults, races, core_reset, cfg_reset, bind, csr and
+   onestream on the final bench; workload, inval, credits and stress were not run in it.
+
 What the bench gained
 ---------------------
 
 - Every run: iss_open and rrq_open, once risen, must stay high until the next core reset.
+- Every run: req_ready, inv_ready, iss_open and rrq_open must be low up to core_clk edge
+  4 after core_rst_n rises and all high at edge 5 (interface specification, Resets).
+  +test=core_reset also requires a request, an invalidation and both credits to be taken
+  in that first open cycle, and a control read held through a core reset to be
+  acknowledged three or four cfg_clk edges after the core's access edge. +test=cfg_reset
+  requires the first control read after cfg_rst_n to be acknowledged as if first sampled
+  at cfg_clk edge 3, with the latency of a read in normal operation.
+- The reset synchronizer asserts that its output is low at every clock edge at which its
+  input is low. A second stage that holds its value through a reset (hand-made copy of
+  rob_reset_sync, +test=core_reset) stops the run in Verilator and in the simulator; a
+  first stage left unreset opens the ports at edge 4 and fails the edge check in both.
 - Every run, added after the second slice run: the reference model rejects a re-request
   for a tag whose translation is still outstanding at the host (interface specification,
   Rules settled by the protocol models), and both resets now fall 0.1 ns after time zero,
   so that the reset synchronizers see a falling edge from any start state.
 - +test=csr: every stream attribute is written to a relaxed value other than its reset
-  value, with a sample of streams without a slot, and a third of them is read back. The
-  reset-value sweep reads another third. At the end every stream is relaxed and, twice
+  value, with a sample of streams without a slot, and a fifth of them is read back. The
+  reset-value sweep reads another fifth. At the end every stream is relaxed and, twice
   over, each stream gets a head on a held tag and a second request on a translated one:
   every second must issue while every head waits, which also shows each attribute write,
   and REWIND_COUNT must stay 0 with no invalidation. The issued runs this leaves behind
-  the heads are freed by the walk. The read-back was cut to a third after the sign-off
-  runs, to keep the twelve runs clear of their 40 s.
+  the heads are freed by the walk, and slice 0 must then take exactly its 1024 entries
+  and the two of the input buffer before req_ready falls. The read-back was cut to a
+  third after the sign-off runs, and to a fifth with the capacity check, to keep the
+  twelve runs clear of their 40 s.
 - +test=bind: every tag is bound and used by one to three requests, in rising tag order,
-  then in falling order, then bound once more. A waiter count that fails to return to
+  then in falling order, then bound once more. Before the last round, each tag and the
+  tag 64 away are mixed at random on one stream that issues as fast as it receives. A waiter count that fails to return to
   zero holds the next bind at the port. Then a request is accepted one to six cycles
   before and up to five cycles after its tag's completion, once on an empty stream and
   once behind two requests, so that it enters the window by a refill.
@@ -74,10 +156,20 @@ What the bench gained
   Last, slices 0, 1 and 2 are each filled to 1024 entries in twelve groups of four
   streams behind held tags; each time the full slice stops the request port one group's
   tag is let go, so that freed entries all over the slice are taken again at once.
+- +test=latency: slice 0 is filled from reset, when request k takes entry
+  256 * (k % 4) + k / 4, so that entries 900 and 901 alone come free, and two requests
+  sent back to back must take both. Then the same pause is written to local streams 21
+  and 20 of slice 0 with equal backlogs, and both must stop after the same read.
+- +test=faults: slice 0 is filled from reset under the issue pause so that entry 139
+  heads a stream and waits in the top for its notice while more requests are allocated
+  in its bank.
 - +test=races: completions of 128 pending tags, one per walker position, are delivered two
   cycles apart (two rounds, one cycle shifted) over a walk that covers them, so that one
   of them meets the compare of its own tag. The rewind phase now has an ordered and a
-  relaxed stream in every slice with releases in flight.
+  relaxed stream in every slice with releases in flight. Releases of two ordered streams
+  of slice 3 wait in the top under the issue pause while an invalidation purges the first
+  stream's tag, whose new translation is held; REWIND_COUNT must then read exactly 1
+  (interface specification, Rewind count).
 - +test=faults: a bind faulted at the request port with its completion held, bound again
   for another page one to four cycles after that completion has come in.
 
@@ -122,7 +214,12 @@ cycles after that completion (+test=faults), and M2 is the bind held behind wait
 Survivors and their fates
 -------------------------
 
-Top level, survivors of the first run, of the second and of the full make signoff runs (top back end, runs 15 and 17):
+The numbers are those of the current draw (runs 6 and 7). Top mutants 24 and 110 of the
+earlier draws, the first synchronizer stage of the core reset left unreset and the stale
+mark lost for a release written in the cycle of an epoch step, are not drawn now. Their
+entries are kept below with what now answers them.
+
+Top level:
 
 .. list-table::
    :header-rows: 1
@@ -131,75 +228,67 @@ Top level, survivors of the first run, of the second and of the full make signof
      - level
      - change
      - fate
-   * - 3
-     - top, all
-     - empty mark of a stream set on another stream of slice 3
-     - caught by onestream (stream isolation)
-   * - 4
-     - top, all
-     - free map takes a busy bank's candidate when no other bank has one
-     - caught by onestream (full slices)
-   * - 9
-     - top, all
-     - issued-run walk of slice 2 starts at the head's even neighbour
-     - caught by csr (relaxed pass)
-   * - 10, 94
-     - top, all and control
-     - attribute write of one stream of slice 1 lost
-     - caught by csr (every stream written)
-   * - 15
-     - top, all
-     - one stream of slice 0 always counted above the last grant
-     - caught by onestream (round-robin watch)
-   * - 26
-     - top, all
-     - free map misses a group with one free entry in slice 2
-     - caught by onestream (full slices)
-   * - 97
-     - top, control
-     - issued-run walk of slice 1 never reads
-     - caught by csr (relaxed pass)
-   * - 105
-     - top, control
-     - a relaxed stream of slice 3 always grants its first slot
-     - caught by csr (relaxed pass)
    * - 20
      - top, all
-     - open_delay bit 1 forced high, so the ports open up to two cycles early after a core reset
-     - survivor: the slices and every unit behind a port are out of reset by then, so no transfer is lost and nothing the specification fixes changes; it only says the ports open a few cycles after the pin
-   * - 23
-     - top, all
-     - second stage of the slices' reset synchronizer not reset, so the slices never see the core reset
-     - survivor, a listed miss: a bench check on the slices' reset inputs caught it, but reached inside the design, which the sign-off's design check refuses, so it was taken out again; no run at the ports shows it yet
-   * - 24
+     - open_delay bit 1 forced high, so the ports open two edges early after a core reset
+     - caught by every run: the ready and open outputs must rise at core_clk edge 5 after
+       core_rst_n rises (interface specification, Resets), and they rise at edge 3
+   * - 24 (earlier draws)
      - top, all
      - first stage of the core reset synchronizer not reset
-     - survivor: the release can come one edge earlier, which the specification leaves open ("a few cycles")
-   * - 104
-     - top, control
-     - reset value of every release FIFO slot's drop mark stuck at 1
-     - survivor: each slot's drop mark is written together with the beat that fills it, and a head is read only while the FIFO holds a beat, so the reset value is never read
+     - answered by the same check: the ports open at edge 4. Seen with a hand-made copy of
+       the synchronizer in both simulators, not in a sign-off draw
+   * - 23
+     - top, all
+     - second stage of the slices' reset synchronizer without its asynchronous reset, so
+       it follows the first stage at the next clock edge
+     - survivor, equivalent: the slices enter reset one core_clk edge later and leave it
+       at the same edge as before, also for a reset pulse that sees no edge, since the
+       second stage still takes the first stage's 0 at the next edge. The one extra edge
+       in which the slices run on can change only state that their reset clears at the
+       edge after, and the SRAM words and unreset data registers, which hold arbitrary
+       values after any reset and are always written before they are read. The top,
+       whose synchronizer is not changed, drops every slice output in both of those
+       cycles. The new assertion in rob_reset_sync catches a second stage that holds its
+       value through the reset, but the mutant check reads the RTL without assertions,
+       so it cannot catch this mutant
    * - 29
      - top, all
-     - waiter count of one tag written by the issues of the tag 64 away
-     - answered after the run: in rising order only, the other tag's last issue left the count at zero; the falling-order round and the final bind round now leave it standing and hold the bind; shown at the next top run
+     - the cancel term of tag 38's waiter count compares with tag 102 (bit 6 inverted)
+     - caught by bind: a raise of tag 38 in the cycle of a read of tag 102 is lost, so the
+       count underflows and the last bind round holds. The earlier reason was wrong, since
+       only the cancel term changes; the new phase mixes every tag with the tag 64 away
+       on one stream that issues as fast as it receives
    * - 93
      - top, control
      - candidate of bank 2 of slice 3 updated only when not searched
-     - survivor: it matters only when bank 2 is chosen in two cycles running, which needs a nearly full slice; the full-slice phase runs on slices 0 to 2, and adding slice 3 costs about a second of the run budget
+     - caught by onestream: the full-slice phase now also runs on slice 3
    * - 102
      - top, control
      - release data register of slice 3 loaded every cycle
-     - survivor: it reloads the same word between releases; it differs only when a read took its entry from the write buffer and the buffer drains in the next cycle with no read behind it, which our runs did not reach
+     - survivor, equivalent at the top's ports: a release beat is loaded in the cycle
+       before rel_valid rises in both designs, so the register differs only while
+       rel_valid is low. The top takes rel_data into its port register every cycle but
+       writes it into a release FIFO slot, with its stale mark, only with rel_valid, and
+       a marker's data is never read. No directed case can show it, so none was added
    * - 103
      - top, control
      - rewind rebuild reads the bank for second-slot records instead of heads (slice 3)
-     - survivor: the rebuilt head takes the tag of the bank's last read word; with the tags our rewinds use that gives extra releases that the issue check rewinds, and REWIND_COUNT has no exact expected value
-   * - 110
+     - caught by races: REWIND_COUNT now has an exact value after an invalidation under
+       the issue pause (interface specification, Rewind count), and reads 13 against 1
+   * - 104
+     - top, control
+     - reset value of every release FIFO slot's drop mark stuck at 1
+     - survivor, equivalent: both FIFO pointers reset to slot 0, a slot is read only while
+       the count is not zero, and every slot between the pointers was written since the
+       reset, which writes its drop mark. The drop mark is read nowhere else
+   * - 110 (earlier draws)
      - top, control
      - stale mark lost for a release written in the cycle of an epoch step or purge
-     - survivor: the protocol models found the stale mark redundant with the tag check at issue and the write-through table read (Protocol models, finding 11), so it only removes rewinds, which the specification does not count exactly
-
+     - not drawn now. A listed miss if drawn again: it is not equivalent, since it lowers
+       REWIND_COUNT, but the count in traffic depends on internal positions that the
+       specification now states it does not fix (Rewind count), and the tag check at
+       issue keeps every read correct
 
 Slice level (mutants inside u_slice0):
 
@@ -213,24 +302,55 @@ Slice level (mutants inside u_slice0):
    * - 8
      - slice, all
      - clock of the attribute gate of local stream 20 inverted
-     - survivor: the write lands half a cycle later from data that holds for the whole cycle, so the attribute reads the same from the next rising edge on
+     - caught by latency: the attribute flop takes the write half a cycle early, so the
+       stream sees it one choice earlier (the earlier reason had the direction wrong). The
+       same pause written to local streams 21 and 20 of slice 0, each with a backlog that
+       releases one read per cycle, stops stream 21 after 16 reads and stream 20 after 15
    * - 14
      - slice, all
-     - pair detection of one entry in group 8 of bank 3 of the free map lost
-     - survivor: it hides a group only when that group holds its bank's candidate and exactly one more free entry and no other group of the bank has one, which the full-slice phase did not reach
+     - pair detection of entry 901 (group 8 of bank 3) lost in the free map
+     - caught by latency: slice 0 is filled from reset so that entries 900 and 901 alone
+       are freed, and two requests sent back to back must take both; the second finds no
+       candidate
    * - 15
      - slice, all
      - '~w0_valid' dropped from a stream's refill need
-     - survivor: a window never holds its second slot without its first, so the need term is unchanged in every state the slice reaches; the proof did not finish within its minute
+     - survivor, equivalent: after reset both window valid bits are 0, and every branch
+       of the window update keeps w1_valid low unless w0_valid is high (a rebuild, a load
+       into an empty stream and a load into a free first slot clear w1_valid; a shift
+       moves w1 to w0 and sets w1 only with a load when w1 was valid; otherwise w0 holds
+       and w1 only loses its grant or gains a load when w0 is valid). So ~w0_valid implies
+       ~w1_valid in every reachable state and the need term is unchanged. Scan shift,
+       which can load any state, is held off in the mutant check
    * - 20
      - slice, all
      - release of entry 139 of bank 0 applied in every cycle that names it
-     - survivor: it frees that entry again only while it is live and is the next record to be handled, and a second allocation of it has to be released before the first; our full slices did not meet that timing
+     - caught by faults: slice 0 is filled from reset under the issue pause so that entry
+       139 heads a stream and waits in the top, and further requests in its bank take it
+       a second time
    * - 103
      - slice, control
      - end of the issued-run walk inverted
-     - survivor: the walk frees the head and stops, so each issued run leaks its entries together with their credits; top and slice stay consistent and only the slice's capacity shrinks, which only a run that fills a slice after relaxed streams would show
+     - caught by csr: after the relaxed passes slice 0 must take 1024 requests and the
+       input buffer two more before req_ready falls
 
+Weaknesses
+----------
+
+- The equivalence of top 23, 102 and 104 and slice 15 is argued here. The sign-off's
+  proof did not finish on any of them within its minute, so they still count as
+  survivors in its figures.
+- The assertion in rob_reset_sync is not seen by the mutant check, which reads the RTL
+  without assertions. It was shown to fail only with a hand-made copy of the
+  synchronizer, in Verilator and in the simulator.
+- The cases for slice mutants 14 and 20 rely on the order in which a slice hands out
+  entries after reset. They check that order only through their own outcome, so a change
+  of the free map's search would make them pass without reaching their state.
+- The attribute timing case compares two streams of one slice. It shows a write that
+  lands one cycle early or late on one stream, not a delay common to all streams.
+- The twelve runs took 40 s and 42 s together in the bench checks of run 7, with both
+  levels running at once, and 36.9 s and 38.3 s in run 8. That is close to the tool's
+  40 s guideline, above which gatesim and mutants slow down.
 
 Design faults
 -------------
