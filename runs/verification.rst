@@ -105,14 +105,21 @@ command, with the checks that each item names, on the loaded machine; items 1 to
      one rewind, so the figures stand; bash tb/run_bench.sh passed all twelve runs on the
      final bench (46.2 s wall on the loaded machine).
 
-8. The branch brought onto the locked limits with their die-area goals, then
-   ``--only lock,design,bench -j 4`` at both levels on the final bench: lock, design and
-   bench pass at both levels (16 of 16 bench items at the top, 15 of 15 at the slice).
-   The runs took 38.3 s together at the top and 36.9 s at the slice (rtl_simulation_s),
-   with no note. Coverage and mutants were not run again on this tree, whose bench and
-   RTL differ from run 7 only in the narrowed rewind case of the reference model.
-   The simulator passed latency, faults, races, core_reset, cfg_reset, bind, csr and
-   onestream on the final bench; workload, inval, credits and stress were not run in it.
+8. The branch brought onto the locked limits with their die-area goals, then CI's
+   function checks again at both levels on the final tree,
+   ``--only lock,design,bench,coverage,mutants -j 4``, both at once. Every check passes.
+
+   - Top: mutants, all 29 of 30 caught (96.7%), 1 proved equivalent, 1 set aside; control
+     18 of 20 (90%). Survivors 23, 102 and 104. Lines 100% (1048 of 1048), branches 100%
+     (401 of 401). The runs took 37.5 s together, with no note. Run time 1204 s for the
+     mutants, 496 s for coverage, 346 s for the bench check.
+   - Slice: mutants, all 29 of 30 (96.7%); control 20 of 20 (100%). Survivor 15. Lines
+     100% (493 of 493), branches 100% (196 of 196). The runs took 35.8 s together. Run
+     time 617 s for the mutants, 415 s for coverage, 414 s for the bench check.
+   - Before it, ``--only lock,design,bench`` at both levels had passed with 38.3 s and
+     36.9 s of runs.
+   - The simulator passed latency, faults, races, core_reset, cfg_reset, bind, csr and
+     onestream on the final bench; workload, inval, credits and stress were not run in it.
 
 What the bench gained
 ---------------------
@@ -348,8 +355,8 @@ Weaknesses
   of the free map's search would make them pass without reaching their state.
 - The attribute timing case compares two streams of one slice. It shows a write that
   lands one cycle early or late on one stream, not a delay common to all streams.
-- The twelve runs took 40 s and 42 s together in the bench checks of run 7, with both
-  levels running at once, and 36.9 s and 38.3 s in run 8. That is close to the tool's
+- The twelve runs took 40 s and 42 s together in the bench checks of run 7, while other
+  builds shared the machine, and 35.8 s to 38.3 s in run 8. That is close to the tool's
   40 s guideline, above which gatesim and mutants slow down.
 
 Design faults
