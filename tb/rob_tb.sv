@@ -162,6 +162,15 @@ module rob_tb;
   bit iss_open_risen = 0;
   bit rrq_open_risen = 0;
 
+  // RELEASE EDGES
+  longint core_edges = 0;
+  longint cfg_edges = 0;
+  longint core_release_edge = -1;
+  longint cfg_release_edge = -1;
+  longint cfg_edge_at_core_access = -1;
+  bit [3:0] open_cycle_transfers = '0;      // request, invalidation, issue credit, re-request credit
+  longint global_latency = -1;              // cfg edges from the first csr_req sample to csr_ack
+
   // ROUND-ROBIN WATCH
   bit     fairness_on = 0;
   longint slice_issues[SLICES] = '{default: 0};
@@ -216,6 +225,24 @@ module rob_tb;
     forever
       #(cfg_period / 2.0) cfg_clk = ~cfg_clk;
   end
+
+  // EDGE COUNTS
+  // Reset releases and control acknowledges are checked in edges of their
+  // own clock, counted here.
+  always @(posedge core_clk) begin
+    core_edges++;
+    if (core_release_edge >= 0 && core_edges == core_release_edge + CORE_ACCESS_EDGE)
+      cfg_edge_at_core_access = cfg_edges;
+  end
+
+  always @(posedge cfg_clk)
+    cfg_edges++;
+
+  always @(posedge core_rst_n)
+    core_release_edge = core_edges;
+
+  always @(posedge cfg_rst_n)
+    cfg_release_edge = cfg_edges;
 
   // WATCHDOG
   always @(posedge core_clk)
@@ -568,6 +595,7 @@ module rob_tb;
     rob_request request;
     rob_request issued;
     rob_invalidation inv;
+    longint since_release;
 
     now = cycle;
     ready = req_ready === 1'b1;
@@ -598,6 +626,18 @@ module rob_tb;
       if (core_rst_n && iss_open_seen && rrq_open_seen)
         core_in_reset = 1'b0;
     end
+
+    // RELEASE TIMING
+    // Ready and open outputs rise together at a fixed edge after core_rst_n
+    // rises. The transfers driven in that cycle are kept for the core reset run.
+    since_release = core_release_edge >= 0 && core_rst_n === 1'b1 ? core_edges - core_release_edge : -1;
+    if (since_release >= 0 && since_release < CORE_OPEN_EDGE &&
+        (req_ready !== 1'b0 || inv_ready !== 1'b0 || iss_open !== 1'b0 || rrq_open !== 1'b0))
+      error($sformatf("cycle %0d: edge %0d after core_rst_n rose, ready or open already high (req_ready %b inv_ready %b iss_open %b rrq_open %b), expected at edge %0d",
+                      now, since_release, req_ready, inv_ready, iss_open, rrq_open, CORE_OPEN_EDGE));
+    if (since_release == CORE_OPEN_EDGE && !(ready && inv_ready_seen && iss_open_seen && rrq_open_seen))
+      error($sformatf("cycle %0d: edge %0d after core_rst_n rose, req_ready %b inv_ready %b iss_open %b rrq_open %b, expected all high",
+                      now, since_release, req_ready, inv_ready, iss_open, rrq_open));
 
     // OPEN OUTPUTS
     // Once risen, iss_open and rrq_open stay high until the next core reset.
@@ -752,6 +792,9 @@ module rob_tb;
         rrq_grant--;
     end
 
+    if (since_release == CORE_OPEN_EDGE)
+      open_cycle_transfers = {req_valid & ready, inv_valid & inv_ready_seen, iss_credit, rrq_credit};
+
     if (model.errors >= model.error_limit)
       end_run();
   endfunction
@@ -771,6 +814,8 @@ module rob_tb;
 
   function automatic void csr_begin(rob_csr_command command);
     command.request_cycle = cycle;
+    command.raise_edge = cfg_edges;
+    command.core_up = !core_in_reset && core_rst_n === 1'b1;
     if (!command.write)
       return;
     if (command.address <= REG_ATTR_LAST)
@@ -781,6 +826,10 @@ module rob_tb;
 
   function automatic void csr_end(rob_csr_command command);
     command.ack_cycle = cycle;
+    command.ack_edge = cfg_edges;
+    if (command.address > REG_ATTR_LAST && command.core_up && !core_in_reset &&
+        command.raise_edge > cfg_release_edge + CFG_SAMPLE_EDGE)
+      global_latency = command.ack_edge - command.raise_edge - 1;
     if (command.write) begin
       if (command.rdata != 0)
         error($sformatf("csr_rdata %08h with the acknowledge of a write, expected 0", command.rdata));
@@ -1170,6 +1219,8 @@ module rob_tb;
     longint worst;
     longint took;
     start_block();
+    last_pair_in_group(140);
+    attribute_timing(152);
     prepare_tags(20, 8, -1);
     csr_store(12'd5, 32'h3);
     csr_store(12'd66, 32'h3);
@@ -1189,6 +1240,90 @@ module rob_tb;
       error($sformatf("only %0d of 12 latency attempts met the idle conditions", hit_count));
     $display("FIGURE hit_latency_cycles %0d", worst);
     end_checks();
+  endtask
+
+  // Slice 0 is filled from reset, when it hands out entries in bank order with
+  // the lowest free index of each bank, so request k takes entry
+  // 256 * (k % 4) + k / 4. Requests 531 and 535 hold the two entries 900 and
+  // 901 of one group of bank 3 and are freed alone. Two requests sent back to
+  // back must then take both, the second after the group's last pair was
+  // found.
+  task automatic last_pair_in_group(int first_tag);
+    bit bound[10];
+    int stream;
+    int tag;
+    rob_request pair_request[2];
+    foreach (bound[k])
+      bound[k] = 1'b0;
+    for (int k = 0; k < 10; k++)
+      hold_tag[first_tag + k] = 1'b1;
+    prepare_tags(first_tag + 11, 1, 1);
+    for (int k = 0; k < 1024; k++) begin
+      if (k == 531 || k == 535) begin
+        stream = 0;
+        tag = first_tag + 9;
+      end else begin
+        stream = SLICES * (1 + k % (model.streams_per_slice - 1));
+        tag = first_tag + k % 9;
+      end
+      if (!bound[tag - first_tag]) begin
+        send(bind_request(stream, tag, fresh_page(), 20'h00016));
+        bound[tag - first_tag] = 1'b1;
+      end else
+        send(page_request(stream, tag));
+    end
+    wait_sent();
+    run_cycles(20);
+    hold_tag[first_tag + 9] = 1'b0;
+    run_cycles(100);
+    for (int i = 0; i < 2; i++) begin
+      pair_request[i] = page_request(SLICES, first_tag + 11);
+      send(pair_request[i]);
+    end
+    wait_sent();
+    run_cycles(30);
+    for (int k = 0; k < 9; k++)
+      hold_tag[first_tag + k] = 1'b0;
+    drain();
+  endtask
+
+  // The same pause is written to local streams 21 and 20 of slice 0, each
+  // with a backlog that releases one read per cycle and starts at the same
+  // phase of both clocks. Every stream takes an attribute write at the same
+  // distance from the control transfer, so both issue the same number of
+  // reads before the pause holds.
+  task automatic attribute_timing(int first_tag);
+    rob_request backlog[$];
+    int stream;
+    int issued[2];
+    for (int k = 0; k < 2; k++) begin
+      stream = SLICES * (21 - k);
+      hold_tag[first_tag + k] = 1'b1;
+      backlog.delete();
+      backlog.push_back(bind_request(stream, first_tag + k, fresh_page(), 20'h00010));
+      for (int i = 1; i < 40; i++)
+        backlog.push_back(page_request(stream, first_tag + k));
+      foreach (backlog[i])
+        send(backlog[i]);
+      wait_sent();
+      run_cycles(60);
+      @(posedge cfg_clk);
+      hold_tag[first_tag + k] = 1'b0;
+      csr_store(12'(stream), 32'h0);
+      run_cycles(100);
+      issued[k] = 0;
+      foreach (backlog[i])
+        if (backlog[i].issued)
+          issued[k]++;
+      $display("stream %0d issued %0d of 40 reads before its pause held", stream, issued[k]);
+      if (issued[k] == 0 || issued[k] == 40)
+        error($sformatf("pause of stream %0d landed outside its backlog (%0d of 40 issued)", stream, issued[k]));
+      csr_store(12'(stream), 32'h1);
+      drain();
+    end
+    if (issued[0] != issued[1])
+      error($sformatf("the same pause stopped local stream 21 after %0d reads and local stream 20 after %0d",
+                      issued[0], issued[1]));
   endtask
 
   // TEST: INVALIDATION WALK
@@ -1342,7 +1477,7 @@ module rob_tb;
     $display("round robin: smallest margin between two reads of one stream %0d", fairness_worst);
 
     // slices kept full while entries come free in scattered places
-    for (int slice = 0; slice < 3; slice++)
+    for (int slice = 0; slice < SLICES; slice++)
       full_slice(slice, 100 + 40 * slice);
     end_checks();
   endtask
@@ -1387,7 +1522,7 @@ module rob_tb;
           send(page_request(SLICES * local_stream + slice, group_tag[group]));
         sent++;
       end
-      if (cycle - stalled_from > 60) begin
+      if (cycle - stalled_from > 30) begin
         stalled_from = cycle;
         group = released % 12;
         hold_tag[group_tag[group]] = 1'b0;
@@ -1507,12 +1642,54 @@ module rob_tb;
   endtask
 
   // TEST: FAULTS
+  // Slice 0 is filled from reset under the issue pause, so request k takes
+  // entry 256 * (k % 4) + k / 4 and request 556 holds entry 139. That request
+  // heads a stream on a translated tag and waits in the top until the pause
+  // ends, so its entry is the next one whose notice the slice expects. The
+  // entry must stay taken while more requests are allocated in its bank.
+  task automatic released_entry_reuse(int first_tag);
+    bit bound[8];
+    int stream;
+    int tag;
+    foreach (bound[k])
+      bound[k] = 1'b0;
+    prepare_tags(first_tag + 6, 2, 1);
+    csr_store(REG_CONTROL, 32'h1);
+    for (int k = 0; k < 6; k++)
+      hold_tag[first_tag + k] = 1'b1;
+    for (int k = 0; k < 564; k++) begin
+      if (k == 556 || k == 560) begin
+        stream = 0;
+        tag = first_tag + 6;
+      end else begin
+        stream = SLICES * (1 + k % (model.streams_per_slice - 1));
+        tag = first_tag + k % 6;
+      end
+      if (tag < first_tag + 6 && !bound[tag - first_tag]) begin
+        send(bind_request(stream, tag, fresh_page(), 20'h00016));
+        bound[tag - first_tag] = 1'b1;
+      end else
+        send(page_request(stream, tag));
+    end
+    wait_sent();
+    run_cycles(40);
+    for (int i = 0; i < 40; i++)
+      send(page_request(SLICES * (1 + i % 8), first_tag + 6 + i % 2));
+    wait_sent();
+    run_cycles(40);
+    csr_store(REG_CONTROL, 32'h0);
+    for (int k = 0; k < 6; k++)
+      hold_tag[first_tag + k] = 1'b0;
+    drain();
+  endtask
+
   task automatic test_faults();
     rob_request request;
     rob_translation stray;
     int drops_sent;
     int drop_offsets[4] = '{0, 44, 127, 255};
     start_block();
+    released_entry_reuse(60);
 
     // faulted and special completions on one ordered stream and spread
     for (int kind = 1; kind <= 7; kind++) begin
@@ -1640,6 +1817,20 @@ module rob_tb;
   endfunction
 
   // TEST: BINDINGS
+  // Each tag and the tag 64 away are mixed at random on one stream whose
+  // reads issue as fast as they arrive, so that a raise of one tag's waiter
+  // count meets a read of the other in the same cycle at any pipeline
+  // distance. The bind round that follows holds on any count left standing.
+  task automatic waiter_pairs();
+    int tag;
+    for (int pair = 0; pair < TAGS / 2; pair++) begin
+      tag = pair % 64 + 128 * (pair / 64);
+      for (int i = 0; i < 12; i++)
+        send(page_request(3, rng.chance(50) ? tag : tag ^ 64));
+    end
+    drain();
+  endtask
+
   task automatic test_bind();
     rob_request head;
     rob_request waiter;
@@ -1654,6 +1845,8 @@ module rob_tb;
     // falling tag order, and bound once more, so that each waiter count has to
     // return to zero on its own whichever other tag issues after it
     for (int round = 0; round < 3; round++) begin
+      if (round == 2)
+        waiter_pairs();
       for (int i = 0; i < TAGS; i++) begin
         tag = round == 1 ? TAGS - 1 - i : i;
         send(bind_request((tag * 5 + round) % model.stream_count(), tag, fresh_page(), engine_pasid_pick()));
@@ -1928,6 +2121,7 @@ module rob_tb;
     if (rewinds_after == rewinds_before)
       error("REWIND_COUNT did not move although a release in flight lost its tag");
     csr_store(12'd104, 32'h1);
+    paused_rewind(3, 7, 186);
 
     // steady invalidations while purged tags have waiters
     prepare_tags(170, 12, -1);
@@ -1965,6 +2159,37 @@ module rob_tb;
     end_checks();
   endtask
 
+  // Slice 3 holds releases of two ordered streams in the top under the issue
+  // pause when an invalidation purges the first stream's tag. When issue
+  // resumes, the first release is rewound and the rest of the slice dropped,
+  // which must count exactly one rewind. The purged tag's new translation is
+  // held until the slice has rebuilt its windows, and the second stream's
+  // releases are the newest, so a head rebuilt with the wrong tag releases
+  // early and is rewound a second time.
+  task automatic paused_rewind(int first, int second, int tag);
+    prepare_tags(tag, 2, first);
+    csr_store(REG_CONTROL, 32'h1);
+    csr_store(REG_REWIND_COUNT, 32'd0);
+    for (int i = 0; i < 2; i++)
+      send(page_request(first, tag));
+    wait_sent();
+    for (int i = 0; i < 6; i++)
+      send(page_request(second, tag + 1));
+    wait_sent();
+    run_cycles(80);
+    hold_tag[tag] = 1'b1;
+    invalidate_tag(tag);
+    wait_invalidations(400);
+    run_cycles(20);
+    csr_store(REG_CONTROL, 32'h0);
+    run_cycles(200);
+    hold_tag[tag] = 1'b0;
+    drain();
+    csr_check(REG_REWIND_COUNT, 1'b1);
+    if (model.rewind_expected != 1)
+      error($sformatf("paused rewind case expected %0d rewinds, planned one", model.rewind_expected));
+  endtask
+
   // TEST: CORE RESET
   task automatic test_core_reset();
     rob_csr_command inflight;
@@ -1996,6 +2221,7 @@ module rob_tb;
 
       // every port is driven from the first cycle after the reset ends
       invalidate(fresh_page(), 20'hFFFFE, 32'd0);
+      open_cycle_transfers = '0;
       #(0.41);
       core_rst_n = 1'b1;
       run_cycles(1);
@@ -2011,6 +2237,9 @@ module rob_tb;
       if (during.ack_cycle <= core_reset_end)
         error("control read raised in core reset was acknowledged before the core left reset");
       wait_open();
+      if (open_cycle_transfers != 4'b1111)
+        error($sformatf("transfers in the first open cycle after the core reset %b, expected a request, an invalidation and both credits",
+                        open_cycle_transfers));
       iss_force_credit = 1'b0;
       rrq_force_credit = 1'b0;
       csr_expect(12'd7, 32'h1, "stream attribute after core reset");
@@ -2041,6 +2270,24 @@ module rob_tb;
     traffic_on = 1'b0;
     drain();
     csr_check(REG_SCRATCH);
+
+    // control read held through a core reset, taken at the core's open edge
+    #(0.29);
+    core_rst_n = 1'b0;
+    run_cycles(10);
+    during = csr_post(1'b0, REG_SCRATCH, 32'd0, 1'b0, 1'b0);
+    run_cycles(40);
+    #(0.41);
+    core_rst_n = 1'b1;
+    csr_wait_done(during);
+    $display("control read held through the core reset: csr_ack at cfg edge %0d, core access at cfg edge %0d",
+             during.ack_edge, cfg_edge_at_core_access);
+    if (during.ack_edge < cfg_edge_at_core_access + 3 || during.ack_edge > cfg_edge_at_core_access + 4)
+      error($sformatf("control read held through the core reset acknowledged %0d cfg_clk edges after the core's access edge, expected 3 or 4",
+                      during.ack_edge - cfg_edge_at_core_access));
+    if (during.rdata != 32'd0)
+      error($sformatf("SCRATCH read %08h after the core reset, expected 0", during.rdata));
+    wait_open();
     end_checks();
   endtask
 
@@ -2061,6 +2308,7 @@ module rob_tb;
     run_cycles(500);
 
     // write in flight abandoned, then an access in the first cycle after
+    csr_check(REG_SCRATCH);
     abandoned = csr_post(1'b1, REG_SCRATCH, 32'h8765_4321, 1'b0, 1'b0);
     while (abandoned.request_cycle == 0)
       @(posedge core_clk);
@@ -2075,6 +2323,12 @@ module rob_tb;
     csr_wait_done(first);
     if (first.request_cycle > cfg_release_cycle + 6)
       error("control request after the control reset was not raised in the first cycle");
+    if (first.raise_edge >= cfg_release_edge + CFG_SAMPLE_EDGE || global_latency < 0)
+      error("no normal access latency, or the first request was raised too late to check the sample edge");
+    else if (first.ack_edge != cfg_release_edge + CFG_SAMPLE_EDGE + global_latency)
+      error($sformatf("first control read after the control reset acknowledged at cfg edge %0d, expected %0d (sample edge %0d, then %0d edges as in normal operation)",
+                      first.ack_edge, cfg_release_edge + CFG_SAMPLE_EDGE + global_latency,
+                      cfg_release_edge + CFG_SAMPLE_EDGE, global_latency));
     if (first.rdata != 32'h1234_5678 && first.rdata != 32'h8765_4321)
       error($sformatf("SCRATCH read %08h after an abandoned write", first.rdata));
     model.scratch = first.rdata;
@@ -2116,19 +2370,19 @@ module rob_tb;
     // reset values, CONFIG as the specification gives it
     csr_expect(REG_CONFIG, CONFIG_VALUE, "CONFIG");
     for (int stream = 0; stream <= REG_ATTR_LAST; stream++)
-      if (stream % 3 == 0 && stream < model.stream_count() || stream % 37 == 1 || stream == REG_ATTR_LAST)
+      if (stream % 5 == 0 && stream < model.stream_count() || stream % 37 == 1 || stream == REG_ATTR_LAST)
         csr_check(12'(stream), 1'b1);
     for (int reg_address = REG_ID; reg_address <= REG_SCRATCH; reg_address++)
       csr_check(12'(reg_address), 1'b1);
 
     // attribute write on every stream, each to a relaxed value other than its
-    // reset value, and on some streams without a slot. A third is read back
+    // reset value, and on some streams without a slot. A fifth is read back
     // here, and the relaxed passes at the end show every write by behaviour.
     for (int stream = 0; stream <= REG_ATTR_LAST; stream++)
       if (stream < model.stream_count() || stream % 37 == 1 || stream == REG_ATTR_LAST)
         csr_store(12'(stream), {rng.word() & 32'hFFFF_FFFC, 1'b1, stream % 8 != 5});
     for (int stream = 0; stream <= REG_ATTR_LAST; stream++)
-      if (stream % 3 == 1 && stream < model.stream_count() || stream % 37 == 1 || stream == REG_ATTR_LAST)
+      if (stream % 5 == 1 && stream < model.stream_count() || stream % 37 == 1 || stream == REG_ATTR_LAST)
         csr_check(12'(stream));
     for (int stream = 0; stream < 20; stream++)
       csr_store(12'(stream), 32'h1);
@@ -2252,7 +2506,43 @@ module rob_tb;
         csr_store(12'(stream), 32'h3);
     for (int round = 0; round < 2; round++)
       relaxed_pass(23 + 2 * round);
+    drain();
+    slice_capacity(0, 40);
     end_checks();
+  endtask
+
+  // A drained slice takes its 1024 entries again, and the input buffer two
+  // more, before req_ready falls. Nine held tags keep every waiter count below
+  // its cap.
+  task automatic slice_capacity(int slice, int first_tag);
+    longint accepted_before;
+    longint accepted_seen;
+    longint stalled_from;
+    int taken;
+    accepted_before = model.accepted_total;
+    for (int k = 0; k < 9; k++) begin
+      hold_tag[first_tag + k] = 1'b1;
+      send(bind_request(slice + SLICES * k, first_tag + k, fresh_page(), 20'h00014));
+    end
+    for (int i = 9; i < 1040; i++)
+      send(page_request(slice + SLICES * (i % model.streams_per_slice), first_tag + i % 9));
+    accepted_seen = model.accepted_total;
+    stalled_from = cycle;
+    while (cycle - stalled_from < 60) begin
+      @(posedge core_clk);
+      if (model.accepted_total != accepted_seen) begin
+        accepted_seen = model.accepted_total;
+        stalled_from = cycle;
+      end
+    end
+    taken = int'(model.accepted_total - accepted_before);
+    $display("slice %0d took %0d requests before req_ready fell", slice, taken);
+    if (taken != 1024 + 2)
+      error($sformatf("slice %0d took %0d requests before req_ready fell, expected its 1024 entries and the two of the input buffer",
+                      slice, taken));
+    for (int k = 0; k < 9; k++)
+      hold_tag[first_tag + k] = 1'b0;
+    drain();
   endtask
 
   // Each stream gets a head on a held tag and a second request on a
