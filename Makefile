@@ -66,8 +66,9 @@ gate-slice: build/rob_slice/3_place.odb
 # Both levels from RTL to GDS, the sign-off command at each level, flat timing, the clock
 # report, the own checks on the final layouts, and the hand-off views, each read back. The
 # slice's sign-off runs beside the top's layout, which needs only the slice's GDS and views,
-# and the top's sign-off runs last, since it reads the slice's result. Every step runs, and
-# the target fails at the end if any of them failed.
+# and the top's sign-off follows, since it reads the slice's result. The tables of the notes
+# are then written from the run's reports, and the hand-off views gathered with them. Every
+# step runs, and the target fails at the end if any of them failed.
 # A full run renews the figures in runs/signoff.csv, which are then committed with it.
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 SIGNOFF_RECORD ?= --record
@@ -78,7 +79,9 @@ SIGNOFF_TOP_STEPS := \
 	"$(MAKE) -k flat-timing clock-report" \
 	"$(MAKE) -k CHECK_STAGE=6_final hold-share vt-share utilization" \
 	"$(MAKE) -k CHECK_STAGE=6_final scan-shift scan-enable" \
-	"$(MAKE) -k xcheck check-bad-inputs" \
+	"$(MAKE) -k xcheck check-bad-inputs"
+SIGNOFF_HANDOFF_STEPS := \
+	"$(MAKE) integration-tables" \
 	"$(MAKE) handoff" \
 	"$(MAKE) handoff-readback"
 
@@ -94,6 +97,7 @@ signoff:
 	wait; \
 	cat $(BUILD)/signoff_slice.log
 	$(call run_steps,"signoff run signoff/rob_top.toml $(SIGNOFF_RECORD)")
+	$(call run_steps,$(SIGNOFF_HANDOFF_STEPS))
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "SIGN-OFF STEPS FAILED:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 clean:

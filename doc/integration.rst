@@ -145,12 +145,13 @@ Clocks and resets
 .. include:: clock_arrival.rst
 
 - Both reset pins are low-active and may be asserted at any time, without a
-  clock. Each is released through a synchronizer in the top, so the logic
-  behind a port leaves reset a few cycles after its pin rises.
-- The slices take the synchronized core reset through a register on each side
-  of their boundary, so they leave reset two cycles after the top's own logic.
-  The top holds ``req_ready``, ``inv_ready``, ``iss_open`` and ``rrq_open``
-  low for those two cycles as well.
+  clock. Each is released through a two-stage synchronizer in the top.
+- After ``core_rst_n`` rises, the core logic leaves reset at the second
+  rising edge of ``core_clk``, and ``req_ready``, ``inv_ready``, ``iss_open``
+  and ``rrq_open`` rise together at the fifth, so that the first transfer is
+  taken at the sixth. After ``cfg_rst_n`` rises, ``csr_req`` is first sampled
+  at the third rising edge of ``cfg_clk`` (the Sardonyx-ROB interface
+  specification, section Resets).
 - No port accepts a transfer while the logic behind it is in reset. After a
   core reset the chip may send requests and invalidations once ``req_ready``
   or ``inv_ready`` is high, and completions once ``iss_open`` has risen.

@@ -125,7 +125,7 @@ handoff: views-top $(SLICE)/6_final.gds
 	cp constraints/rob_top.func.sdc constraints/rob_top.shift.sdc constraints/rob_slice.func.sdc \
 		constraints/rob_slice.shift.sdc $(HANDOFF)/sdc/
 	cp flow/rob_top/htree.tcl $(HANDOFF)/scripts/
-	cp doc/handoff.rst doc/integration.rst doc/pins.rst doc/slice_budgets.rst doc/scan_chains.rst doc/clock_arrival.rst \
+	cp doc/handoff.rst doc/integration.rst doc/pins.rst doc/slice_budgets.rst doc/scan_chains.rst doc/clock_arrival.rst doc/handoff_figures.rst \
 		$(HANDOFF)/doc/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"

@@ -59,11 +59,13 @@ check-bad-inputs:
 	done; exit $$failed
 
 # INTEGRATION TABLES
-# The tables of the integration notes, renewed from the last full run's flat reports,
-# scan shift check and hand-off abstract. Each generator stops on a missing or unreadable input.
+# The tables of the integration notes and the hand-off note, renewed from the last full
+# run's flat reports, checks, sign-off reports and hand-off abstract. Each generator stops
+# on a missing or unreadable input.
 .PHONY: integration-tables
 integration-tables:
 	python3 scripts/slice_budget_table.py --build $(BUILD) --output doc/slice_budgets.rst
-	python3 scripts/pin_table.py --lef $(BUILD)/handoff/lef/rob_top.lef --output doc/pins.rst
+	python3 scripts/pin_table.py --lef $(TOP_VIEWS)/rob_top.lef --output doc/pins.rst
 	python3 scripts/scan_table.py --build $(BUILD) --output doc/scan_chains.rst
 	python3 scripts/clock_table.py --build $(BUILD) --output doc/clock_arrival.rst
+	python3 scripts/handoff_figures.py --build $(BUILD) --output doc/handoff_figures.rst
