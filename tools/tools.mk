@@ -5,6 +5,7 @@ EQUIVALENCE := eqcheck
 THREADS := 8
 
 # SYNTHESIS
+# gatesyn only warns (SDC-002) on an SDC line that it cannot run, so such a line fails the step.
 # $(1) level, $(2) RTL files, $(3) black boxes, $(4) macro Liberty, $(5) macro LEF
 # The RTL is copied first, so that later checks read what synthesis read.
 define synthesize
@@ -18,6 +19,7 @@ define synthesize
 	SYNTH_SDC=constraints/$(1).func.sdc THREADS=$(THREADS) \
 	$(SYNTHESIS) --run-record build/$(1)/synth_record.json tools/synth.tcl > build/$(1)/synth.log 2>&1 \
 		|| { tail -30 build/$(1)/synth.log; exit 1; }
+	! grep "SDC-002" build/$(1)/synth.log || { echo "synthesis skipped a constraint line"; exit 1; }
 	cat build/$(1)/synth_cells.txt
 endef
 
