@@ -81,6 +81,7 @@ SIGNOFF_TOP_STEPS := \
 	"$(MAKE) -k CHECK_STAGE=6_final scan-shift scan-enable" \
 	"$(MAKE) -k xcheck check-bad-inputs"
 SIGNOFF_HANDOFF_STEPS := \
+	"$(MAKE) views-top" \
 	"$(MAKE) integration-tables" \
 	"$(MAKE) handoff" \
 	"$(MAKE) handoff-readback"
