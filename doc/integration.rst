@@ -71,8 +71,8 @@ or matched. ``HANDOFF=`` names another hand-off folder.
      - the only top cell is named after the level and its bounding box is the
        LEF outline
 
-Nets without a load have no SPEF entry and are counted only: 221 in the
-slice (unused SRAM read bits and a spare carry output) and 20 in the top
+In the release run, nets without a load had no SPEF entry and were counted only: 221 in the
+slice (unused SRAM read bits and a spare carry output) and 19 in the top
 (spare carry outputs and 14 gate outputs in the tag table that drive
 nothing). Some pins have no arc in the Liberty views, so the wrapper
 leaves them untimed: ``scan_en`` at both levels, which the ``func``

@@ -26,29 +26,30 @@ Levels and sizes
      - SRAM macros
    * - ``rob_slice``
      - ``u_slice0``, ``u_slice1``, ``u_slice2``, ``u_slice3``
-     - 31,847
-     - 36,425
+     - 31,874
+     - 36,899
      - entry banks, 4 x ``fakeram_256x128``, and link store,
        4 x ``fakeram7_256x32``
    * - ``rob_top``
      - top level
-     - 36,256
-     - 53,607
+     - 36,294
+     - 52,383
      - translation table, 4 x ``fakeregfile_128x64``
    * - whole design
      - 
-     - 163,644
-     - 199,307
+     - 163,790
+     - 199,979
      - 36
 
-The placed counts are standard cells of the final layouts (slice back end run 13,
-top back end run 17), without taps, fill and decaps. The whole design holds
+The counts come from the release run (slice back end run 15, top back end run
+20), and the placed ones are the standard cells of the final layouts without
+taps, fill and decaps. The whole design holds
 about twice the 102,000 cells that were first estimated for it, and each level
 holds more than the 22,000 and 14,000 cells that this plan first gave it. No
 unit was cut or padded to meet those figures. The causes, by unit, are given
-under First synthesis below. Placement and routing add 4,600 cells to each
-slice, of which 1,900 are hold buffers and the rest the clock tree and repair
-buffers, and 17,400 to the top, of which 8,100 are hold buffers, most of them
+under First synthesis below. Placement and routing add 5,000 cells to each
+slice, of which 2,200 are hold buffers and the rest the clock tree and repair
+buffers, and 16,100 to the top, of which 6,500 are hold buffers, most of them
 on the slice boundary, and the rest the clock trees and repair buffers of its
 long spine wires.
 
