@@ -199,3 +199,53 @@ of the runs are the other files of this folder.
      - 0
      - 7,793
      - Top back end
+   * - slice 14
+     - slice
+     - whole sign-off, PASS (trial 1)
+     - +40.3
+     - 0
+     - +9.2 (FF)
+     - none over tracks
+     - 0
+     - 5,290
+     - Closure and release
+   * - top 18
+     - top, slice 14
+     - whole sign-off, FAIL on crossings and electrical (trial 1); flat timing
+     - +12.5 (flow), +12.5 (flat)
+     - 0
+     - +4.1 (flow, FF), +4.1 (flat, FF)
+     - none over tracks
+     - 0
+     - 7,739
+     - Closure and release
+   * - top 19
+     - top, slice 14
+     - sign-off of nine checks, PASS (trial 2); flat timing
+     - +20.4 (sign-off), +11.7 (flat)
+     - 0
+     - +4.4 (sign-off, FF), +4.4 (flat, FF)
+     - none over tracks
+     - 0
+     - not read (the layout equals run 20's)
+     - Closure and release
+   * - slice 15
+     - slice
+     - whole sign-off, PASS (release run)
+     - +40.3
+     - 0
+     - +9.2 (FF)
+     - none over tracks
+     - 0
+     - 5,290
+     - Closure and release
+   * - top 20
+     - top, slice 15
+     - whole sign-off, PASS (release run); flat timing
+     - +20.4 (sign-off), +11.7 (flat)
+     - 0
+     - +4.4 (sign-off, FF), +4.4 (flat, FF)
+     - none over tracks
+     - 0
+     - 7,681
+     - Closure and release
