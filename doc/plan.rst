@@ -710,6 +710,14 @@ Liberty plus a 10% derate) is paid by the clock within the skew limit rather
 than by hold cells in the data paths. ``cfg_clk`` has a plain tree of its own at
 the north end of the spine.
 
+As built in release 1.0, the trees below the taps are balanced by delay. The
+top's tree takes about 260 ps below its tap at SS and the slice's about 120 ps,
+so each slice's tree starts behind five BUFx4 cells at its clock pin, about
+150 ps at SS. The slice SRAMs come 25 to 40 ps behind the slice's registers
+rather than ahead of them, and hold repair covers their hold. Attempts to build
+the top's tree so that it arrives with the slices' own are recorded in the run
+records, section Clock tree without the slice root delay.
+
 .. list-table::
    :header-rows: 1
 

@@ -249,3 +249,43 @@ of the runs are the other files of this folder.
      - 0
      - 7,681
      - Closure and release
+   * - slice 16
+     - slice, root delay removed
+     - final database and views, not signed off
+     - +41.7
+     - 0
+     - +9.4 (FF)
+     - none over tracks
+     - 0
+     - not read
+     - Clock tree without the slice root delay
+   * - top 21
+     - top, slice 16, tree A
+     - clock stage, and global route of its database
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - Clock tree without the slice root delay
+   * - top 22
+     - top, slice 16, tree B and its variants
+     - clock stage, and global route of its database
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - Clock tree without the slice root delay
+   * - top 23
+     - top, slice 16, tree B
+     - route stage, ended during repair without a message
+     - -55.1 (global route)
+     - not read
+     - -99.9 (SS), -70.9 (FF) at global route
+     - none over tracks
+     - not routed
+     - not read
+     - Clock tree without the slice root delay

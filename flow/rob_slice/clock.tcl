@@ -51,9 +51,9 @@ estimate_parasitics -placement
 
 # SRAM CLOCKS
 # The SRAMs take their clock from a buffer at the clock pin, through one buffer for each
-# pair of facing clock pins, and so run 35 to 50 ps ahead of the registers at SS. That
-# covers part of the SRAMs' 55 ps hold and stays inside the 100 ps skew target. Hold
-# repair pads the rest.
+# pair of facing clock pins. That put them 40 to 55 ps ahead of the registers at SS in
+# slice run 11. In the release run the root buffer drove 190 um of wire at a 91 ps slew,
+# and they came 25 to 40 ps behind, so hold repair pads all of the SRAMs' 55 ps hold.
 feed_sram_clocks $srams $delayed BUFx12f_ASAP7_75t_L 25
 detailed_placement
 estimate_parasitics -placement

@@ -1,0 +1,185 @@
+Clock tree without the slice root delay
+========================================
+
+Release 1.0 balances the core clock by delay. Five BUFx4 cells at each slice's
+clock pin hold the slice's tree back so that its registers meet the top's,
+whose tree takes 245 to 272 ps below its tap at SS. We tried to remove that
+delay and to build the top's tree so that it arrives with the slices' own
+trees. None of the attempts came near enough at global route to rebuild both
+levels, so main keeps the clock of release 1.0 and release 1.1 was not made.
+The attempts are kept in ``clock_tree_1_1/`` beside this record: the top's
+tree builder of attempt B as it last ran (``top_tree.tcl``, to be placed in
+flow/rob_top/) and the changes to the flow scripts (``flow.diff``, written by
+``git diff`` against commit eb5ae7d). The build does not use them, and the
+sizing balance of the last variant is not kept.
+
+The slice and the top of these runs come from the release-run netlists of
+commit 02d07e8. The slice was routed again from its clock stage (slice run 16
+below). Every top figure comes from the clock stage, with parasitics estimated
+from the placement, or from a global route of the clock stage's database
+with the route stage's layer settings (``GRT`` below), one corner a session.
+
+Release 1.0 as built
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release run, SS)
+     - Value
+   * - top's tap buffer input
+     - 159.8 ps
+   * - top's registers
+     - 404.7 to 432.3 ps, median 417.4 ps
+   * - buffer levels below the tap buffer
+     - five or six, with two or three of them below the gate on gated branches
+   * - a merge slot gate (96 registers)
+     - gate 28 ps, then three buffer levels of about 30 ps each
+   * - slice root delay (five BUFx4)
+     - about 148 ps (mean register latency 267.6 ps from the pin, 119.4 ps
+       without the delay)
+   * - slice SRAM clocks at the slice's clock stage
+     - 25.4 to 40.1 ps behind the registers' mean
+
+The tree builder gives each gated branch three levels under the weak ICGx1
+and then pads the free registers to match. The top's clock also crosses up to
+130 um of spine before it reaches the gates. Note that the slice SRAMs are
+not fed early in release 1.0, although the plan and the slice's clock stage
+say they are. The single SRAM root buffer drives 190 um of wire with a 91 ps
+slew, and the SRAM pin of ``u_slice0`` is the latest sink of the whole design
+in the flat clock report (492.9 ps).
+
+Slice run 16: root delay removed
+--------------------------------
+
+Without the delay cells the slice's tree has three levels below its pin. Each
+pair of facing SRAM clock pins was given its own root buffer at the pin, so
+that no single buffer drives the wire to both the bank block and the link
+block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice run 15 (1.0)
+     - Slice run 16
+   * - mean register latency from the pin, SS and FF
+     - 267.6 ps, not read
+     - 119.4 and 77.8 ps
+   * - SRAM clocks against the registers' mean (clock stage)
+     - 25.4 to 40.1 ps behind
+     - 27.0 to 49.1 ps ahead
+   * - final setup at SS, hold at FF (flow's report)
+     - +39.6 and +9.4 ps
+     - +41.7 and +9.4 ps
+   * - hold buffers of the cell area, SLVT share of the cells (flow's report)
+     - 3.44%, 3.7%
+     - 1.24%, 7.2%
+
+With one BUFx24 root for all SRAM groups the SRAMs came only 9.8 to 25.2 ps
+ahead. The slice closed without trouble, and the SRAMs, now early, need far
+fewer hold buffers. The project's own hold and SLVT scripts were not run on
+this slice. Its registers now arrive about
+120 ps after the tap at SS, and that is what the top's tree must match.
+
+Top attempts
+------------
+
+Each attempt replaces the tree builder on the core clock below the tap by a
+tree built from the placement. Free registers are cut into leaves of 32 by
+recursive halving along the longer side, and leaves into branches of eight.
+Each gate is resized to ICGx5, stands at the centre of its own leaf buffers
+and takes the place of a branch buffer. ``cfg_clk`` keeps its ordinary tree.
+
+- A: the tap buffer stays, and drives eight BUFx24 trunks at the centres of
+  their loads. Four stages lie below the tap: tap buffer, trunk, branch or
+  gate, leaf.
+- B: the fifth leg ends on six BUFx24 root buffers, as a slice's leg ends on
+  its clock pin, each up to 50 um from the tap point towards its loads. Three
+  stages lie below the tap, as in a slice. Variants put the roots at the tap
+  point, routed the roots' and branches' nets on M6 and M7 at double width and
+  spacing, or made early roots, branches and gates smaller until their
+  registers met the latest one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Top registers at GRT, SS (median)
+     - At GRT, FF (median)
+     - Slice clock pins at GRT, SS
+   * - 1.0's tree
+     - 447.4 to 486.9 ps (461.3)
+     - not read
+     - not read
+   * - A
+     - 384.8 to 439.2 ps (405.2)
+     - 227.8 to 261.0 ps (239.9)
+     - 182.6 to 183.2 ps
+   * - A, wide upper nets
+     - 379.7 to 418.1 ps (388.4)
+     - 221.4 to 242.6 ps (226.5)
+     - 182.8 to 183.0 ps
+   * - B
+     - 345.4 to 414.9 ps (385.3)
+     - 207.0 to 256.3 ps (237.4)
+     - 187.8 to 188.3 ps
+   * - B, roots at the tap point, wide upper nets
+     - 347.0 to 399.7 ps (380.3)
+     - 205.9 to 249.0 ps (227.4)
+     - 183.1 to 184.0 ps
+   * - B, balanced by sizing
+     - 375.5 to 439.0 ps (423.2)
+     - not read
+     - 185.4 ps
+
+Global route reads the top's tree about 45 ps later than extraction does: on
+1.0's own tree it gives 447.4 to 486.9 ps, where the routed and extracted
+release top has 404.7 to 432.3 ps. The slices' registers follow their pins by
+about 120 ps (run 16). At global route they therefore stand near 300 ps at SS,
+while every attempt puts the top's registers 50 to 100 ps later and spreads
+them over 50 to 90 ps. Even with the 45 ps allowance the skew comes out near
+or above 120 ps, against 87.9 ps in 1.0, and the boundary paths from the
+slices into the top lose their hold.
+
+Attempt B went on to the route stage once. Its check after global routing
+confirmed the imbalance on the slice boundary:
+
+.. code-block:: text
+
+   route: after global route, setup WNS -55.1 ps, hold WNS -99.9 ps at SS, -70.9 ps at FF
+   route: tap u_slice0/core_clk     183.6 ps at SS,  115.9 ps at FF
+   route: tap top_clock_root_north_1/A  181.0 ps at SS,  113.5 ps at FF
+   route: tap top_clock_root_south_1/A  199.1 ps at SS,  128.6 ps at FF
+
+In 1.0 this check lies within 10 ps of hold. Setup repair then reached
++13.0 ps, and the router process ended without a message during the repair
+that follows, leaving no database. The run was not repeated.
+
+Cause
+-----
+
+The top's registers fill a strip 41.5 um wide and 302.4 um tall, with the tap
+at its centre, and 32 of the 38 gates with 3,072 gated registers stand in the
+southern third. A slice reaches the corners of a square of about the same
+reach in three stages, because each stage's net spans half the distance in x
+and in y. In the spine every net of the first two stages runs up to 130 um
+along one axis. At global route the roots of attempt B took 55 to 65 ps, the
+branches about 45 ps, the gates 45 to 55 ps and the leaves 30 to 40 ps,
+against about 40 ps a stage in the slice. The 38 gate clock pins (2.1 fF
+each) load the southern roots most. Sizing early subtrees down made the latest
+registers later without narrowing the spread.
+
+Open
+----
+
+- Release 1.1 is not made, and main keeps 1.0's clock and figures.
+- The slice SRAMs are fed late in 1.0. The per-pair SRAM root buffers of run
+  16 fix that, but they were not signed off with 1.0's root delay.
+- Not tried: a wide M7 spine trunk with repeaters at equal spacing, a
+  placement region that brings the merge slots and their gates nearer the
+  tap, and clock gates cloned per leaf. More taps for the top would change
+  the H-tree, which this work was to leave as released.
+- Flat timing, the clock report and the whole sign-off were not run on any
+  attempt, so the figures above are the flow's own at the clock stage and
+  at global route.
