@@ -97,9 +97,9 @@ and takes the place of a branch buffer. ``cfg_clk`` keeps its ordinary tree.
 - B: the fifth leg ends on six BUFx24 root buffers, as a slice's leg ends on
   its clock pin, each up to 50 um from the tap point towards its loads. Three
   stages lie below the tap, as in a slice. Variants put the roots at the tap
-  point, routed the roots' and branches' nets on M6 and M7 at double width and
-  spacing, or made early roots, branches and gates smaller until their
-  registers met the latest one.
+  point, used 11 or 16 roots, routed the roots' and branches' nets on M6 and
+  M7 at double width and spacing, or made early roots, branches and gates
+  smaller until their registers met the latest one.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +132,14 @@ and takes the place of a branch buffer. ``cfg_clk`` keeps its ordinary tree.
      - 375.5 to 439.0 ps (423.2)
      - not read
      - 185.4 ps
+   * - B, 11 roots at the tap point, wide upper nets
+     - 354.3 to 435.2 ps (400.1)
+     - 218.6 to 269.5 ps (244.0)
+     - 183.9 to 185.7 ps
+   * - B, 16 roots at the tap point, wide upper nets
+     - 376.6 to 493.8 ps (426.9)
+     - 235.6 to 317.1 ps (263.0)
+     - 189.4 to 191.7 ps
 
 Global route reads the top's tree about 45 ps later than extraction does: on
 1.0's own tree it gives 447.4 to 486.9 ps, where the routed and extracted
@@ -167,7 +175,9 @@ and in y. In the spine every net of the first two stages runs up to 130 um
 along one axis. At global route the roots of attempt B took 55 to 65 ps, the
 branches about 45 ps, the gates 45 to 55 ps and the leaves 30 to 40 ps,
 against about 40 ps a stage in the slice. The 38 gate clock pins (2.1 fF
-each) load the southern roots most. Sizing early subtrees down made the latest
+each) load the southern roots most. More roots with fewer loads each did not
+help, since the fifth leg's BUFx12f then drives their inputs late: with 11 and
+16 roots the root inputs came at 220 and 247 ps at SS, against 198 ps with six. Sizing early subtrees down made the latest
 registers later without narrowing the spread.
 
 Open
