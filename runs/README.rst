@@ -289,3 +289,13 @@ of the runs are the other files of this folder.
      - not routed
      - not read
      - Clock tree without the slice root delay
+   * - top 24
+     - top, slice 16, tree C
+     - clock stage, and global route of its database
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - Clock tree without the slice root delay

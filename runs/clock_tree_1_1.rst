@@ -9,9 +9,10 @@ trees. None of the attempts came near enough at global route to rebuild both
 levels, so main keeps the clock of release 1.0 and release 1.1 was not made.
 The attempts are kept in ``clock_tree_1_1/`` beside this record: the top's
 tree builder of attempt B as it last ran (``top_tree.tcl``, to be placed in
-flow/rob_top/) and the changes to the flow scripts (``flow.diff``, written by
+flow/rob_top/), the change to it for attempt C (``cloned_gates.diff``, written
+by ``diff -u``) and the changes to the flow scripts (``flow.diff``, written by
 ``git diff`` against commit eb5ae7d). The build does not use them, and the
-sizing balance of the last variant is not kept.
+sizing balance of one variant of B is not kept.
 
 The slice and the top of these runs come from the release-run netlists of
 commit 02d07e8. The slice was routed again from its clock stage (slice run 16
@@ -100,6 +101,10 @@ and takes the place of a branch buffer. ``cfg_clk`` keeps its ordinary tree.
   point, used 11 or 16 roots, routed the roots' and branches' nets on M6 and
   M7 at double width and spacing, or made early roots, branches and gates
   smaller until their registers met the latest one.
+- C: as B with five roots at the tap point and wide upper nets, but each gate
+  is cloned once for every further leaf of its registers, and each clone
+  drives its 32 registers directly, in the place of a leaf buffer. The roots
+  then carry only branch buffers.
 
 .. list-table::
    :header-rows: 1
@@ -140,13 +145,19 @@ and takes the place of a branch buffer. ``cfg_clk`` keeps its ordinary tree.
      - 376.6 to 493.8 ps (426.9)
      - 235.6 to 317.1 ps (263.0)
      - 189.4 to 191.7 ps
+   * - C
+     - 318.6 to 405.2 ps (382.1)
+     - 192.0 to 245.7 ps (233.5)
+     - 180.3 to 180.8 ps
 
 Global route reads the top's tree about 45 ps later than extraction does: on
 1.0's own tree it gives 447.4 to 486.9 ps, where the routed and extracted
 release top has 404.7 to 432.3 ps. The slices' registers follow their pins by
 about 120 ps (run 16). At global route they therefore stand near 300 ps at SS,
 while every attempt puts the top's registers 50 to 100 ps later and spreads
-them over 50 to 90 ps. Even with the 45 ps allowance the skew comes out near
+them over 50 to 90 ps. Cloning the gates (C) brought the free registers
+earlier but left the gated ones as late as before, since a gate drives its
+leaf more slowly than a leaf buffer does. Even with the 45 ps allowance the skew comes out near
 or above 120 ps, against 87.9 ps in 1.0, and the boundary paths from the
 slices into the top lose their hold.
 
@@ -186,9 +197,9 @@ Open
 - Release 1.1 is not made, and main keeps 1.0's clock and figures.
 - The slice SRAMs are fed late in 1.0. The per-pair SRAM root buffers of run
   16 fix that, but they were not signed off with 1.0's root delay.
-- Not tried: a wide M7 spine trunk with repeaters at equal spacing, a
+- Not tried: a wide M7 spine trunk with repeaters at equal spacing, and a
   placement region that brings the merge slots and their gates nearer the
-  tap, and clock gates cloned per leaf. More taps for the top would change
+  tap. The cloned gates of attempt C were not checked for equivalence. More taps for the top would change
   the H-tree, which this work was to leave as released.
 - Flat timing, the clock report and the whole sign-off were not run on any
   attempt, so the figures above are the flow's own at the clock stage and
