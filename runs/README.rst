@@ -299,3 +299,33 @@ of the runs are the other files of this folder.
      - not routed
      - not read
      - Clock tree without the slice root delay
+   * - top 25
+     - top, slice 16, tree C and its variants
+     - detailed route of the clock stage's database without repair, clock report
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - Clock tree without the slice root delay
+   * - slice 17
+     - slice, root delay removed, SRAM roots sized
+     - final database and views, not signed off
+     - +34.0
+     - 0
+     - +9.6 (FF)
+     - not read
+     - not read
+     - not read
+     - Clock tree without the slice root delay
+   * - top 26
+     - top, slice 17, tree C
+     - route stage, stopped at its gate after repair
+     - -109.8 (after repair)
+     - -0.976
+     - -2.2 (SS), -7.6 (FF)
+     - none over tracks
+     - not routed
+     - not read
+     - Clock tree without the slice root delay

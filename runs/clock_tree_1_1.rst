@@ -5,20 +5,22 @@ Release 1.0 balances the core clock by delay. Five BUFx4 cells at each slice's
 clock pin hold the slice's tree back so that its registers meet the top's,
 whose tree takes 245 to 272 ps below its tap at SS. We tried to remove that
 delay and to build the top's tree so that it arrives with the slices' own
-trees. None of the attempts came near enough at global route to rebuild both
-levels, so main keeps the clock of release 1.0 and release 1.1 was not made.
+trees. The best tree met the insertion delay target but not the skew, and in the
+layout flow it pushed hold repair past its cap, so main keeps the clock of
+release 1.0 and release 1.1 was not made.
 The attempts are kept in ``clock_tree_1_1/`` beside this record: the top's
-tree builder of attempt B as it last ran (``top_tree.tcl``, to be placed in
-flow/rob_top/), the change to it for attempt C (``cloned_gates.diff``, written
-by ``diff -u``) and the changes to the flow scripts (``flow.diff``, written by
-``git diff`` against commit eb5ae7d). The build does not use them, and the
-sizing balance of one variant of B is not kept.
+tree builder of attempt C as it went through the layout flow
+(``top_tree.tcl``, to be placed in flow/rob_top/), the changes to the flow
+scripts for it (``flow.diff``, written by ``git diff`` against commit
+2b347d0), and the tree builder of attempt B (``top_tree_b.tcl``). The build
+does not use them.
 
 The slice and the top of these runs come from the release-run netlists of
-commit 02d07e8. The slice was routed again from its clock stage (slice run 16
-below). Every top figure comes from the clock stage, with parasitics estimated
-from the placement, or from a global route of the clock stage's database
-with the route stage's layer settings (``GRT`` below), one corner a session.
+commit 02d07e8. The slice was routed again from its clock stage (slice runs
+16 and 17 below). The top figures come from a global route of the clock
+stage's database with the route stage's layer settings (``GRT`` below), or
+from a detailed route and extraction of that database without any repair,
+read by the project's clock report on the flat design (``routed`` below).
 
 Release 1.0 as built
 --------------------
@@ -175,6 +177,95 @@ In 1.0 this check lies within 10 ps of hold. Setup repair then reached
 +13.0 ps, and the router process ended without a message during the repair
 that follows, leaving no database. The run was not repeated.
 
+Tree C, routed
+--------------
+
+Since global route reads the top's tree late, tree C was routed in detail
+and extracted without repair, and the flat clock report was run on it with
+slice run 16. The roots were then moved part of the way towards their loads,
+which also brings the fifth tap to the slices' taps, and the clones were made
+smaller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree C variant (routed)
+     - Tap spread, SS and FF
+     - Skew, SS and FF
+     - Insertion, SS and FF
+   * - 1.0 (release run)
+     - 0.8 and 0.9 ps
+     - 87.9 and 53.0 ps
+     - 492.9 and 315.2 ps
+   * - roots at the tap point, clones of 32
+     - 11.0 and 10.3 ps
+     - 106.9 and 84.6 ps
+     - 403.3 and 290.2 ps
+   * - roots 20 um out, wide upper nets
+     - 5.5 and 5.0 ps
+     - 97.6 and 79.0 ps
+     - 397.0 and 287.6 ps
+   * - roots 45% of the way out (60 um at most)
+     - 2.5 and 2.6 ps
+     - 92.3 and 67.0 ps
+     - 390.7 and 275.6 ps
+   * - as above, clones of 16
+     - 1.2 and 1.7 ps
+     - 89.2 and 64.4 ps
+     - 380.0 and 269.1 ps
+   * - as above, clones in SLVT
+     - 3.8 and 4.1 ps
+     - 92.6 and 65.2 ps
+     - 378.0 and 266.1 ps
+
+The skew runs from an early slice SRAM to the top's late registers. With
+clones of 16 the flat clock arrival (mean of early and late) was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - SS
+     - FF
+   * - slice SRAMs
+     - 263.5 to 280.5 ps
+     - 184.1 to 197.8 ps
+   * - slice registers
+     - 295.4 to 321.5 ps, median 306.8
+     - 196.7 to 229.4 ps, median 210.9
+   * - top macros
+     - 279.2 to 293.2 ps
+     - 190.7 to 204.2 ps
+   * - top registers
+     - 295.9 to 352.7 ps, median 321.5
+     - 204.6 to 248.5 ps, median 227.3
+
+By root, the far southern roots (the merge slots and their clones) and the
+wide leaves of the port registers in the channel are the late ones, 30 to
+60 ps after the roots near the tap. With clones of 24, the cloned gates
+passed the sign-off command's equivalence and structure checks on the clock
+stage's netlist.
+
+The slice then took one root buffer size per SRAM pair, chosen so that each
+pair comes 15 ps ahead of the registers' mean (slice run 17: 9.5 to 23.0 ps
+ahead at the clock stage; setup +34.0 ps, hold +9.6 ps at FF). The top's
+macros were sized the same way, and tree C went through the layout flow with
+roots 45% of the way out, clones of 16 and wide upper nets (top run 26). The
+route stage stopped at its gate:
+
+.. code-block:: text
+
+   route: after global route, setup WNS -82.5 ps, hold WNS -96.2 ps at SS, -67.5 ps at FF
+   rob_top route: hold repair added 5080 buffers in this stage against its cap of 5086, hold WNS -2.2 ps at SS and -7.6 ps at FF
+   route: after repair, setup WNS -109.8 ps, hold WNS -2.2 ps at SS, -7.6 ps at FF, hold buffers 6.64% of cell area
+
+The worst setup path then lies inside the top (``u_rerequest/build_tag[4]``
+to ``u_rerequest/rrq_data[92]``), where the top's own spread of 57 ps and
+the hold buffers meet. In 1.0 the top's registers lie within 28 ps of each
+other and before the slices'. Here they spread over twice that and reach past
+the slices', and global route, which reads the top's roots up to 30 ps later
+than the routed tree does, makes both look worse to the repair.
+
 Cause
 -----
 
@@ -197,10 +288,14 @@ Open
 - Release 1.1 is not made, and main keeps 1.0's clock and figures.
 - The slice SRAMs are fed late in 1.0. The per-pair SRAM root buffers of run
   16 fix that, but they were not signed off with 1.0's root delay.
+- The next step is a balance of the top's tree to within about 25 ps, with
+  its late tail (far merge slots, channel port registers) brought in rather
+  than the rest delayed. Sizing on placement estimates did not do it (tree
+  B), since those estimates differ from the routed tree by 20 to 45 ps.
 - Not tried: a wide M7 spine trunk with repeaters at equal spacing, and a
   placement region that brings the merge slots and their gates nearer the
-  tap. The cloned gates of attempt C were not checked for equivalence. More taps for the top would change
+  tap. Cutting leaves at 40 um of span routed with 53 router faults in its
+  first trial and was not measured. More taps for the top would change
   the H-tree, which this work was to leave as released.
-- Flat timing, the clock report and the whole sign-off were not run on any
-  attempt, so the figures above are the flow's own at the clock stage and
-  at global route.
+- The clock report was run on routed but unrepaired trees only. Flat timing
+  and the whole sign-off were not run on any attempt.

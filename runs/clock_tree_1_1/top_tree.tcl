@@ -32,11 +32,13 @@ set tree_gate_cell ICGx5_ASAP7_75t_L
 # Registers per leaf, leaves per branch, and loads per root; how far a root stands from the
 # tap point, in um.
 set tree_leaf_size 32
-set tree_gated_leaf_size 32
+set tree_gated_leaf_size 16
 set tree_branch_size 8
-set tree_root_size 12
-set tree_root_reach 50.0
+set tree_root_size 8
+set tree_root_reach 60.0
 set tree_tap_cell ""
+set tree_root_share 0.45
+set tree_macro_lead_ps 15
 
 # An item is {x y object}, with x and y in database units.
 proc tree_centre {items} {
@@ -140,11 +142,15 @@ foreach pin [$tap_net getITerms] {
 puts "clock: top tree for [llength $register_pins] free register pins, [llength $gates] clock gates, [llength $macro_pins] macro pins"
 
 # GATED LEAVES
-# Each gate stands at the centre of its leaf buffers.
+# Each gate is cloned once for every further leaf of its registers, and every clone drives
+# its leaf directly, in the place of a leaf buffer.
 set half_loads {north {} south {}}
 set gated_count 0
+set gated_leaves {}
 foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
+    set enable [[$gate findITerm ENA] getNet]
+    set test [[$gate findITerm SE] getNet]
     set pins {}
     foreach pin [$gated_net getITerms] {
         if {![$pin isOutputSignal]} {
@@ -152,21 +158,34 @@ foreach gate $gates {
         }
     }
     incr gated_count [llength $pins]
-    set prefix top_clock_gated_[incr gate_number]
-    set leaves [tree_leaves $prefix $pins $tree_gated_leaf_size $tree_gated_leaf_cell]
-    foreach leaf $leaves {
-        [[lindex $leaf 2] findITerm A] connect $gated_net
-    }
-    lassign [tree_centre $leaves] x y
     $gate swapMaster [[ord::get_db] findMaster $tree_gate_cell]
     set master [$gate getMaster]
-    $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    set half [expr {$y >= $tap_y ? "north" : "south"}]
-    dict lappend half_loads $half [list $x $y [$gate findITerm CLK]]
+    set number 0
+    foreach group [tree_groups [lmap pin $pins {tree_pin_item $pin}] $tree_gated_leaf_size] {
+        lassign [tree_centre $group] x y
+        if {[incr number] == 1} {
+            set cell $gate
+        } else {
+            set cell [odb::dbInst_create [block] $master [$gate getName]_clone_$number]
+            [$cell findITerm ENA] connect $enable
+            [$cell findITerm SE] connect $test
+            set net [odb::dbNet_create [block] [$gate getName]_clone_${number}_net]
+            $net setSigType CLOCK
+            [$cell findITerm GCLK] connect $net
+            foreach item $group {
+                [lindex $item 2] disconnect
+                [lindex $item 2] connect $net
+            }
+        }
+        $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $cell setPlacementStatus PLACED
+        lappend gated_leaves [list $x $y $cell]
+    }
 }
 
 # FREE LEAVES AND BRANCHES
-set leaves [tree_leaves top_clock_leaf $register_pins $tree_leaf_size $tree_leaf_cell]
+set macro_branches {}
+set leaves [concat [tree_leaves top_clock_leaf $register_pins $tree_leaf_size $tree_leaf_cell] $gated_leaves]
 foreach half {north south} {
     set half_leaves {}
     foreach leaf $leaves {
@@ -178,7 +197,7 @@ foreach half {north south} {
     foreach group [tree_groups $half_leaves $tree_branch_size] {
         lassign [tree_centre $group] x y
         set branch [tree_buffer top_clock_branch_${half}_[incr number] $tree_branch_cell $x $y]
-        tree_drive $branch [lmap item $group {[lindex $item 2] findITerm A}]
+        tree_drive $branch [lmap item $group {[lindex $item 2] findITerm [expr {[string match ICG* [[[lindex $item 2] getMaster] getName]] ? "CLK" : "A"}]}]
         dict lappend half_loads $half [list $x $y [$branch findITerm A]]
     }
     set half_macros {}
@@ -187,10 +206,12 @@ foreach half {north south} {
             lappend half_macros $pin
         }
     }
-    if {[llength $half_macros]} {
-        lassign [tree_centre [lmap pin $half_macros {tree_pin_item $pin}]] x y
-        set branch [tree_buffer top_clock_macros_$half $tree_macro_cell $x $y]
-        tree_drive $branch $half_macros
+    set number 0
+    foreach group [tree_groups [lmap pin $half_macros {tree_pin_item $pin}] 2] {
+        lassign [tree_centre $group] x y
+        set branch [tree_buffer top_clock_macros_${half}_[incr number] $tree_macro_cell $x $y]
+        lappend macro_branches $branch
+        tree_drive $branch [lmap item $group {lindex $item 2}]
         dict lappend half_loads $half [list $x $y [$branch findITerm A]]
     }
 }
@@ -211,7 +232,7 @@ foreach half {north south} {
     foreach group [tree_groups $loads $tree_root_size] {
         lassign [tree_centre $group] x y
         set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-        set share [expr {$distance > $reach ? double($reach) / $distance : 1.0}]
+        set share [expr {min($tree_root_share, $distance > $reach ? double($reach) / $distance : 1.0)}]
         set root_x [expr {round($tap_x + ($x - $tap_x) * $share)}]
         set root_y [expr {round($tap_y + ($y - $tap_y) * $share)}]
         set root [tree_buffer top_clock_root_${half}_[incr number] $tree_root_cell $root_x $root_y]
@@ -225,4 +246,8 @@ foreach half {north south} {
 set_dont_touch [get_nets htree_tap_top]
 puts "clock: top tree of [llength $::tree_cells] buffers, $root_count roots, [llength $leaves] free leaves, $gated_count gated register pins"
 
-
+# MACRO CLOCKS
+set_propagated_clock [get_clocks core_clk]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+balance_macro_clocks $macro_branches $tree_macro_lead_ps $::clock_buffer_sizes
