@@ -217,6 +217,10 @@ smaller.
      - 3.8 and 4.1 ps
      - 92.6 and 65.2 ps
      - 378.0 and 266.1 ps
+   * - clones of 16 in SLVT, every root 70 um short of its loads
+     - 9.8 and 9.8 ps
+     - 120.3 and 93.4 ps
+     - 417.0 and 302.1 ps
 
 The skew runs from an early slice SRAM to the top's late registers. With
 clones of 16 the flat clock arrival (mean of early and late) was:
@@ -242,7 +246,10 @@ clones of 16 the flat clock arrival (mean of early and late) was:
 
 By root, the far southern roots (the merge slots and their clones) and the
 wide leaves of the port registers in the channel are the late ones, 30 to
-60 ps after the roots near the tap. With clones of 24, the cloned gates
+60 ps after the roots near the tap. Moving every root to 70 um short of its
+loads, so that the roots' nets are alike, made it worse: the fifth leg's
+BUFx12f then drives the long wires out to the far roots, whose inputs came
+with a 165 ps slew. With clones of 24, the cloned gates
 passed the sign-off command's equivalence and structure checks on the clock
 stage's netlist.
 
