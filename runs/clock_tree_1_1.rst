@@ -8,6 +8,7 @@ delay and to build the top's tree so that it arrives with the slices' own
 trees. The best tree met the insertion delay target but not the skew, and in the
 layout flow it pushed hold repair past its cap, so main keeps the clock of
 release 1.0 and release 1.1 was not made.
+
 The attempts are kept in ``clock_tree_1_1/`` beside this record: the top's
 tree builder of attempt C as it went through the layout flow
 (``top_tree.tcl``, to be placed in flow/rob_top/), the changes to the flow
@@ -82,8 +83,8 @@ block.
 With one BUFx24 root for all SRAM groups the SRAMs came only 9.8 to 25.2 ps
 ahead. The slice closed without trouble, and the SRAMs, now early, need far
 fewer hold buffers. The project's own hold and SLVT scripts were not run on
-this slice. Its registers now arrive about
-120 ps after the tap at SS, and that is what the top's tree must match.
+this slice. Its registers now arrive about 120 ps after the tap at SS, and
+that is what the top's tree must match.
 
 Top attempts
 ------------
@@ -159,9 +160,9 @@ about 120 ps (run 16). At global route they therefore stand near 300 ps at SS,
 while every attempt puts the top's registers 50 to 100 ps later and spreads
 them over 50 to 90 ps. Cloning the gates (C) brought the free registers
 earlier but left the gated ones as late as before, since a gate drives its
-leaf more slowly than a leaf buffer does. Even with the 45 ps allowance the skew comes out near
-or above 120 ps, against 87.9 ps in 1.0, and the boundary paths from the
-slices into the top lose their hold.
+leaf more slowly than a leaf buffer does. For A and B, even with the 45 ps
+allowance, the skew comes out near or above 120 ps, against 87.9 ps in 1.0,
+and the boundary paths from the slices into the top lose their hold.
 
 Attempt B went on to the route stage once. Its check after global routing
 confirmed the imbalance on the slice boundary:
@@ -217,6 +218,10 @@ smaller.
      - 3.8 and 4.1 ps
      - 92.6 and 65.2 ps
      - 378.0 and 266.1 ps
+   * - clones of 16 in SLVT, leaves cut at 60 um of span
+     - 4.4 and 4.8 ps
+     - 89.9 and 67.9 ps
+     - 384.5 and 276.3 ps
    * - clones of 16 in SLVT, every root 70 um short of its loads
      - 9.8 and 9.8 ps
      - 120.3 and 93.4 ps
@@ -286,8 +291,9 @@ branches about 45 ps, the gates 45 to 55 ps and the leaves 30 to 40 ps,
 against about 40 ps a stage in the slice. The 38 gate clock pins (2.1 fF
 each) load the southern roots most. More roots with fewer loads each did not
 help, since the fifth leg's BUFx12f then drives their inputs late: with 11 and
-16 roots the root inputs came at 220 and 247 ps at SS, against 198 ps with six. Sizing early subtrees down made the latest
-registers later without narrowing the spread.
+16 roots the root inputs came at 220 and 247 ps at SS, against 198 ps with
+six. Sizing early subtrees down made the latest registers later without
+narrowing the spread.
 
 Open
 ----
@@ -298,11 +304,12 @@ Open
 - The next step is a balance of the top's tree to within about 25 ps, with
   its late tail (far merge slots, channel port registers) brought in rather
   than the rest delayed. Sizing on placement estimates did not do it (tree
-  B), since those estimates differ from the routed tree by 20 to 45 ps.
+  B). On tree C those estimates put each root's registers 13 to 31 ps
+  earlier than the routed tree, by a different amount for each root.
 - Not tried: a wide M7 spine trunk with repeaters at equal spacing, and a
   placement region that brings the merge slots and their gates nearer the
   tap. Cutting leaves at 40 um of span routed with 53 router faults in its
-  first trial and was not measured. More taps for the top would change
+  only trial and was not measured. More taps for the top would change
   the H-tree, which this work was to leave as released.
 - The clock report was run on routed but unrepaired trees only. Flat timing
   and the whole sign-off were not run on any attempt.
