@@ -222,6 +222,10 @@ smaller.
      - 4.4 and 4.8 ps
      - 89.9 and 67.9 ps
      - 384.5 and 276.3 ps
+   * - clones of 16 in SLVT, roots 12 um out, root nets at four times the width
+     - 2.2 and 2.2 ps
+     - 117.1 and 98.4 ps
+     - 416.0 and 308.4 ps
    * - clones of 16 in SLVT, every root 70 um short of its loads
      - 9.8 and 9.8 ps
      - 120.3 and 93.4 ps
@@ -254,7 +258,9 @@ wide leaves of the port registers in the channel are the late ones, 30 to
 60 ps after the roots near the tap. Moving every root to 70 um short of its
 loads, so that the roots' nets are alike, made it worse: the fifth leg's
 BUFx12f then drives the long wires out to the far roots, whose inputs came
-with a 165 ps slew. With clones of 24, the cloned gates
+with a 165 ps slew. Keeping the roots near the tap point and widening their
+nets fourfold failed the other way: the far northern root's branches got
+their clock with a 213 ps slew. With clones of 24, the cloned gates
 passed the sign-off command's equivalence and structure checks on the clock
 stage's netlist.
 
