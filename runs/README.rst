@@ -329,3 +329,63 @@ of the runs are the other files of this folder.
      - not routed
      - not read
      - Clock tree without the slice root delay
+   * - slice 18
+     - slice, tree bound to 12 ps, SRAM pair buffers sized at the pin
+     - final database and views, not signed off
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - Clock tree without the slice root delay
+   * - slice 19
+     - slice, as 18 with the SRAMs below the tree's root buffer
+     - final database, views and GDS, not signed off
+     - +54.5
+     - 0
+     - +9.5 (FF)
+     - not read
+     - not read
+     - not read
+     - Clock tree without the slice root delay
+   * - top 27
+     - top, slices 17 to 19, trees C, D, G, T1 to T3 and their variants
+     - detailed route of the clock stage's database without repair, clock report
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - Clock tree without the slice root delay
+   * - top 28
+     - top, slice 19, tree T2 with the wide rule
+     - ECO, stopped at extraction with 107 shorts
+     - -199.6 (ECO, before repair)
+     - -3.061
+     - -0.9
+     - not read
+     - 107 shorts
+     - not read
+     - Clock tree without the slice root delay
+   * - top 29
+     - top, slice 19, tree T2
+     - final database and GDS, flat timing and clock report, not signed off
+     - -34.0 (flat)
+     - -1.202 (ECO)
+     - +12.6 (SS), +8.0 (FF), flat
+     - not read
+     - not read
+     - 7,624
+     - Clock tree without the slice root delay
+   * - top 30
+     - top, slice 19, tree T3
+     - final database and GDS, flat timing and clock report, not signed off
+     - -62.2 (flat)
+     - -3.680 (ECO)
+     - +27.7 (SS), +8.5 (FF), flat
+     - not read
+     - not read
+     - 7,646
+     - Clock tree without the slice root delay

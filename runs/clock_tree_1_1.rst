@@ -3,22 +3,32 @@ Clock tree without the slice root delay
 
 Release 1.0 balances the core clock by delay. Five BUFx4 cells at each slice's
 clock pin hold the slice's tree back so that its registers meet the top's,
-whose tree takes 245 to 272 ps below its tap at SS. We tried to remove that
-delay and to build the top's tree so that it arrives with the slices' own
-trees. The best tree met the insertion delay target but not the skew, and in the
-layout flow it pushed hold repair past its cap, so main keeps the clock of
-release 1.0 and release 1.1 was not made.
+whose tree takes 245 to 272 ps below its tap at SS. This work removes that
+delay and builds the top's tree so that it arrives with the slices' own trees.
+Tree C of the first runs met the insertion delay target but not the skew, and
+in the layout flow it pushed hold repair past its cap. The later trees T2 and
+T3 (section Later runs) meet the insertion delay, skew and tap spread targets
+at both corners on the routed design, but the layout flow then misses flat
+setup and the top's hold-buffer share of release 1.0. Main therefore keeps
+the clock of release 1.0, and release 1.1 is not made.
 
-The attempts are kept in ``clock_tree_1_1/`` beside this record: the top's
-tree builder of attempt C as it went through the layout flow
-(``top_tree.tcl``, to be placed in flow/rob_top/), the changes to the flow
-scripts for it (``flow.diff``, written by ``git diff`` against commit
-2b347d0), and the tree builder of attempt B (``top_tree_b.tcl``). The build
+The attempts are kept in ``clock_tree_1_1/`` beside this record. The build
 does not use them.
 
-The slice and the top of these runs come from the release-run netlists of
-commit 02d07e8. The slice was routed again from its clock stage (slice runs
-16 and 17 below). The top figures come from a global route of the clock
+- ``top_tree.tcl`` and ``flow.diff``: tree T3 as it went through the layout
+  flow (top run 30), the tree builder to be placed in flow/rob_top/ and the
+  changes to the other flow scripts, written by ``git diff`` against commit
+  47595a9. The tool layer's settings then need one more entry, a skew bound
+  of 12 ps for the slice's tree (``cts_skew_options(12)``).
+- ``top_tree_c.tcl`` and ``flow_c.diff``: tree C as it went through the layout
+  flow (top run 26), the diff against commit 2b347d0.
+- ``top_tree_b.tcl``: the tree builder of attempt B.
+- ``clock_cells.py``: counts a level's clock cells by type from its final
+  netlist, for the table in section Later runs.
+
+The slice and the top of the first runs, up to top run 26, come from the
+release-run netlists of commit 02d07e8. The slice was routed again from its
+clock stage (slice runs 16 and 17 below). The top figures come from a global route of the clock
 stage's database with the route stage's layer settings (``GRT`` below), or
 from a detailed route and extraction of that database without any repair,
 read by the project's clock report on the flat design (``routed`` below).
@@ -284,6 +294,324 @@ other and before the slices'. Here they spread over twice that and reach past
 the slices', and global route, which reads the top's roots up to 30 ps later
 than the routed tree does, makes both look worse to the repair.
 
+Later runs: a tap buffer and trees that share the distance
+-----------------------------------------------------------
+
+These runs start again from main's RTL and flow at commit 47595a9, whose
+layout flow is that of v1.0 but for one comment. Release 1.0 was rebuilt from
+it for comparison: its route stage added 4,076 hold buffers, as in the release
+run, and the power command put the slice at 56.857 mW and the top's own cells
+at 47.348 mW at TT, of which 3.645 and 3.276 mW in the clock network (4 x
+3.645 + 3.276 = 17.9 mW of 274.8 mW).
+
+All tree figures below come from the project's clock report on the flat
+design, with the top routed in detail and extracted but not repaired, unless a
+row says otherwise.
+
+Slices
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice run
+     - Change against slice run 17
+     - Result
+   * - slice 18
+     - tree builder bound to 12 ps of skew (30 ps in 1.0); the SRAM pairs'
+       root buffers BUFx12f at the pin, their pair buffers sized for a lead
+       of 8 ps
+     - registers 330.9 to 345.9 ps at SS and 220.9 to 234.8 ps at FF (15 ps
+       apart, against 24 and 31 ps in run 17); mean latency from the pin
+       152.6 ps at SS by the slice's view; SRAMs 15 to 38 ps ahead even at
+       the smallest pair buffer, the earliest sinks of the design
+   * - slice 19
+     - as 18, with the SRAM pairs hung on the tree's root buffer instead of
+       the pin
+     - SRAMs 1.7 to 13.8 ps ahead of the registers' mean at the clock stage;
+       setup +54.5 ps, hold +9.5 ps at FF; hold buffers 1.15% of the cell
+       area (own script; 1.0: 1.35%); SLVT 8.5% of cells; latency 161.4 ps
+       by the view
+
+With the bound of 12 ps the slice's tree has one stage more below the pin
+(one root buffer, then 3, 31 and 160 buffers, against 2, 16 and about 160 in
+run 17), and its mean latency rises from 116.9 to 161.4 ps at SS. No delay
+cell stands at the pin: the slice's clock cells by type are in the table at
+the end of this section.
+
+Top trees
+~~~~~~~~~
+
+Tree C as recorded above was run again with slice run 17 (top run 27, first
+row), then changed one cause at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree (slice run)
+     - Tap spread, SS and FF
+     - Skew, SS and FF
+     - Insertion, SS and FF
+   * - 1.0 (release run)
+     - 0.8 and 0.9 ps
+     - 87.9 and 53.0 ps
+     - 492.9 and 315.2 ps
+   * - C (17)
+     - 12.1 and 13.2 ps
+     - 75.4 and 66.9 ps
+     - 384.5 and 276.6 ps
+   * - roots at the tap point, channel registers on a root of their own (17)
+     - 10.3 and 12.5 ps
+     - 113.0 and 106.2 ps
+     - 424.3 and 317.4 ps
+   * - roots at the tap point, branches halfway out (17)
+     - 7.8 and 10.7 ps
+     - 93.8 and 92.1 ps
+     - 408.6 and 305.3 ps
+   * - as above, six roots (17)
+     - 4.8 and 6.3 ps
+     - 93.4 and 83.7 ps
+     - 399.8 and 289.8 ps
+   * - C with the channel registers on a root of their own (18)
+     - 16.2 and 16.6 ps
+     - 87.5 and 89.7 ps
+     - 416.6 and 304.4 ps
+   * - as above, each branch on one side of the macro column (19)
+     - 34.5 and 36.0 ps
+     - 57.3 and 63.2 ps
+     - 395.4 and 287.7 ps
+   * - as above, the south roots behind one feed buffer at the tap (19)
+     - 10.8 and 11.3 ps
+     - 88.0 and 70.8 ps
+     - 403.7 and 285.3 ps
+   * - as above, roots 65% out (19)
+     - 6.6 and 7.1 ps
+     - 100.8 and 79.4 ps
+     - 402.8 and 285.2 ps
+   * - T1: one BUFx24 tap buffer drives every root (19)
+     - 1.6 and 1.4 ps
+     - 54.7 and 52.7 ps
+     - 391.8 and 272.8 ps
+   * - T2: T1, with the far subtrees in SLVT (19)
+     - 8.1 and 6.4 ps
+     - 52.2 and 39.9 ps
+     - 380.6 and 270.3 ps
+   * - T2 with BUFx12f channel leaves (19)
+     - 1.7 and 0.9 ps
+     - 53.7 and 43.7 ps
+     - 378.8 and 262.8 ps
+
+What each change showed:
+
+- The fifth leg's load. In tree C the leg's BUFx12f drives eight to ten root
+  inputs and up to 56 um of wire beyond the tap point. The far south roots got
+  their clock 48 ps after the leg buffer's output with a 164 ps slew, which
+  made the root itself take 53 ps, and the top's tap, the mean over the root
+  inputs, came 12 to 36 ps after the slices' (top runs with slices 17 to
+  19). Roots placed at the tap point move the distance into
+  their own nets instead, which then run 110 to 136 um and took 45 to 66 ps
+  at SS with slews of 156 to 223 ps. One BUFx24 at the tap point, as a slice's
+  leg ends on its one root buffer, gives the five taps like loads (tap spread
+  1.4 to 8.1 ps) and drives the roots' wires with a sharp edge; the roots then
+  stand 45% of the way out, at most 60 um, and the branches among their
+  leaves, so that no net between stages runs much over 60 um.
+- Wires. Extraction gives the M6 and M7 clock nets about 13 ohm per um,
+  vias included. The router wrote every segment of the nets that
+  carried the rule top_clock_wide at the default width: each is a taper in the
+  routed DEF, so the rule's double width never reached the wires, and the
+  rule acted at global route alone. The gain that tree C credited to wide
+  nets came from the layers.
+- The macro column. A branch whose leaves lay in both strips beside the table
+  macros reached the far strip 45 ps late, and a root whose branches lay on
+  both sides 55 ps late (placement estimate).
+- The channel. Its 22 port registers had hung on two leaves of 32 that
+  spanned 86 and 148 um, the latest sinks of tree C. A root at the tap, one
+  branch on each side halfway out and leaves of their own end that.
+- FF. Cell delay shrinks by about a third from SS to FF, wire delay does not.
+  The top's far subtrees are wire-bound, so they set the skew at FF. Their
+  buffers and clones in SLVT (365 to 398 cells) took the FF skew from 52.7 to
+  39.9 ps.
+- The slice. With its tree bounded to 30 ps its registers spread over 33 ps
+  at FF, and the earliest of them and the early SRAMs set the skew's lower
+  end. Bounded to 12 ps and with the SRAMs below the root buffer, the slice's
+  registers lie within 16 to 22 ps and all its sinks, SRAMs included, within
+  24 to 32 ps at both corners.
+
+Tree T3: every group on one side of the macro column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Within top run 29's roots the registers still spread by up to 41 ps. The
+worst root drove branches in both strips from a point east of the macro
+column, and its west strip came about 55 ps late on the placement's estimate.
+Two leaves reached from 83 um to 219 um in y, since the registers above and
+below the column had been cut together, and one gate's clone drove 15
+registers over 52 um of the west strip. Tree T3 keeps T2 and cuts every
+group, leaf, clone, branch and root, on one side of the column, with the
+registers above it and below it apart, places a strip's root in its strip, and
+halves any leaf or clone whose registers span more than 40 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree (slice run 19)
+     - Tap spread, SS and FF
+     - Skew, SS and FF
+     - Insertion, SS and FF
+     - Top registers at SS and FF
+   * - T2 with BUFx12f channel leaves
+     - 1.7 and 0.9 ps
+     - 53.7 and 43.7 ps
+     - 378.8 and 262.8 ps
+     - 299.6 to 353.3 and 205.1 to 244.1 ps
+   * - T3, channel leaves cut at 40 um as well
+     - 8.9 and 7.1 ps
+     - 41.9 and 49.0 ps
+     - 367.1 and 263.0 ps
+     - 298.9 to 340.8 and 195.1 to 244.1 ps
+   * - T3, each root sized towards the latest root's median less 5 ps
+     - 6.5 and 7.0 ps
+     - 77.0 and 53.6 ps
+     - 409.0 and 273.0 ps
+     - 329.3 to 384.5 and 223.1 to 254.2 ps
+
+T3 leaves the top's registers within 42 ps at SS, but its channel leaves, cut
+at 40 um into five leaves a side, became the earliest sinks
+at FF. The roots' medians still lie 31 ps apart (305.8 ps under the near
+eastern root, 336.2 ps under the far merge slots at SS). Sizing the roots on
+the placement's estimates brought nine of eleven down to BUFx4 to BUFx8,
+which drive eight BUFx24 branches each; the near roots then came 10 to 20 ps
+after the far ones at SS and still up to 30 ps before them at FF, since a weak
+stage slows more at SS than at FF. That variant was not taken further.
+
+Trees T2 and T3 through the layout flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (rebuilt)
+     - top run 28: T2 with the wide rule
+     - top run 29: T2
+     - top run 30: T3
+   * - after global route: setup WNS, hold WNS at SS and FF
+     - -81.9, -73.2 and -51.9 ps
+     - -146.3, -74.8 and -53.7 ps
+     - -144.9, -73.3 and -40.2 ps
+     - -150.7, -56.5 and -35.7 ps
+   * - hold buffers added by the route stage
+     - 4,076
+     - 2,257
+     - 4,071
+     - 3,944
+   * - setup WNS after the route stage's repair
+     - -14.9 ps
+     - -77.1 ps (TNS -25.8 ns), stopped at the gate of -50 ps
+     - -38.0 ps
+     - -12.9 ps
+   * - ECO: setup WNS before and after
+     - -24.7 and +11.7 ps
+     - -199.6 ps with the gate at -100 ps; 7,033 nets routed again, 107
+       shorts, extraction refused
+     - -107.6 and -34.0 ps (57 slice inputs held to their budgets)
+     - -96.1 and -62.2 ps (56 held)
+   * - flat setup at SS, hold at SS and FF
+     - +11.7, +15.6 and +4.4 ps
+     - not reached
+     - -34.0, +12.6 and +8.0 ps
+     - -62.2, +27.7 and +8.5 ps
+   * - slice boundary rows, both modes
+     - all met
+     - not reached
+     - one missed at FF: u_slice2's rel_data, outside minimum -0.7 ps
+     - the same row, -2.9 ps
+   * - top hold buffers of the cell area (own script)
+     - 6.02%
+     - not reached
+     - 6.06%
+     - 6.11%
+   * - tap spread, skew and insertion at SS
+     - 0.8, 87.9 and 492.9 ps
+     - not reached
+     - 8.1, 45.2 and 372.9 ps
+     - 8.5, 41.4 and 370.6 ps
+   * - the same at FF
+     - 0.9, 53.0 and 315.2 ps
+     - not reached
+     - 6.4, 39.6 and 265.8 ps
+     - 6.5, 48.9 and 265.6 ps
+   * - SLVT share of cells, top and slice
+     - 0.17% and 3.66%
+     - not reached
+     - 0.96% and 8.50%
+     - 0.80% and 8.50%
+
+Flat timing, the clock report and the hold and SLVT scripts ran on the final
+databases of top runs 29 and 30. The sign-off command ran only its power check
+(top run 29); the rest of the sign-off did not run on any attempt.
+
+The worst setup path of top run 29 lies inside the top, from
+``u_ingress/g_slot[1].slot_data[77]`` to ``u_ingress/credit_count[3][9]``:
+its launch clock arrives at 361.3 ps (late, SS) and its capture clock at
+289.9 ps plus 26.2 ps of shared-path credit, 45 ps apart. The launch is a clone
+of an ingress slot's gate whose 15 registers run 52 um up the west strip, the
+capture a register under one of the near roots. The top's own registers
+spread over 54 ps (305 to 358 ps at SS) against 28 ps in 1.0.
+
+The worst setup path of top run 30 ends on a clock gate:
+``u_ingress/g_slot[0].slot_data[76]`` to the enable of
+``u_ingress/g_slot[1].u_gate.u_cell_clone_13``, whose clock pin, one stage
+above the registers it gates, receives the clock at 271.9 ps against the
+launch's 349.9 ps. Each gate's enable now reaches all the clones of the gate,
+up to 13 of them along the strips, and the enable's net and its buffers
+make the path 60 ps short.
+
+Clock cells and power
+~~~~~~~~~~~~~~~~~~~~~
+
+Clock cells of each level by type, from the final netlists, counted by
+``clock_cells.py`` from the core clock's port through every buffer and clock
+gate that it reaches. The top's count holds the H-tree's feed, root and five
+leg buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 1.0 (rebuilt)
+     - top run 29 (slice run 19, tree T2)
+   * - slice
+     - 268: BUFx12f 163, BUFx16f 27, BUFx24 9, BUFx10 3, BUFx6f 5, BUFx4 8
+       (the five root delay cells and three others), BUFx4f 3, BUFx3 2,
+       ICGx1 48
+     - 251: BUFx16f 115, BUFx12f 20, BUFx12 15, BUFx24 8, BUFx10 10, BUFx8 6,
+       BUFx6f 12, BUFx5 2, BUFx4f 9, BUFx3 4, BUFx2 2, ICGx1 48; the pin drives
+       one root buffer, a BUFx12
+   * - top
+     - 542: BUFx12f 303, BUFx8 169, BUFx16f 31, BUFx24 1, ICGx1 38
+     - 487: BUFx12f 60 and 116 in SLVT, BUFx24 13 and 52 in SLVT, BUFx16f 2,
+       BUFx10 2, BUFx8 6, ICGx5 7 and 229 in SLVT (the 38 gates and their
+       clones)
+
+Power at TT on the sustained workload, from the sign-off command's power
+check alone (``--only power``), each level on its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (rebuilt)
+     - top run 29
+   * - slice, of which clock network
+     - 56.857 and 3.645 mW
+     - 56.598 and 3.577 mW
+   * - top's own cells and macros, of which clock network
+     - 47.348 and 3.276 mW
+     - 49.168 and 5.386 mW
+   * - die (top plus four slices), of which clock network
+     - 274.8 and 17.9 mW
+     - 275.6 and 19.7 mW
+
 Cause
 -----
 
@@ -301,21 +629,44 @@ help, since the fifth leg's BUFx12f then drives their inputs late: with 11 and
 six. Sizing early subtrees down made the latest registers later without
 narrowing the spread.
 
+The later runs found three more causes. The fifth leg, unlike a slice's, fed
+up to ten root inputs and the wire beyond its tap point, so the top's roots
+began late and with a slow edge; a tap buffer ends that. The top's far
+subtrees are bound by wire, whose delay stays the same at FF while the cells'
+shrinks by a third, so near and far subtrees that meet at one corner part at
+the other: under T3 the near roots' registers come 31 ps before the far merge
+slots' at SS and 35 ps at FF. And with the top's tree no longer 35 ps ahead of
+the slices' registers, the paths from the top into the slices lose that time:
+56 or 57 slice inputs need the ECO's budget repair, against 2 in 1.0, and that
+repair and the gates' cloned enables cost setup inside the top.
+
 Open
 ----
 
 - Release 1.1 is not made, and main keeps 1.0's clock and figures.
-- The slice SRAMs are fed late in 1.0. The per-pair SRAM root buffers of run
-  16 fix that, but they were not signed off with 1.0's root delay.
-- The next step is a balance of the top's tree to within about 25 ps, with
-  its late tail (far merge slots, channel port registers) brought in rather
-  than the rest delayed. Sizing on placement estimates did not do it (tree
-  B). On tree C those estimates put each root's registers 13 to 31 ps
-  earlier than the routed tree, by a different amount for each root.
-- Not tried: a wide M7 spine trunk with repeaters at equal spacing, and a
+- Trees T2 and T3 with slice run 19 meet the insertion delay, skew and tap
+  spread targets at both corners, in the final database as well (top runs 29
+  and 30). Through the layout flow they miss: flat setup at SS (-34.0 and
+  -62.2 ps against +11.7 ps), the top's hold-buffer share (6.06% and 6.11%
+  against 6.02%), one slice boundary row at FF (u_slice2's rel_data, outside
+  minimum -0.7 and -2.9 ps), and for T2 hold at SS (+12.6 against +15.6 ps).
+  Power rises from 274.8 to 275.6 mW (T2), the clock network's part from 17.9
+  to 19.7 mW.
+- The next step is a top tree balanced at both corners, near and far
+  subtrees within about 15 ps, without weak drivers: sizing the roots on the
+  placement's estimates overshot at SS and left 30 ps at FF. Candidates are
+  far roots that each drive fewer branches, and near subtrees whose branches
+  stand nearer the tap. The clock gates' clones need their enables buffered
+  as a tree of their own, or fewer clones where a gate's registers stand
+  together.
+- The slice boundary: once the top's registers no longer lead the slices',
+  the top's share of each path into a slice must be met without that lead;
+  the ECO held 56 or 57 slice inputs to their budgets, against 2 in 1.0.
+- The slice SRAMs are fed late in 1.0. Slice run 19 feeds them 2 to 14 ps
+  ahead, but that slice was not signed off with 1.0's top.
+- Not tried: a wide M7 spine trunk with repeaters at equal spacing, a
   placement region that brings the merge slots and their gates nearer the
-  tap. Cutting leaves at 40 um of span routed with 53 router faults in its
-  only trial and was not measured. More taps for the top would change
-  the H-tree, which this work was to leave as released.
-- The clock report was run on routed but unrepaired trees only. Flat timing
-  and the whole sign-off were not run on any attempt.
+  tap, and a wide rule that the router keeps on the wires. More taps for the
+  top would change the H-tree, which this work was to leave as released.
+- The whole sign-off ran on no attempt; of it only the power check ran, on
+  top run 29.
