@@ -547,8 +547,12 @@ Trees T2 and T3 through the layout flow
      - 0.80% and 8.50%
 
 Flat timing, the clock report and the hold and SLVT scripts ran on the final
-databases of top runs 29 and 30. The sign-off command ran only its power check
-(top run 29); the rest of the sign-off did not run on any attempt.
+databases of top runs 29 and 30. Of the sign-off command's checks only these
+ran, each alone: power on top run 29, and clocks and electrical on both. The
+clocks check passed on both (port registers near their mean, clock slew);
+electrical failed on top run 29, where three data pins in ``u_regs`` came over
+the slew limit (0.439 ns at worst against 0.32 ns), and passed on top run 30.
+The rest of the sign-off ran on no attempt.
 
 The worst setup path of top run 29 lies inside the top, from
 ``u_ingress/g_slot[1].slot_data[77]`` to ``u_ingress/credit_count[3][9]``:
@@ -668,5 +672,6 @@ Open
   placement region that brings the merge slots and their gates nearer the
   tap, and a wide rule that the router keeps on the wires. More taps for the
   top would change the H-tree, which this work was to leave as released.
-- The whole sign-off ran on no attempt; of it only the power check ran, on
-  top run 29.
+- The whole sign-off ran on no attempt. Of its checks, power ran on top run
+  29, and clocks and electrical on top runs 29 and 30: clocks passed on both,
+  electrical failed on top run 29 (three data pins over the slew limit).
