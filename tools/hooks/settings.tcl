@@ -3,5 +3,6 @@
 # the hold it left, and stops there when hold is more than 10 ps short.
 set ::hold_repair_options {-warn_on_max_buffer_count}
 # The tree builder trades skew for timing unless a bound is given, in ps.
+set ::cts_skew_options(12) {-max_skew 12}
 set ::cts_skew_options(20) {-max_skew 20}
 set ::cts_skew_options(30) {-max_skew 30}
