@@ -1,4 +1,5 @@
 # CLOCK TREE QUERIES
+set ::clock_buffer_sizes [lmap size {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4} {set size ${size}_ASAP7_75t_L}]
 
 # Unclocked pins report an infinite arrival.
 proc finite {time} {
@@ -8,7 +9,7 @@ proc finite {time} {
 proc mean_register_arrival {} {
     set sum 0.0
     set count 0
-    foreach pin [all_registers -edge_triggered -clock_pins] {
+    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
         if {[get_property [get_property $pin instance] is_macro]} continue
         set arrival [get_property $pin arrival_max_rise]
         if {![finite $arrival]} continue
@@ -19,19 +20,12 @@ proc mean_register_arrival {} {
 }
 
 # SRAMs whose clock pins lie within reach of each other share a buffer, placed among their
-# pins. These buffers hang on a root buffer of their own at the clock pin, so their clock
-# skips the register tree and adds one pin to the port's load.
-proc feed_sram_clocks {srams source buffer reach_um} {
+# pins. Each such buffer has a root buffer of its own at the clock pin, which drives the long
+# wire to it, so the SRAMs' clock skips the register tree. One root buffer for all groups
+# drove 190 um of wire with a 91 ps slew and brought the SRAMs only 10 to 25 ps ahead.
+proc feed_sram_clocks {srams source root_buffer buffer reach_um} {
     set port [[block] findBTerm core_clk]
-    set root [odb::dbInst_create [block] [[ord::get_db] findMaster $buffer] sram_clock_root_buffer]
-    set feed [odb::dbNet_create [block] sram_clock_root]
-    $feed setSigType CLOCK
-    [$root findITerm A] connect $source
-    [$root findITerm Y] connect $feed
     set pin_box [[lindex [$port getBPins] 0] getBBox]
-    $root setLocation [$pin_box xMin] [expr {[$pin_box yMin] - [dbu 2.0]}]
-    $root setPlacementStatus PLACED
-
     set groups {}
     foreach sram $srams {
         lassign [[$sram findITerm clk] getAvgXY] ok x y
@@ -49,8 +43,10 @@ proc feed_sram_clocks {srams source buffer reach_um} {
         }
     }
 
+    set root_master [[ord::get_db] findMaster $root_buffer]
     set master [[ord::get_db] findMaster $buffer]
     set number 0
+    set roots {}
     foreach group $groups {
         set members [lindex $group 2]
         set sum_x 0
@@ -61,6 +57,14 @@ proc feed_sram_clocks {srams source buffer reach_um} {
             incr sum_y $y
         }
         set name sram_clock_[incr number]
+        set root [odb::dbInst_create [block] $root_master ${name}_root_buffer]
+        set feed [odb::dbNet_create [block] ${name}_root]
+        $feed setSigType CLOCK
+        [$root findITerm A] connect $source
+        [$root findITerm Y] connect $feed
+        $root setLocation [$pin_box xMin] [expr {[$pin_box yMin] - [dbu [expr {1.0 + 1.0 * $number}]]}]
+        $root setPlacementStatus PLACED
+        lappend roots $root
         set cell [odb::dbInst_create [block] $master ${name}_buffer]
         set net [odb::dbNet_create [block] $name]
         $net setSigType CLOCK
@@ -73,6 +77,48 @@ proc feed_sram_clocks {srams source buffer reach_um} {
         $cell setPlacementStatus PLACED
         puts "clock: ${name}_buffer on [$feed getName] drives [join [lmap sram $members {$sram getName}] {, }]"
     }
+    return $roots
+}
+
+# Each buffer that feeds macro clock pins, directly or through one more buffer, takes the
+# size that brings its macros nearest the wanted lead over the registers' mean. Such
+# buffers lie at different distances from the macros that they feed.
+proc feed_macros {buffer} {
+    set macros {}
+    foreach pin [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$pin isOutputSignal]} continue
+        set load [$pin getInst]
+        if {[[$load getMaster] isBlock]} {
+            lappend macros $pin
+        } elseif {[string match BUF* [[$load getMaster] getName]]} {
+            lappend macros {*}[feed_macros $load]
+        }
+    }
+    return $macros
+}
+
+proc balance_macro_clocks {buffers lead_ps sizes} {
+    set mean [mean_register_arrival]
+    foreach buffer $buffers {
+        set pins [feed_macros $buffer]
+        set best ""
+        foreach size $sizes {
+            $buffer swapMaster [[ord::get_db] findMaster $size]
+            estimate_parasitics -placement
+            set sum 0.0
+            foreach pin $pins {
+                set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+                set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+            }
+            set miss [expr {abs($mean - $sum / [llength $pins] - $lead_ps)}]
+            if {$best eq "" || $miss < [lindex $best 1]} {
+                set best [list $size $miss]
+            }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        puts "clock: [$buffer getName] is [lindex $best 0]"
+    }
+    estimate_parasitics -placement
 }
 
 proc report_sram_clocks {srams} {

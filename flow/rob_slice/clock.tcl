@@ -17,46 +17,36 @@ foreach sram $srams {
     [$sram findITerm clk] disconnect
 }
 
-# CLOCK ROOT DELAY
-# The top's own tree below its H-tree tap is about 160 ps longer at SS than this tree, so
-# the slice's clock waits in a chain of buffers at its pin. That keeps the skew between the
-# two levels inside the target, with the SRAMs still fed ahead of the registers.
-set root_delay_cells 5
-set port [[block] findBTerm core_clk]
-set port_net [$port getNet]
-set pin_box [[lindex [$port getBPins] 0] getBBox]
-set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set sinks [$port_net getITerms]
-set delayed $port_net
-for {set index 1} {$index <= $root_delay_cells} {incr index} {
-    set cell [odb::dbInst_create [block] $chain_master clock_delay_${index}_buffer]
-    set net [odb::dbNet_create [block] clock_delay_$index]
-    $net setSigType CLOCK
-    [$cell findITerm A] connect $delayed
-    [$cell findITerm Y] connect $net
-    $cell setLocation [$pin_box xMin] [expr {[$pin_box yMin] + [dbu [expr {2.0 + 1.0 * $index}]]}]
-    $cell setPlacementStatus PLACED
-    set delayed $net
-}
-foreach pin $sinks {
-    $pin disconnect
-    $pin connect $delayed
-}
-
 # REGISTER TREE
-# Every port register must stand within 30 ps of the mean, so the tree is bounded there.
-# Clock gates' branches are built and balanced with the rest.
-clock_tree_synthesis {*}$::cts_skew_options(30)
+# The tree builder balances the registers to within 12 ps. At 30 ps, the bound of release
+# 1.0, the registers spread over 33 ps at FF, and the earliest of them would set the skew
+# against the top's far registers. Every port register then stands well within 30 ps of
+# the mean. Clock gates' branches are built and balanced with the rest.
+clock_tree_synthesis {*}$::cts_skew_options(12)
 estimate_parasitics -placement
 
 # SRAM CLOCKS
-# The SRAMs take their clock from a buffer at the clock pin, through one buffer for each
-# pair of facing clock pins. That put them 40 to 55 ps ahead of the registers at SS in
-# slice run 11. In the release run the root buffer drove 190 um of wire at a 91 ps slew,
-# and they came 25 to 40 ps behind, so hold repair pads all of the SRAMs' 55 ps hold.
-feed_sram_clocks $srams $delayed BUFx12f_ASAP7_75t_L 25
+# The SRAMs hang on the register tree's root buffer, the one cell at the clock pin, through
+# a root buffer of their own for each pair of facing clock pins and one buffer among the
+# pair. Each pair's buffer is then sized so that its SRAMs come 8 ps ahead of the registers'
+# mean at SS. Hung on the clock pin itself, they came 15 to 38 ps ahead even with the
+# smallest buffers, and set the skew at FF.
+set sram_lead_ps 8
+set port_loads {}
+foreach pin [[[[block] findBTerm core_clk] getNet] getITerms] {
+    if {[$pin isInputSignal]} {
+        lappend port_loads $pin
+    }
+}
+if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    error "clock: the clock pin drives [llength $port_loads] cells, not one root buffer"
+}
+set tree_root_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+set sram_roots [feed_sram_clocks $srams $tree_root_net BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L 25]
 detailed_placement
 estimate_parasitics -placement
+set sram_buffers [lmap root $sram_roots {[block] findInst [string map {_root_buffer _buffer} [$root getName]]}]
+balance_macro_clocks $sram_buffers $sram_lead_ps $::clock_buffer_sizes
 report_sram_clocks $srams
 
 # CONSTRAINTS WITH THE TREE
