@@ -1,5 +1,6 @@
 source flow/common/two_corners.tcl
 source flow/rob_top/setup.tcl
+source flow/common/clock_tools.tcl
 read_stage 4_1_htree
 read_constraints func
 set_routing_layers -signal M2-$top_routing_layer -clock M5-$top_routing_layer
@@ -44,9 +45,13 @@ set_dont_touch $hold_cells
 puts "clock: [llength $hold_cells] hold buffers on the slice boundary"
 detailed_placement
 
-# CLOCK NETS
-# The top's own tree starts below the H-tree's fifth tap, and cfg_clk's at its port. Gated
-# branches get trees only when they are named, so every clock gate's output is followed.
+# CORE CLOCK BELOW THE TAP
+source flow/rob_top/top_tree.tcl
+detailed_placement
+
+# CFG_CLK TREE
+# cfg_clk gets an ordinary tree from its port. Gated branches get trees only when they are
+# named, so every clock gate's output is followed.
 proc clock_nets {net} {
     set nets [list [$net getName]]
     foreach pin [$net getITerms] {
@@ -57,18 +62,13 @@ proc clock_nets {net} {
     }
     return $nets
 }
-set core_nets [clock_nets [[block] findNet clock_top]]
 set config_nets [clock_nets [[[block] findBTerm cfg_clk] getNet]]
-puts "clock: [llength $core_nets] core_clk nets and [llength $config_nets] cfg_clk nets below the taps"
-
-# CLOCK TREES
-# Gated branches first, then the trees from the taps, which then see the delay behind each
-# clock gate and balance the gated registers with the rest. Leaves of up to 48 registers
-# and a 60 ps slew keep the gated branches to two levels.
 set tree_cells {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -clk_nets [concat [lrange $core_nets 1 end] [lrange $config_nets 1 end]] {*}$::cts_skew_options(20) \
-    -buf_list $tree_cells -sink_clustering_size 48 -max_slew 60
-clock_tree_synthesis -clk_nets [list [lindex $core_nets 0] [lindex $config_nets 0]] {*}$::cts_skew_options(20) \
+if {[llength $config_nets] > 1} {
+    clock_tree_synthesis -clk_nets [lrange $config_nets 1 end] {*}$::cts_skew_options(20) \
+        -buf_list $tree_cells -sink_clustering_size 48 -max_slew 60
+}
+clock_tree_synthesis -clk_nets [list [lindex $config_nets 0]] {*}$::cts_skew_options(20) \
     -buf_list $tree_cells -max_slew 60
 
 # Port budgets count from the mean arrival at the registers, which exists only now.

@@ -135,19 +135,11 @@ set leg_length [tcl::mathfunc::max {*}[dict values $legs]]
 # TOP TAP
 # The fifth tap matches the slice taps with the same leg buffer and wire of the same length.
 # Its leg buffer stands one trunk length north of the root beside the table macros, and its
-# leg runs back south to the tap buffer at the head of the top's own tree. The tap buffer
-# is the buffer whose input is nearest the slice's clock pin in capacitance, so that both
-# leg buffers see the same load.
-set slice_pin [get_lib_pins */rob_slice/core_clk]
-set slice_load [get_property $slice_pin capacitance]
-set tap_cell ""
-foreach cell {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} {
-    set load [get_property [get_lib_pins */$cell\_ASAP7_75t_L/A] capacitance]
-    if {$tap_cell eq "" || abs($load - $slice_load) < $tap_gap} {
-        set tap_cell $cell\_ASAP7_75t_L
-        set tap_gap [expr {abs($load - $slice_load)}]
-    }
-}
+# leg runs back south to the tap point, where the top's own tree begins. As a slice's leg
+# ends on the slice's clock pin, whose net inside the slice leads to the slice's root
+# buffers, the fifth leg ends on the root buffers of the top's tree, which the clock stage
+# builds round the tap point. Until then every other sink of core_clk, the top's registers,
+# clock gates and table macros, hangs on the leg, and the tap point is kept in the database.
 # Its trunk is as long as those of the north legs, whose half it shares.
 set north_trunks {}
 foreach slice $slices {
@@ -164,24 +156,20 @@ set top_tap_net [odb::dbNet_create [block] htree_tap_top]
 $top_tap_net setSigType CLOCK
 [$top_leg findITerm Y] connect $top_tap_net
 lassign [pin_centre [$top_leg findITerm Y]] top_leg_x top_leg_y
-set tap [add_buffer htree_tap_buffer $tap_cell [expr {$top_leg_x + [dbu 3.0]}] [expr {$top_leg_y - $leg_length + [dbu 3.0]}]]
-[$tap findITerm A] connect $top_tap_net
-
-# Every other sink of core_clk, the top's registers, clock gates and table macros, moves
-# below the tap.
-set top_clock [odb::dbNet_create [block] clock_top]
-$top_clock setSigType CLOCK
-[$tap findITerm Y] connect $top_clock
+set tap_x [expr {$top_leg_x + [dbu 3.0]}]
+set tap_y [expr {$top_leg_y - $leg_length + [dbu 3.0]}]
+odb::dbIntProperty_create [block] top_tap_x $tap_x
+odb::dbIntProperty_create [block] top_tap_y $tap_y
 foreach pin $sinks {
     if {[[[$pin getInst] getMaster] getName] ne "rob_slice"} {
-        $pin connect $top_clock
+        $pin connect $top_tap_net
     }
 }
 global_connect
 
 # LEGALIZATION
 # The tree's cells are legalized with the rest, then keep their places from here on.
-set tree_cells [concat [list $feed_buffer $root $top_leg $tap] [lmap name [dict keys $legs] {[block] findInst htree_leg_$name}]]
+set tree_cells [concat [list $feed_buffer $root $top_leg] [lmap name [dict keys $legs] {[block] findInst htree_leg_$name}]]
 detailed_placement
 foreach inst $tree_cells {
     $inst setPlacementStatus FIRM
@@ -192,12 +180,11 @@ set_dont_touch [lmap inst $tree_cells {$inst getName}]
 check_placement
 
 # SUMMARY
-lassign [pin_centre [$tap findITerm A]] tap_x tap_y
 lassign [pin_centre [$top_leg findITerm Y]] top_leg_x top_leg_y
 dict set legs top [expr {abs($tap_x - $top_leg_x) + abs($tap_y - $top_leg_y)}]
 dict set trunks top [expr {abs($top_leg_x - $root_x) + abs($top_leg_y - $root_pin_y)}]
-puts [format "htree: root at %.2f %.2f um, tap buffer %s for a slice clock pin of %.1f fF" \
-    [microns $root_x] [microns $root_pin_y] $tap_cell $slice_load]
+puts [format "htree: root at %.2f %.2f um, top tap point at %.2f %.2f um" \
+    [microns $root_x] [microns $root_pin_y] [microns $tap_x] [microns $tap_y]]
 foreach name [dict keys $legs] {
     puts [format "htree: tap %-8s trunk %6.2f um, leg %6.2f um" $name [microns [dict get $trunks $name]] [microns [dict get $legs $name]]]
 }

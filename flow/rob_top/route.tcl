@@ -37,6 +37,18 @@ foreach net [[block] getNets] {
     set_net_routing -layers $layers -max_length [expr {1.05 * [microns $length] + 2.0}] [get_nets $name]
 }
 
+# TOP TREE LAYERS
+# The nets of the top tree's tap buffer, roots and branches run up to 60 um along the
+# spine, on M6 and M7. A rule of twice the width and spacing on them reached no wire, since
+# the router wrote every segment at the default width, and its reserved room at global
+# route left setup 77 ps short after the incremental route of top run 28.
+foreach net [[block] getNets] {
+    set name [$net getName]
+    if {[regexp {^top_clock_(tap|root|branch)_} $name]} {
+        set_net_routing -layers M6-M7 [get_nets $name]
+    }
+}
+
 # GLOBAL ROUTE
 # Any overflow stops the run here, with the congested places in the report. M6 keeps no
 # reserve: over the slices it offers only the reserved tracks, and each wire there runs
@@ -57,8 +69,14 @@ puts [format "route: after global route, setup WNS %.1f ps, hold WNS %.1f ps at 
 
 # H-TREE TAPS
 # Late arrival at SS and early arrival at FF, derates included, at each slice's clock pin and
-# at the top's tap buffer.
-foreach pin [concat [lmap slice [insts_of_master rob_slice] {set pin [$slice getName]/core_clk}] htree_tap_buffer/A] {
+# at the inputs of the top's root buffers.
+set top_roots {}
+foreach pin [[[block] findNet htree_tap_top] getITerms] {
+    if {![$pin isOutputSignal]} {
+        lappend top_roots [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    }
+}
+foreach pin [concat [lmap slice [insts_of_master rob_slice] {set pin [$slice getName]/core_clk}] $top_roots] {
     puts [format "route: tap %-20s %6.1f ps at SS, %6.1f ps at FF" $pin \
         [get_property [get_pins $pin] arrival_max_rise] [get_property [get_pins $pin] arrival_min_rise]]
 }
