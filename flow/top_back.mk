@@ -26,13 +26,15 @@ $(TOP)/4_cts.odb: $(call sums,$(TOP)/4_1_htree.odb flow/rob_top/clock.tcl flow/r
 
 route-top: $(TOP)/5_route.odb
 $(TOP)/5_route.odb: $(call sums,$(TOP)/4_cts.odb flow/rob_top/route.tcl flow/common/two_corners.tcl \
-		flow/common/clock_tools.tcl flow/common/fill.tcl)
+		flow/common/clock_tools.tcl flow/common/fill.tcl flow/common/slice_budgets.tcl flow/common/budget_holds.tcl \
+		constraints/rob_slice.func.sdc $(SLICE_VIEWS)/rob_slice_clock_ss.txt)
 	$(call place_and_route,rob_top,route,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
 
 # The ECO repairs what extraction shows on the routed top and routes the changes.
 eco-top: $(TOP)/5_eco.odb
 $(TOP)/5_eco.odb: $(call sums,$(TOP)/5_route.odb flow/rob_top/eco.tcl flow/common/eco_tools.tcl \
-		flow/common/slice_budgets.tcl constraints/rob_slice.func.sdc $(SLICE_VIEWS)/rob_slice_clock_ss.txt \
+		flow/common/slice_budgets.tcl flow/common/budget_holds.tcl constraints/rob_slice.func.sdc \
+		$(SLICE_VIEWS)/rob_slice_clock_ss.txt \
 		flow/common/clock_tools.tcl flow/common/fill.tcl)
 	$(call place_and_route,rob_top,eco,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
 

@@ -28,42 +28,38 @@ extract_both_corners 5_eco_before
 # that this session had not seen. They are read again on the extracted route.
 read_constraints func
 
-# SLICE PORT BUDGETS
-# The slices' views let a boundary input arrive as late as the slice's own registers
-# allow, which can lie well past the outside share that the slice's constraints budget.
-# An input that comes within the margin of its budget gets a maximum delay, in this
-# session alone, that moves its required time to the budget, so that the repair below
-# meets it. Budgets count from the mean clock arrival at the slice's registers, which the
-# slice's views give as a latency from its clock pin.
+# SLICE INPUT BUDGETS
+# As in the route stage, now on the extracted wires.
 set budget_mode func
 source flow/common/slice_budgets.tcl
-set latency_file [open build/rob_slice/views/rob_slice_clock_ss.txt]
-set slice_latency [string trim [read $latency_file]]
-close $latency_file
-set budget_margin_ps 15
-set period [get_property [get_clocks core_clk] period]
-set held 0
+source flow/common/budget_holds.tcl
+puts "eco: [hold_slice_budgets 15] slice inputs held to their budgets"
+
+# SOUTH SLICES' REL_DATA
+# rel_data of the south slices reaches the merge slots' port registers over a short path,
+# and those registers hang on the far subtrees, which the tree reaches last at FF. In top
+# run 37 u_slice2's rel_data came 1.6 ps under its minimum budget in flat timing. The
+# boundary hold cells of these bits take HB4xp67, about 7 ps more than HB3xp67 at FF.
+set snapshot [placement_snapshot]
+set slow_hold_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set die_middle_y [expr {[[[block] getDieArea] yMax] / 2}]
+set swapped 0
 foreach slice [insts_of_master rob_slice] {
-    set mean [expr {[get_property [get_pins [$slice getName]/core_clk] arrival_max_rise] + $slice_latency}]
+    if {[[$slice getBBox] yMax] > $die_middle_y} continue
     foreach term [$slice getITerms] {
-        if {![$term isInputSignal]} continue
-        set port [[$term getMTerm] getName]
-        regsub {\[\d+\]$} $port {} bus
-        if {$bus in {core_clk} || $bus in $constant_ports || ![setup_checked $port]} continue
-        set limit [budget $port in max]
-        if {$limit eq ""} {
-            error "eco: no budget for slice input $port"
+        if {![$term isOutputSignal] || ![string match rel_data* [[$term getMTerm] getName]]} continue
+        foreach load [[$term getNet] getITerms] {
+            set cell [$load getInst]
+            if {[[$cell getMaster] getName] eq "HB3xp67_ASAP7_75t_L"} {
+                $cell setDoNotTouch 0
+                $cell swapMaster $slow_hold_cell
+                $cell setDoNotTouch 1
+                incr swapped
+            }
         }
-        set pin [get_pins [string map {[ \\[ ] \\]} "[$slice getName]/$port"]]
-        set arrival [get_property $pin arrival_max]
-        set target [expr {$mean + $limit - $budget_margin_ps}]
-        if {![finite $arrival] || $arrival <= $target} continue
-        set required [expr {$arrival + [get_property $pin slack_max]}]
-        set_max_delay [expr {$period - ($required - $target)}] -to $pin
-        incr held
     }
 }
-puts "eco: $held slice inputs held to their budgets"
+puts "eco: $swapped boundary hold cells of the south slices' rel_data made HB4xp67"
 
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
@@ -71,26 +67,43 @@ puts [format "eco: before, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $se
 
 # REPAIR
 # Only cells on failing paths change. Unchanged cells stay locked while the new ones are
-# legalized, and only the nets of changed cells are routed again.
-set setup_margin_ps 3
+# legalized, and only the nets of changed cells are routed again. Setup repair makes no
+# cell smaller here: each changed cell's nets are routed again in a full layout, and in
+# top run 30 the repair made 355 cells smaller, one of whose nets came back from the
+# router 94.5 um long against 26.8 um, and setup fell from +5.5 ps on the repair's
+# estimate to -62.2 ps extracted. The setup margin leaves room for that step and for flat
+# timing, which reads the slices' own netlists. A second round starts from the extracted
+# result of the first when that still misses setup or hold. Hold repair may use the kit's
+# delay cells, as in the route stage.
+set setup_margin_ps 12
 set hold_margin_ps 4
-if {$setup_before < $setup_margin_ps || $hold_before < $hold_margin_ps} {
-    set snapshot [placement_snapshot]
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+set setup_now $setup_before
+set hold_now $hold_before
+for {set round 1} {$round <= 2 && (($round == 1 && $swapped) || $setup_now < $setup_margin_ps || $hold_now < ($round == 1 ? $hold_margin_ps : 0))} {incr round} {
+    if {$round > 1} {
+        puts [format "eco: round %d from setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $round $setup_now [total_negative_slack -max] $hold_now]
+        set snapshot [placement_snapshot]
+    }
     remove_fillers
     global_route -start_incremental
-    if {$setup_before < $setup_margin_ps} {
-        repair_timing -setup -setup_margin $setup_margin_ps
+    if {$setup_now < $setup_margin_ps} {
+        repair_timing -setup -setup_margin $setup_margin_ps -skip_size_down
     }
-    if {[worst_slack -max] < 0} {
+    if {[worst_slack -max] < $setup_margin_ps} {
         allow_slvt
-        repair_timing -setup -setup_margin $setup_margin_ps
+        repair_timing -setup -setup_margin $setup_margin_ps -skip_size_down
         set_dont_use $::env(PNR_DONT_USE)
     }
+    unset_dont_use $delay_cells
     repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
+    set_dont_use $::env(PNR_DONT_USE)
 
     set locked {}
     foreach inst [[block] getInsts] {
-        if {[dict exists $snapshot [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        set name [$inst getName]
+        if {[dict exists $snapshot $name] && [lindex [dict get $snapshot $name] 0] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -111,6 +124,8 @@ if {$setup_before < $setup_margin_ps || $hold_before < $hold_margin_ps} {
     check_placement
     write_db $build/5_eco.odb
     extract_both_corners 5_eco_after
+    set setup_now [worst_slack -max]
+    set hold_now [worst_slack -min]
 }
 puts [format "eco: after, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, hold buffers %.2f%% of cell area" \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [hold_buffer_share]]

@@ -81,14 +81,39 @@ foreach pin [concat [lmap slice [insts_of_master rob_slice] {set pin [$slice get
         [get_property [get_pins $pin] arrival_max_rise] [get_property [get_pins $pin] arrival_min_rise]]
 }
 
+# SLICE INPUT BUDGETS
+# The inputs' budgets are held here already, so that the repair on global routes meets
+# them before the detailed route. Left to the ECO, as in top runs 29 and 30, 56 or 57 slice
+# inputs came over their budgets once the top's registers no longer led the slices', and
+# mending them there changed 650 to 800 cells whose nets, routed again, cost setup inside
+# the top.
+set budget_mode func
+source flow/common/slice_budgets.tcl
+source flow/common/budget_holds.tcl
+puts "route: [hold_slice_budgets 15] slice inputs held to their budgets"
+
+# HOLD CELLS
+# Hold repair may use the kit's delay cells, HB1xp67 to HB4xp67, which the platform's list
+# of barred cells shuts out with every other xp cell. At FF on a light load HB4xp67 delays
+# 34 ps for the area of a BUFx4, which delays 16 ps, and BUFx4 had made up 1,800 of the
+# top's hold buffers in top run 34. Setup repair still goes without them.
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+proc repair_hold {margin_ps} {
+    unset_dont_use $::delay_cells
+    repair_timing -hold -hold_margin $margin_ps -max_buffer_percent 10 {*}$::hold_repair_options
+    set_dont_use $::env(PNR_DONT_USE)
+}
+
 # REPAIR ON GLOBAL ROUTES
-# Hold is repaired here first, once the legs into the slices run on their tracks.
+# Hold is repaired here first, once the legs into the slices run on their tracks. Setup is
+# repaired to a margin of 15 ps, which the ECO and flat timing then draw on.
+set setup_margin_ps 15
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_last_gasp -setup_margin 5
-if {[worst_slack -max] < 0} {
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin_ps
+if {[worst_slack -max] < $setup_margin_ps} {
     allow_slvt
-    repair_timing -setup -setup_margin 5
+    repair_timing -setup -setup_margin $setup_margin_ps
     set_dont_use $::env(PNR_DONT_USE)
 }
 # This repair stops at its cap of buffers and leaves the rest to the ECO, which repairs
@@ -96,7 +121,7 @@ if {[worst_slack -max] < 0} {
 # that this session has added. What it added and the hold it leaves are printed for the
 # run record.
 set instances_before [llength [[block] getInsts]]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10 {*}$::hold_repair_options
+repair_hold 8
 set hold_added [expr {[llength [hold_buffers]] - $hold_at_start}]
 set hold_cap [expr {$instances_before / 10}]
 puts [format "rob_top route: hold repair added %d buffers in this stage against its cap of %d%s, hold WNS %.1f ps at SS and %.1f ps at FF" \
@@ -105,6 +130,29 @@ puts [format "rob_top route: hold repair added %d buffers in this stage against 
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
 estimate_parasitics -global_routing
+
+# FURTHER ROUNDS
+# The incremental route after the repair can lead a changed net round the crowded places
+# of u_waiters, and a gate that the repair made small then drives a long wire: in top run
+# 32 setup fell from +23.0 ps on the repair's estimate to -69.6 ps on the new routes, on a
+# NAND2x1 that drove 22.5 fF at a 292 ps slew. Up to two more rounds repair on the new
+# routes, making no cell smaller, and route the changes again. SLVT comes in only where
+# the LVT cells leave setup short: allowed at once, the second round of top run 33 swapped
+# 3,024 cells to SLVT, and hold repair then added 481 buffers.
+for {set round 2} {$round <= 3 && [worst_slack -max] < $setup_margin_ps} {incr round} {
+    puts [format "route: round %d from setup WNS %.1f ps, TNS %.1f ps" $round [worst_slack -max] [total_negative_slack -max]]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin_ps -skip_size_down
+    if {[worst_slack -max] < 0} {
+        allow_slvt
+        repair_timing -setup -setup_margin 0 -skip_size_down
+        set_dont_use $::env(PNR_DONT_USE)
+    }
+    repair_hold 8
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_round$round.rpt
+    estimate_parasitics -global_routing
+}
 set stage_name 5_1_grt
 source flow/common/timing_report.tcl
 puts [format "route: after repair, setup WNS %.1f ps, hold WNS %.1f ps at SS, %.1f ps at FF, hold buffers %.2f%% of cell area" \
