@@ -9,7 +9,7 @@ slice_check = $(checks_env) MACRO_LEFS="$(SLICE_MACRO_LEFS)" CHECK_DEF=$(2) open
 top_check = $(checks_env) MACRO_LEFS="$(TOP_MACRO_LEFS)" CHECK_DEF=$(2) openroad -no_init -exit $(1)
 check_log = build/checks/logs
 
-.PHONY: hold-share vt-share utilization scan-shift scan-enable xcheck check-bad-inputs
+.PHONY: hold-share vt-share utilization clock-cells scan-shift scan-enable xcheck check-bad-inputs
 
 # Each check prints its result line last; the full log stays in build/checks/logs.
 define run_check
@@ -25,6 +25,11 @@ hold-share:
 vt-share:
 	$(call run_check,$(call slice_check,scripts/vt_share.tcl,build/rob_slice/$(CHECK_STAGE).def),vt_share_rob_slice)
 	$(call run_check,$(call top_check,scripts/vt_share.tcl,build/rob_top/$(CHECK_STAGE).def),vt_share_rob_top)
+
+# Clock cells of each level by type, read from its netlist, and no delay chain.
+clock-cells:
+	$(call run_check,python3 scripts/clock_cells.py build/rob_slice/$(CHECK_STAGE).v core_clk rob_slice,clock_cells_rob_slice)
+	$(call run_check,python3 scripts/clock_cells.py build/rob_top/$(CHECK_STAGE).v core_clk rob_top,clock_cells_rob_top)
 
 # The slice is held to its floorplan, the top's channels to its placed slices.
 utilization:
@@ -51,7 +56,7 @@ xcheck:
 bad_input_cases := tests/cases/hold_share_buffers.sh tests/cases/vt_share_slvt.sh \
 	tests/cases/utilization_grown.sh tests/cases/utilization_channel.sh \
 	tests/cases/scan_shift_open_enable.sh tests/cases/scan_shift_cut_link.sh tests/cases/scan_enable_functional_net.sh \
-	tests/cases/xcheck_no_reset.sh
+	tests/cases/xcheck_no_reset.sh tests/cases/clock_cells_chain.sh
 check-bad-inputs:
 	@failed=0; for case in $(bad_input_cases); do \
 		$(checks_env) MACRO_LEFS="$(SLICE_MACRO_LEFS)" SLICE_MACRO_LEFS="$(SLICE_MACRO_LEFS)" TOP_MACRO_LEFS="$(TOP_MACRO_LEFS)" \
