@@ -72,10 +72,11 @@ puts [format "eco: before, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $se
 # top run 30 the repair made 355 cells smaller, one of whose nets came back from the
 # router 94.5 um long against 26.8 um, and setup fell from +5.5 ps on the repair's
 # estimate to -62.2 ps extracted. The setup margin leaves room for that step and for flat
-# timing, which reads the slices' own netlists. A second round starts from the extracted
+# timing, which reads the slices' own netlists: at 12 ps top run 39 ended at +12.3 ps flat,
+# at 20 ps top run 40 at +22.3 ps. A second round starts from the extracted
 # result of the first when that still misses setup or hold. Hold repair may use the kit's
 # delay cells, as in the route stage.
-set setup_margin_ps 12
+set setup_margin_ps 20
 set hold_margin_ps 4
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 set setup_now $setup_before
