@@ -5,7 +5,8 @@ Before design work, the Sardonyx-ROB plan went to reviewers who saw nothing
 but the requirements and the plan, and who tried to break it with worked
 examples. Every fix listed here is in the plan. DR-1 to DR-18 are the findings
 on the first plan, and R2-1 to R2-6 those of a second review of the revised
-plan.
+plan. R3-1 to R3-10, in the last section, review the plan's section Clock tree
+as rewritten for release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +221,103 @@ plan.
      - ``inv_done`` gives one pulse for each invalidation, in the order they
        were accepted.
      - ``inval``, ``races``
+
+Clock tree of release 1.1
+-------------------------
+
+The plan's section Clock tree, rewritten for release 1.1, went to one reviewer
+who saw only the requirements and the plan. The section was then revised with
+the measured figures of the release run (top run 41). Where no change was
+made, the fix column says why.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R3-1
+     - The hold table across the H-tree legs counted 5% OCV on each side but
+       not the offset between the trees. At FF the top's merge slot registers
+       stand about 50 ps below the H-tree root further than a slice's
+       registers, and a south slice's ``rel_data`` into them comes out near
+       zero margin instead of +13.5 to +31.5 ps.
+     - serious
+     - The table now counts the top's capturing registers up to 44 ps after
+       the slice's mean at FF and the slice's output path as measured, and
+       shows that one boundary cell alone can fall 10.5 ps short. The south
+       slices' ``rel_data`` bits take ``HB4xp67``, and hold repair adds delay
+       cells. The port registers were not given leaves of their own.
+     - flat timing, every boundary row at FF
+   * - R3-2
+     - The arrival table put the top's tap at 143 ps at SS against 162 to
+       164 ps at the slice pins, 20 ps apart against the 10 ps limit, and the
+       fifth tap's wire looked shorter than a slice's trunk and leg.
+     - serious
+     - The table mixed the leg buffer's output with the slices' pins. Its rows
+       now name the trunk and the leg, and the section gives the five tap
+       inputs from flat timing: 8.6 ps apart at SS and 6.8 ps at FF. The fifth
+       tap has a trunk of 74 um and a leg of 95 um like the slices'.
+     - clock report
+   * - R3-3
+     - The FF figures for insertion delay, skew and the slice's pins did not
+       fit together, giving either 65 ps of skew or 18 ps of tap spread at FF.
+     - moderate
+     - The section now gives the taps, the slices' register means and the
+       span of the top's sinks at FF from flat timing (skew 51.3 ps).
+     - clock report
+   * - R3-4
+     - A lead of 8 to 15 ps at SS cannot pay the macros' 55 ps hold at FF, and
+       the plan said the clock pays it.
+     - moderate
+     - The plan now says the lead pays part, set at SS and smaller at FF, and
+       hold repair the rest, and marks the 55 ps as an estimate from the
+       typical-only model.
+     - flat timing, sign-off hold
+   * - R3-5
+     - The hold-buffer share of 0.6% was stale against the release's counts.
+     - moderate
+     - The 0.6% is the boundary cells alone, which the plan now says. The
+       measured share of all hold buffers and delay cells is added: 5.81% of
+       the top's cell area and 1.15% of a slice's.
+     - hold script
+   * - R3-6
+     - The legs run about 75 um inside each slice beside ordinary slice
+       routing, and no sign-off sees coupling onto them.
+     - moderate
+     - None in release 1.1, which keeps the H-tree as released. The sign-off
+       has no crosstalk analysis, and the point is listed as open.
+     - open
+   * - R3-7
+     - The plan did not say how the die's ports relate to the clock's
+       insertion delay, which differs by about 100 ps between SS and FF.
+     - moderate
+     - None in the plan. The integration notes, section Clocks and resets,
+       have the chip drive ``core_clk`` early by the insertion delay, and the
+       hand-off note gives it at SS and FF.
+     - integration notes
+   * - R3-8
+     - 240 boundary bits per slice cannot carry 128-bit release data and a
+       128-bit entry.
+     - minor
+     - None. The count is that of the interface specification, section Slice
+       ports (``rel_data`` is 96 bits), which the layout and flat timing use.
+     - flat timing rows
+   * - R3-9
+     - The H-tree lengths came from the earlier outline, and the slice's
+       constraints take its clock pin as driven by a BUFx8 where a BUFx12f
+       drives it through 96 um.
+     - minor
+     - The lengths are now those of the routed H-tree. The driving cell is
+       unchanged since release 1.0, and flat timing reads the real driver.
+     - flat timing
+   * - R3-10
+     - The clock tree serves port registers in the channel, which the
+       floorplan said holds no logic.
+     - minor
+     - The floorplan now says that placement puts 22 port registers there.
+     - plan
+

@@ -27,31 +27,32 @@ Levels and sizes
    * - ``rob_slice``
      - ``u_slice0``, ``u_slice1``, ``u_slice2``, ``u_slice3``
      - 31,874
-     - 36,899
+     - 36,136
      - entry banks, 4 x ``fakeram_256x128``, and link store,
        4 x ``fakeram7_256x32``
    * - ``rob_top``
      - top level
-     - 36,294
-     - 52,383
+     - 36,409
+     - 52,214
      - translation table, 4 x ``fakeregfile_128x64``
    * - whole design
      - 
-     - 163,790
-     - 199,979
+     - 163,905
+     - 196,758
      - 36
 
-The counts come from the release run (slice back end run 15, top back end run
-20), and the placed ones are the standard cells of the final layouts without
-taps, fill and decaps. The whole design holds
+The counts come from the release run of release 1.1 (slice back end run 20,
+top back end run 41), and the placed ones are the standard cells of the final
+layouts without taps, fill and decaps. The whole design holds
 about twice the 102,000 cells that were first estimated for it, and each level
 holds more than the 22,000 and 14,000 cells that this plan first gave it. No
 unit was cut or padded to meet those figures. The causes, by unit, are given
-under First synthesis below. Placement and routing add 5,000 cells to each
-slice, of which 2,200 are hold buffers and the rest the clock tree and repair
-buffers, and 16,100 to the top, of which 6,500 are hold buffers, most of them
-on the slice boundary, and the rest the clock trees and repair buffers of its
-long spine wires.
+under First synthesis below. Placement and routing add 4,300 cells to each
+slice, of which 760 are hold buffers and delay cells by the hold script's
+count and the rest the clock tree and repair buffers, and 15,800 to the top,
+of which 6,500 are hold buffers and delay cells, most of them on the slice
+boundary and the scan paths, and the rest the clock trees and repair buffers
+of its long spine wires.
 
 The parameter ``STREAMS`` sets the number of streams per slice. It was planned
 at 64, may lie anywhere from 48 to 96, and was chosen once from the first
@@ -580,7 +581,8 @@ above and one below the channel. The address-side pair sits next to the walker
 and the ingress, and the translation-side pair next to the merge and issue. A
 pair is 8.36 + 8 + 8.36 = 24.7 um wide.
 
-The channel is 10 um. It holds wires and repeaters only, with no logic. Over the
+The channel is 10 um. It holds wires and repeaters, and placement puts 22 port
+registers of the spine's west and east ends there. Over the
 full die width it offers 10 / 0.064 = 156 M6 tracks and 10 / 0.048 = 208 M4
 tracks, enough for the 162 request wires (``req_valid``, ``req_data``,
 ``req_ready``) from the west pins to the spine. The requirement allows 12 um,
@@ -694,29 +696,121 @@ wire runs down the spine to the root buffer in its centre, where the channel
 crosses. Every tap shares this feed. Below the root, a script builds the H-tree
 as follows.
 
-- The trunk runs on M7 north and south in the spine, about 78.4 um to each
-  slice row's half height.
+- The trunk runs on M7 north and south in the spine to each slice row's half
+  height, 73 to 96 um of routed wire to each leg buffer.
 - At each trunk end two legs run on reserved M6 tracks, west and east, to the
-  clock pins of the two slices in that row. Each leg is about 85.8 um long, of
-  which 68.3 um lie inside the slice.
+  clock pins of the two slices in that row. Each leg is about 95 um long, of
+  which about 75 um lie inside the slice.
 - A fifth tap for the top's own logic leaves the root through the same buffer
-  types over a wire of the same length, laid in the spine. Being built alike,
-  it arrives with the four slice taps at SS and at FF.
+  types over a trunk and a leg of the same lengths (74 and 95 um), laid in the
+  spine. Being built alike, it arrives with the four slice taps at SS and at
+  FF.
 
-Below its tap, every slice and the top run their own clock tree synthesis. The
-same script rebuilds the H-tree on a clean checkout. Macro clock pins are
-reached early, so that the macros' 55 ps hold time (50 ps in the typical-only
-Liberty plus a 10% derate) is paid by the clock within the skew limit rather
-than by hold cells in the data paths. ``cfg_clk`` has a plain tree of its own at
-the north end of the spine.
+The same script rebuilds the H-tree on a clean checkout. Macro clock pins are
+reached early, so that part of the macros' 55 ps hold time is paid by the
+clock rather than by hold cells in the data paths. The 55 ps is an estimate
+(50 ps in the typical-only Liberty plus a 10% derate). The lead is set at SS
+and shrinks at FF, and hold repair pays the rest. ``cfg_clk`` has a plain tree
+of its own at the north end of the spine.
 
-As built in release 1.0, the trees below the taps are balanced by delay. The
-top's tree takes about 260 ps below its tap at SS and the slice's about 120 ps,
-so each slice's tree starts behind five BUFx4 cells at its clock pin, about
-150 ps at SS. The slice SRAMs come 25 to 40 ps behind the slice's registers
-rather than ahead of them, and hold repair covers their hold. Attempts to build
-the top's tree so that it arrives with the slices' own are recorded in the run
-records, section Clock tree without the slice root delay.
+Trees below the taps
+~~~~~~~~~~~~~~~~~~~~
+
+Below its tap, each level has its own tree of four buffer stages and no delay
+cells, so the top's registers and the slices' registers arrive together
+without either tree waiting for the other. Release 1.0 instead held each
+slice's tree back behind five BUFx4 cells at its clock pin (about 150 ps at SS)
+to match the top's tree, which took about 260 ps below its tap.
+
+In a slice the clock pin drives one root buffer. The tree builder places it at
+the pin and builds three more levels below it (3, 31 and about 160 buffers),
+with its skew bounded to 12 ps. The SRAMs hang on the root buffer's output.
+Each pair of facing SRAM clock pins has a BUFx12f root buffer of its own
+beside the tree's root and one buffer between the two pins, sized so that the
+pair comes about 8 ps ahead of the registers' mean at SS.
+
+The top's registers fill the spine, 41.5 um wide and 302.4 um tall, with the
+table macros in a column in its middle third. Most gated registers, the merge
+slots, stand in the southern third, up to 140 um from the tap point. A script
+builds the tree from the placement:
+
+- The fifth leg ends on one BUFx24 tap buffer at the tap point, as a slice's
+  leg ends on the slice's root buffer (a BUFx12), so that the five taps carry
+  like loads.
+- Free registers are cut into leaves of 32 by halving along the longer side,
+  each under a BUFx12f at their centre. Each clock gate becomes an ICGx5 and is
+  cloned once for every further 16 of its registers, and each clone stands
+  among its registers and drives them directly, in place of a leaf buffer.
+  Every clone shares its gate's enable and test enable. No leaf or clone
+  spans more than 40 um.
+- Leaves are grouped by eight under BUFx24 branch buffers, and branches by
+  eight under BUFx24 roots. Each root stands 45% of the way from the tap point
+  towards its branches, 60 um out at most, so that the tap buffer's and the
+  roots' nets share the distance to the far loads.
+- Every leaf, clone, branch and root takes its loads from one side of the
+  macro column only, and those above and below the column apart. A branch
+  that reached across the column came 45 ps late at its far side.
+- The 22 port registers that placement puts in the channel, far west and
+  east of the spine, have leaves of their own, a branch halfway out on each
+  side and a root at the tap point.
+- The table macros hang on BUFx12f branch buffers of their own, each sized so
+  that its macros come about 15 ps ahead of the registers.
+- Subtrees whose branches centre more than 70 um from the tap point use the
+  SLVT flavour of their buffers and gates. Their nets are bound by wire,
+  whose delay does not shrink at FF as a cell's does.
+
+The tap buffer drives 11 roots. Their nets run 45 to 140 um in all, and the
+branch, leaf and clone nets about 30 to 45 um on average. The arrivals below
+are late arrivals with derates, taken from the final layout of top run 41,
+along the path to the merge slot registers at the south end of the spine.
+Each row gives the delay of its cell and of the wire ahead of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells and wire
+     - SS (ps)
+     - FF (ps)
+   * - pin to H-tree root output
+     - BUFx16f feed, 146 um of M7, BUFx16f root
+     - 93
+     - 61
+   * - trunk and leg buffer
+     - 74 um of M7, BUFx12f
+     - 50
+     - 35
+   * - leg and tap buffer
+     - 95 um of M6 and M7, BUFx24 driving 11 roots over 167 um of net
+     - 57
+     - 38
+   * - root, far south
+     - BUFx24 (SLVT), up to 60 um out
+     - 54
+     - 42
+   * - branch
+     - BUFx24 (SLVT), eight leaves
+     - 50 to 67
+     - 39 to 56
+   * - leaf or clone
+     - BUFx12f or ICGx5, 16 to 32 registers
+     - 28 to 33
+     - 19 to 21
+   * - top's far registers
+     -
+     - 333 to 350
+     - 233 to 252
+
+Flat timing of top run 41, the release run, gives the clock with the mean of
+early and late arrival. The five tap inputs (each slice's root buffer, and the
+top's tap buffer) stand at 151.7 to 153.4 ps and 144.8 ps at SS, 8.6 ps apart,
+and at 106.3 to 107.8 ps and 101.0 ps at FF, 6.8 ps apart. Each slice's
+registers follow about 161 ps after its pin at SS and 101 ps at FF, and their
+means lie at 328.1 to 329.9 ps at SS and 215.0 to 216.5 ps at FF. The
+insertion delay is 363.2 ps at SS and 259.6 ps at FF, and the skew 43.6 ps
+and 51.3 ps. At FF the top's far subtrees come last, since their delay is
+mostly wire, which does not shrink with the cells. The top's sinks then span
+208 to 260 ps against the slices' 215 ps.
 
 .. list-table::
    :header-rows: 1
@@ -726,9 +820,11 @@ records, section Clock tree without the slice root delay.
    * - arrival spread among the five taps, SS and FF
      - 10 ps
    * - skew
-     - 100 ps
+     - 100 ps, and for release 1.1 not above release 1.0's 87.9 ps (SS) and
+       53.0 ps (FF)
    * - insertion delay
-     - 600 ps
+     - 600 ps, and for release 1.1 400 ps at SS and below release 1.0's
+       315.2 ps at FF
 
 The port budgets are measured from the average clock arrival at the port
 registers, which is how sign-off treats a block, so they do not include the
@@ -738,8 +834,13 @@ Hold across the H-tree legs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Between a slice and the top, the launching and the capturing flip-flop hang on
-different legs of the H-tree. At FF each side has about 166 ps of clock below
-the last buffer they share, and 5% OCV is applied to both.
+different legs of the H-tree, and the last buffer they share is the H-tree's
+root. At FF the slice's side has about 140 ps of clock below it, and the top's
+side up to 190 ps (about 166 ps each in release 1.0). 5% OCV is applied to
+both. The top's capturing registers also stand up to 44 ps after the slice's
+mean at FF, and the table counts that too. It gives the worst case, a south
+slice's output into the merge slots' port registers, with figures from top
+run 41.
 
 .. list-table::
    :header-rows: 1
@@ -748,46 +849,57 @@ the last buffer they share, and 5% OCV is applied to both.
      - Arithmetic
      - ps
    * - OCV on the unshared clock
-     - 2 x 0.05 x 166
-     - 16.6
+     - 0.05 x (140 + 190)
+     - 16.5
    * - tap arrival spread
      -
      - 10
    * - hold uncertainty
      -
      - 8
-   * - port-register leaves, balanced within
-     -
-     - 5
+   * - top's capturing register after the slice's mean
+     - 260 - 216
+     - 44
    * - total to cover
-     - 16.6 + 10 + 8 + 5
-     - 39.6
-   * - flip-flop clock-to-output at FF
+     - 16.5 + 10 + 8 + 44
+     - 78.5
+   * - slice output after the slice's mean (clock-to-output and output logic)
      -
-     - 33 to 41
+     - 40 to 51
    * - margin without added delay
-     - 33 - 39.6 and 41 - 39.6
-     - -6.6 to 1.4
-   * - added hold delay per boundary bit
+     - 40 - 78.5 and 51 - 78.5
+     - -38.5 to -27.5
+   * - boundary hold cell, ``HB3xp67`` or ``HB4xp67``
      -
-     - 20 to 30
+     - 28 to 44
    * - margin with it
-     - 33 + 20 - 39.6 and 41 + 30 - 39.6
-     - 13.4 to 31.4
+     - 40 + 28 - 78.5 and 51 + 44 - 78.5
+     - -10.5 to 16.5
 
 Wire delay and the hold time of the capturing flip-flop are not in these
-figures, and flat timing adds them. A slice port has a register on each side,
-and in both trees the leaves that clock port registers are matched to 5 ps. For
+figures, and flat timing adds them. A slice port has a register on each side.
+In release 1.0 the leaves that clock port registers were matched to 5 ps in
+both trees. In release 1.1 the slice's tree is bounded to 12 ps, while the
+top's port registers stand in the ordinary leaves of its tree, so the 5 ps no
+longer holds on the top's side and flat timing judges every boundary row. For
 each bit that crosses between a slice and the top we add 20 to 30 ps, one
 ``HB3xp67`` or ``HB4xp67`` cell per bit. In the LVT library at FF these give
 about 22 to 34 ps under a light load, and flat hold timing picks the cell. We
 put these cells in the spine, so the slice is the same wherever it is placed.
+The merge slots' port registers capture the south slices' ``rel_data`` over a
+short path and come late at FF, so those bits take ``HB4xp67``. Hold repair
+adds delay cells where the boundary cell alone falls short. In top run 41 the
+worst boundary row at FF, ``u_slice2``'s ``rel_data``, met hold by 53.2 ps and
+its outside minimum by 6.9 ps, and every row of the four slices met both in
+both modes.
 
 There are 240 boundary bits per slice (135 in, 105 out), 960 in all. Their hold
-cells take about 100 um2, or 0.6% of the 17,150 um2 of planned cells
+cells alone take about 100 um2, or 0.6% of the 17,150 um2 of planned cells
 (4 x 3,700 + 2,352). The limit for hold buffers is 10%, which leaves room for
-the macro hold on the 720 macro inputs of each slice. Flat timing verifies hold
-for each of the four slice positions.
+the macro hold on the 720 macro inputs of each slice and for repair. In top
+run 41 all hold buffers and delay cells took 5.81% of the top's cell area and
+1.15% of a slice's. Flat timing verifies hold for each of the four slice
+positions.
 
 Power
 -----
