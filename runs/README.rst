@@ -389,3 +389,123 @@ of the runs are the other files of this folder.
      - not read
      - 7,646
      - Clock tree without the slice root delay
+   * - top 31
+     - top, slice 19, tree T3, outputs' minimum budgets held in the route stage
+     - route stage, stopped with hold repair at its cap
+     - -1.9 (after repair)
+     - -0.002
+     - -3.4 (SS), -8.0 (FF)
+     - none over tracks
+     - not routed
+     - not read
+     - Clock tree without the slice root delay
+   * - top 32
+     - top, slice 19, tree T3, inputs' budgets, setup to 15 ps in one round
+     - route stage, stopped
+     - -69.6 (after repair)
+     - -3.607
+     - +25.6 (SS), +8.0 (FF)
+     - none over tracks
+     - not read
+     - not read
+     - Clock tree without the slice root delay
+   * - top 33
+     - as 32, two more rounds with SLVT at once
+     - route stage, stopped
+     - +42.0 (after repair)
+     - 0
+     - +25.6 (SS), +7.9 (FF)
+     - none over tracks
+     - not read
+     - not read
+     - Clock tree without the slice root delay
+   * - top 34
+     - as 33, SLVT only where LVT falls short
+     - ECO
+     - +14.2 (ECO)
+     - 0
+     - +8.3 (ECO)
+     - none over tracks
+     - not read
+     - not read
+     - Clock tree without the slice root delay
+   * - top 35
+     - as 34, hold repair on BUFx2 alone
+     - route stage, stopped
+     - -29.3 (after repair)
+     - -0.417
+     - +26.5 (SS), +8.0 (FF)
+     - none over tracks
+     - not routed
+     - not read
+     - Clock tree without the slice root delay
+   * - top 36
+     - as 34, setup to 8 ps in the route stage
+     - ECO
+     - +12.5 (ECO)
+     - 0
+     - +8.8 (ECO)
+     - none over tracks
+     - not read
+     - not read
+     - Clock tree without the slice root delay
+   * - top 37
+     - as 34, delay cells in hold repair
+     - final database and GDS, flat timing and clock report
+     - +17.7 (flat)
+     - 0
+     - +28.2 (SS), +8.9 (FF), flat
+     - none over tracks
+     - not read
+     - 7,622
+     - Clock tree without the slice root delay
+   * - top 38
+     - as 36, delay cells in hold repair
+     - final database and GDS, flat timing and clock report
+     - +13.3 (flat)
+     - 0
+     - +26.7 (SS), +8.4 (FF), flat
+     - none over tracks
+     - not read
+     - 7,617
+     - Clock tree without the slice root delay
+   * - top 39
+     - as 37, HB4xp67 on the south slices' rel_data
+     - final database and GDS, flat timing and clock report
+     - +12.3 (flat)
+     - 0
+     - +28.2 (SS), +8.9 (FF), flat
+     - none over tracks
+     - not read
+     - 7,624
+     - Clock tree without the slice root delay
+   * - top 40
+     - as 39, ECO setup margin 20 ps
+     - final database and GDS, flat timing and clock report
+     - +22.3 (flat)
+     - 0
+     - +28.5 (SS), +8.9 (FF), flat
+     - none over tracks
+     - not read
+     - 7,625
+     - Clock tree without the slice root delay
+   * - slice 20
+     - slice, release run of release 1.1 (commit 8813e90)
+     - signed off
+     - +62.2 (sign-off)
+     - 0
+     - +6.0 (FF, sign-off)
+     - none over tracks
+     - none
+     - 5,200
+     - Clock tree without the slice root delay
+   * - top 41
+     - top, release run of release 1.1 (commit 8813e90)
+     - signed off
+     - +39.0 (sign-off), +22.3 (flat)
+     - 0
+     - +6.8 (FF, sign-off), +28.5 (SS) and +8.9 (FF) flat
+     - none over tracks
+     - none
+     - 7,625
+     - Clock tree without the slice root delay

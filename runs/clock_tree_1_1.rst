@@ -7,24 +7,21 @@ whose tree takes 245 to 272 ps below its tap at SS. This work removes that
 delay and builds the top's tree so that it arrives with the slices' own trees.
 Tree C of the first runs met the insertion delay target but not the skew, and
 in the layout flow it pushed hold repair past its cap. The later trees T2 and
-T3 (section Later runs) meet the insertion delay, skew and tap spread targets
-at both corners on the routed design, but the layout flow then misses flat
-setup and the top's hold-buffer share of release 1.0. Main therefore keeps
-the clock of release 1.0, and release 1.1 is not made.
+T3 (section Later runs) met the insertion delay, skew and tap spread targets
+on the routed design, but the layout flow then missed flat setup and the top's
+hold-buffer share of release 1.0. Tree T3 went into release 1.1 once the route
+stage and the ECO were mended (section The layout flow for tree T3), and the
+release run met every target (section Release run).
 
-The attempts are kept in ``clock_tree_1_1/`` beside this record. The build
-does not use them.
+The attempts that did not land are kept in ``clock_tree_1_1/`` beside this
+record. The build does not use them.
 
-- ``top_tree.tcl`` and ``flow.diff``: tree T3 as it went through the layout
-  flow (top run 30), the tree builder to be placed in flow/rob_top/ and the
-  changes to the other flow scripts, written by ``git diff`` against commit
-  47595a9. The tool layer's settings then need one more entry, a skew bound
-  of 12 ps for the slice's tree (``cts_skew_options(12)``).
 - ``top_tree_c.tcl`` and ``flow_c.diff``: tree C as it went through the layout
   flow (top run 26), the diff against commit 2b347d0.
 - ``top_tree_b.tcl``: the tree builder of attempt B.
-- ``clock_cells.py``: counts a level's clock cells by type from its final
-  netlist, for the table in section Later runs.
+
+Tree T3 is ``flow/rob_top/top_tree.tcl``, and the clock cells are counted by
+``scripts/clock_cells.py``.
 
 The slice and the top of the first runs, up to top run 26, come from the
 release-run netlists of commit 02d07e8. The slice was routed again from its
@@ -574,7 +571,7 @@ Clock cells and power
 ~~~~~~~~~~~~~~~~~~~~~
 
 Clock cells of each level by type, from the final netlists, counted by
-``clock_cells.py`` from the core clock's port through every buffer and clock
+``scripts/clock_cells.py`` from the core clock's port through every buffer and clock
 gate that it reaches. The top's count holds the H-tree's feed, root and five
 leg buffers.
 
@@ -616,6 +613,95 @@ check alone (``--only power``), each level on its own:
      - 274.8 and 17.9 mW
      - 275.6 and 19.7 mW
 
+The layout flow for tree T3
+---------------------------
+
+Tree T3 itself stayed as it went through top run 30, and slice run 19 with it.
+What failed in top runs 29 and 30 was the route stage and the ECO around them.
+Reading top run 30 on its own databases showed three causes.
+
+- The ECO undid the route stage. Extracted before the ECO, top run 30 had
+  -0.3 ps of setup inside the top. Its ECO then met 56 slice inputs that lay
+  over their budgets, and the repair that mended them changed 647 cells, 355
+  of them made smaller. Every changed cell's nets were routed again, and the
+  incremental route led them round the crowded places of ``u_waiters``. The
+  net ``u_waiters/_02387_`` came back 94.5 um long against 26.8 um, on a gate
+  the repair had made OA331x1, and setup fell to -62.2 ps.
+- The route stage never saw the budgets. It held no slice input to its budget,
+  so the ECO found them all at once.
+- Hold repair took BUFx4 for 1,905 of its buffers, a third more area each than
+  BUFx2, since the kit's delay cells are barred with every other xp cell.
+
+The route stage now holds the slice inputs to their budgets on global routes,
+repairs setup to a 15 ps margin, and repairs and routes again up to twice where
+the incremental route leaves setup short, with no cell made smaller. Hold
+repair may use HB1xp67 to HB4xp67 (at FF on a light load HB4xp67 delays 34 ps
+for the area of a BUFx4, which delays 16 ps). The ECO makes no cell smaller,
+keeps the wires of a cell that only changed its threshold voltage, repairs to
+a 20 ps margin in up to two rounds, and gives the boundary hold cells of the
+south slices' ``rel_data`` the longer HB4xp67. That last change answers the one
+boundary row that top runs 29 and 30 missed: the merge slots' port registers
+capture those bits over a short path and come late at FF.
+
+Every run below starts from top run 30's clock stage (tree T3, slice run 19).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top run
+     - Change
+     - Result
+   * - 31
+     - route stage holds the outputs' minimum budgets too
+     - 214 outputs held, hold repair at its cap, stopped; the session read the
+       slow corner's required times, which flat timing does not
+   * - 32
+     - inputs' budgets only, setup to 15 ps, one round
+     - +23.0 ps on the repair's estimate, -69.6 ps after the incremental route
+       (a NAND2x1 driving 22.5 fF at a 292 ps slew); stopped
+   * - 33
+     - 32 with two more rounds, SLVT allowed at once
+     - the second round swapped 3,024 cells to SLVT and hold repair added 481
+       buffers; stopped
+   * - 34
+     - 33 with SLVT only where LVT falls short
+     - route stage -7.1 ps; ECO +14.2 ps; hold buffers 7.53% by the flow's
+       count
+   * - 35
+     - 34 with hold repair on BUFx2 alone
+     - 4,860 hold buffers against 4,065, 7.72% at the route stage; stopped
+   * - 36
+     - 34 with setup to 8 ps in the route stage
+     - route stage +4.9 ps; ECO +12.5 ps; 7.52%
+   * - 37
+     - 34 with the delay cells in hold repair
+     - flat setup +17.7 ps, hold +28.2 and +8.9 ps; hold buffers 5.77%; one
+       row missed at FF, ``u_slice2`` ``rel_data`` outside minimum -1.6 ps
+   * - 38
+     - 36 with the delay cells
+     - flat setup +13.3 ps; the same row -0.5 ps; 5.80%; tap spread 9.7 ps
+   * - 39
+     - 37 with HB4xp67 on the south slices' ``rel_data``
+     - flat setup +12.3 ps, hold +28.2 and +8.9 ps; every row met; 5.81%
+   * - 40
+     - 39 with the ECO's setup margin at 20 ps
+     - flat setup +22.3 ps, hold +28.5 and +8.9 ps; every row met; 5.81%; tap
+       spread 8.6 and 6.8 ps, skew 43.6 and 51.3 ps, insertion delay 363.2 and
+       259.6 ps
+
+The hold-buffer shares of runs 37 to 40 come from the project's hold script.
+Those of runs 34 to 36 come from the flow's own count, which also counts the
+hold buffers that repair names inside the design's modules (6.83% for release
+1.0 against 6.02% by the script). The script's count is therefore the lower of
+the two, and the comparison with release 1.0 uses it for both.
+
+The first ECO of top run 34 also held the outputs' minimum budgets, on the
+slow corner's required times, and padded 182 outputs (8.07% of hold buffers
+by the flow's count). Read at FF instead, on top run 30's final database, the
+session's estimate still lay about 17 ps below flat timing's figures for the
+same rows. The cause was not traced, and the fixed HB4xp67 cells took the
+place of that repair.
+
 Cause
 -----
 
@@ -644,34 +730,89 @@ the slices' registers, the paths from the top into the slices lose that time:
 56 or 57 slice inputs need the ECO's budget repair, against 2 in 1.0, and that
 repair and the gates' cloned enables cost setup inside the top.
 
+Release run
+-----------
+
+Release 1.1 was built by one ``make signoff`` from a fresh clone of commit
+8813e90 with an empty ``build/``: slice run 20 and top run 41. They repeat
+slice run 19 and top run 40 figure for figure, since the flow pins its thread
+counts. Release 1.0's figures are those of its release run, and its power and
+clock cells those of its rebuild from commit 47595a9 (section Later runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - insertion delay, SS and FF
+     - 492.9 and 315.2 ps
+     - 363.2 and 259.6 ps
+   * - skew, SS and FF
+     - 87.9 and 53.0 ps
+     - 43.6 and 51.3 ps
+   * - tap spread, SS and FF
+     - 0.8 and 0.9 ps
+     - 8.6 and 6.8 ps
+   * - flat setup at SS, hold at SS and FF
+     - +11.7, +15.6 and +4.4 ps
+     - +22.3, +28.5 and +8.9 ps
+   * - slice boundary rows, both modes, SS and FF
+     - all met
+     - all met (84 in functional mode, 80 in shift)
+   * - hold buffers of the cell area, slice and top
+     - 1.35% and 6.02%
+     - 1.15% and 5.81%
+   * - SLVT share of cells, slice and top
+     - 3.66% and 0.17%
+     - 8.50% and 0.86%
+   * - clock cells, slice
+     - 268, the pin driving a chain of BUFx4 (four in a row that each drive
+       one buffer)
+     - 251, the pin driving one BUFx12 root buffer (at most one buffer in a
+       row that drives one buffer)
+   * - clock cells, top (H-tree included)
+     - 542: BUFx12f 303, BUFx8 169, BUFx16f 31, BUFx24 1, ICGx1 38
+     - 503: BUFx12f 89 and 99 in SLVT, BUFx24 20 and 46 in SLVT, BUFx16f 2,
+       BUFx10 1, BUFx8 2, BUFx6f 1, ICGx5 23 and 220 in SLVT
+   * - slice power at TT, of which clock network
+     - 56.857 and 3.645 mW
+     - 56.598 and 3.577 mW
+   * - whole design at TT, of which clock network
+     - 274.8 and 17.9 mW
+     - 275.5 and 19.7 mW (the top's own 5.39 mW)
+   * - sign-off, slice and top
+     - SIGNOFF PASS, 28 and 29 checks
+     - SIGNOFF PASS, 28 and 29 checks
+
+The slice's clock cells in release 1.1 by type: BUFx16f 115, BUFx12f 20,
+BUFx12 15, BUFx10 10, BUFx24 8, BUFx6f 12, BUFx4f 9, BUFx8 6, BUFx3 4,
+BUFx2 2, BUFx5 2 and ICGx1 48. In release 1.0: BUFx12f 163, BUFx16f 27,
+BUFx24 9, BUFx4 8 (the five root delay cells and three others), BUFx6f 5,
+BUFx10 3, BUFx4f 3, BUFx3 2 and ICGx1 48.
+
+The insertion delay falls by 130 ps at SS. The skew halves at SS and stays
+just under release 1.0's at FF, where the top's far subtrees, bound by wire,
+come last. The tap spread rises from under 1 ps to 8.6 ps, with the top's tap
+buffer 7 to 9 ps ahead of the slices' root buffers. The slice's SLVT share rose to 7 to 8.5% once its root
+delay was taken out (slice runs 16 to 19), far below the 28% limit.
+
 Open
 ----
 
-- Release 1.1 is not made, and main keeps 1.0's clock and figures.
-- Trees T2 and T3 with slice run 19 meet the insertion delay, skew and tap
-  spread targets at both corners, in the final database as well (top runs 29
-  and 30). Through the layout flow they miss: flat setup at SS (-34.0 and
-  -62.2 ps against +11.7 ps), the top's hold-buffer share (6.06% and 6.11%
-  against 6.02%), one slice boundary row at FF (u_slice2's rel_data, outside
-  minimum -0.7 and -2.9 ps), and for T2 hold at SS (+12.6 against +15.6 ps).
-  Power rises from 274.8 to 275.6 mW (T2), the clock network's part from 17.9
-  to 19.7 mW.
-- The next step is a top tree balanced at both corners, near and far
-  subtrees within about 15 ps, without weak drivers: sizing the roots on the
-  placement's estimates overshot at SS and left 30 ps at FF. Candidates are
-  far roots that each drive fewer branches, and near subtrees whose branches
-  stand nearer the tap. The clock gates' clones need their enables buffered
-  as a tree of their own, or fewer clones where a gate's registers stand
-  together.
-- The slice boundary: once the top's registers no longer lead the slices',
-  the top's share of each path into a slice must be met without that lead;
-  the ECO held 56 or 57 slice inputs to their budgets, against 2 in 1.0.
-- The slice SRAMs are fed late in 1.0. Slice run 19 feeds them 2 to 14 ps
-  ahead, but that slice was not signed off with 1.0's top.
-- Not tried: a wide M7 spine trunk with repeaters at equal spacing, a
-  placement region that brings the merge slots and their gates nearer the
-  tap, and a wide rule that the router keeps on the wires. More taps for the
-  top would change the H-tree, which this work was to leave as released.
-- The whole sign-off ran on no attempt. Of its checks, power ran on top run
-  29, and clocks and electrical on top runs 29 and 30: clocks passed on both,
-  electrical failed on top run 29 (three data pins over the slew limit).
+- The top's capturing registers for the south slices' ``rel_data`` come late
+  at FF, and the margin there rests on the HB4xp67 boundary cells and hold
+  repair: the outside minimum of ``u_slice2`` is +6.9 ps. Port registers on
+  leaves of their own, balanced at FF against the slices', were not tried.
+- The skew at FF, 51.3 ps, is 1.7 ps under release 1.0's. The far subtrees
+  are wire-bound and set it.
+- The slice's sign-off hold is +6.0 ps at FF against +9.2 ps in release 1.0.
+- Power on the sustained workload rises from 274.8 to 275.5 mW, and the clock
+  network's part from 17.9 to 19.7 mW. The top's own clock network takes
+  5.39 mW against 3.28 mW, with 243 ICGx5 gates and clones in the place of 38
+  ICGx1 gates and SLVT in the far subtrees, while each slice's falls from
+  3.645 to 3.577 mW.
+- The H-tree's legs inside the slices have ordinary slice routing beside them,
+  and no check sees coupling onto them. The H-tree stays as released.
+- The ECO's estimate of the slice outputs' minimum budgets lay about 17 ps
+  below flat timing's, for a reason not traced, so the ECO does not use it.
