@@ -2,31 +2,31 @@ name,figure,value
 rob_slice,bench_hit_latency_cycles,11
 rob_slice,bench_inval_done_cycles,261
 rob_slice,bench_issue_gbps,64
-rob_slice,cell_area_um2,5290.43
+rob_slice,cell_area_um2,5200.41
 rob_slice,core_area_um2,22000.2
 rob_slice,die_area_um2,22081.4
 rob_slice,excepted_endpoints,8
 rob_slice,exceptions,5
-rob_slice,hold_slack_ns,0.009243
+rob_slice,hold_slack_ns,0.005998
 rob_slice,period_ns,1
-rob_slice,power_mw,56.8568
-rob_slice,setup_slack_ns,0.040267
+rob_slice,power_mw,56.5981
+rob_slice,setup_slack_ns,0.062216
 rob_slice,synth_cells,31874
 rob_slice,timed_endpoints,24542
-rob_slice,wire_length_um,301669
+rob_slice,wire_length_um,297627
 rob_top,bench_hit_latency_cycles,11
 rob_top,bench_inval_done_cycles,261
 rob_top,bench_issue_gbps,64
-rob_top,cell_area_um2,7680.92
+rob_top,cell_area_um2,7624.96
 rob_top,core_area_um2,103280
 rob_top,die_area_um2,103464
 rob_top,excepted_endpoints,1288
 rob_top,exceptions,15
-rob_top,hold_slack_ns,0.004363
+rob_top,hold_slack_ns,0.006793
 rob_top,max_delays_ns,1
 rob_top,period_ns,1
-rob_top,power_mw,274.775
-rob_top,setup_slack_ns,0.020401
-rob_top,synth_cells,36294
-rob_top,timed_endpoints,39408
-rob_top,wire_length_um,644435
+rob_top,power_mw,275.45
+rob_top,setup_slack_ns,0.038983
+rob_top,synth_cells,36409
+rob_top,timed_endpoints,39818
+rob_top,wire_length_um,605955
