@@ -156,34 +156,55 @@ place_on_tracks $east_ports $east_tracks [expr {$width - $pin_length / 2}]
 # The grid comes before the north and south pins, which must keep clear of its straps.
 source flow/rob_top/pdn.tcl
 
+# NORTH AND SOUTH PINS
+# The clock, reset, control port and scan pins stand where release 1.0 had them, so that
+# the hand-off's pins stay as released. The pin placer had put them by the netlist, which
+# changes with the slices' views: in release 1.1's first run 88 of them moved, by up to
+# 11 um.
+source flow/rob_top/released_pins.tcl
+set tech [[ord::get_db] getTech]
+foreach row $released_pins {
+    lassign $row name layer x0 y0 x1 y1
+    set term [[block] findBTerm $name]
+    if {$term eq "NULL" || [llength [$term getBPins]]} {
+        error "floorplan: released pin $name is not a free port of this netlist"
+    }
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin [$tech findLayer $layer] [dbu [expr {$x0 / 1000.0}]] [dbu [expr {$y0 / 1000.0}]] \
+        [dbu [expr {$x1 / 1000.0}]] [dbu [expr {$y1 / 1000.0}]]
+    $pin setPlacementStatus PLACED
+}
+foreach term [[block] getBTerms] {
+    if {![llength [$term getBPins]] && [$term getSigType] ni {POWER GROUND}} {
+        error "floorplan: port [$term getName] has no pin"
+    }
+}
+
 # The M5 and M7 straps run to the die's north and south edges. A pin beside one was left
-# shorted to it by the router, so a pin keeps 0.2 um from every strap end.
-set keep_clear 0.2
+# shorted to it by the router, so the centre of each of these pins keeps 0.2 um from every
+# strap end.
+set keep_clear [dbu 0.2]
 set die_top [[[block] getDieArea] yMax]
-set excluded {}
 foreach net {VDD VSS} {
     foreach wire [[[block] findNet $net] getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ni {M5 M7}} continue
-            set x0 [format %.3f [expr {[microns [$box xMin]] - $keep_clear}]]
-            set x1 [format %.3f [expr {[microns [$box xMax]] + $keep_clear}]]
-            if {$x1 < $spine_west || $x0 > $spine_east} continue
-            if {[$box yMax] > $die_top - [dbu 1.0]} {
-                lappend excluded -exclude top:$x0-$x1
-            }
-            if {[$box yMin] < [dbu 1.0]} {
-                lappend excluded -exclude bottom:$x0-$x1
+            if {[$box yMax] < $die_top - [dbu 1.0] && [$box yMin] > [dbu 1.0]} continue
+            foreach row $released_pins {
+                set term [[block] findBTerm [lindex $row 0]]
+                foreach pin [$term getBPins] {
+                    foreach shape [$pin getBoxes] {
+                        set centre [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                        if {$centre > [$box xMin] - $keep_clear && $centre < [$box xMax] + $keep_clear
+                                && [$shape yMax] > [$box yMin] && [$shape yMin] < [$box yMax]} {
+                            error "floorplan: pin [$term getName] stands within 0.2 um of a strap end"
+                        }
+                    }
+                }
             }
         }
     }
 }
-
-set north_ports [ports_matching {core_clk cfg_clk core_rst_n cfg_rst_n csr_*}]
-set south_ports [ports_matching {scan_*}]
-set_io_pin_constraint -pin_names $north_ports -region top:[expr {$spine_west + 1}]-[expr {$spine_east - 1}]
-set_io_pin_constraint -pin_names $south_ports -region bottom:[expr {$spine_west + 1}]-[expr {$spine_east - 1}]
-place_pins -hor_layers M6 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks {*}$excluded
-puts "floorplan: [expr {[llength $excluded] / 2}] strap ends kept clear of pins"
 
 # SCAN
 source flow/common/scan_swap.tcl
