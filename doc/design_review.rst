@@ -227,7 +227,7 @@ Clock tree of release 1.1
 
 The plan's section Clock tree, rewritten for release 1.1, went to one reviewer
 who saw only the requirements and the plan. The section was then revised with
-the measured figures of the release run (top run 41). Where no change was
+the measured figures of the release run (top run 43). Where no change was
 made, the fix column says why.
 
 .. list-table::
@@ -246,9 +246,9 @@ made, the fix column says why.
        registers, and a south slice's ``rel_data`` into them comes out near
        zero margin instead of +13.5 to +31.5 ps.
      - serious
-     - The table now counts the top's capturing registers up to 44 ps after
+     - The table now counts the top's capturing registers up to 47 ps after
        the slice's mean at FF and the slice's output path as measured, and
-       shows that one boundary cell alone can fall 10.5 ps short. The south
+       shows that one boundary cell alone can fall 16.8 ps short. The south
        slices' ``rel_data`` bits take ``HB4xp67``, and hold repair adds delay
        cells. The port registers were not given leaves of their own.
      - flat timing, every boundary row at FF
@@ -259,7 +259,7 @@ made, the fix column says why.
      - serious
      - The table mixed the leg buffer's output with the slices' pins. Its rows
        now name the trunk and the leg, and the section gives the five tap
-       inputs from flat timing: 8.6 ps apart at SS and 6.8 ps at FF. The fifth
+       inputs from flat timing: 7.0 ps apart at SS and 5.4 ps at FF. The fifth
        tap has a trunk of 74 um and a leg of 95 um like the slices'.
      - clock report
    * - R3-3
@@ -267,7 +267,7 @@ made, the fix column says why.
        fit together, giving either 65 ps of skew or 18 ps of tap spread at FF.
      - moderate
      - The section now gives the taps, the slices' register means and the
-       span of the top's sinks at FF from flat timing (skew 51.3 ps).
+       span of the top's sinks at FF from flat timing (skew 48.0 ps).
      - clock report
    * - R3-4
      - A lead of 8 to 15 ps at SS cannot pay the macros' 55 ps hold at FF, and
@@ -281,7 +281,7 @@ made, the fix column says why.
      - The hold-buffer share of 0.6% was stale against the release's counts.
      - moderate
      - The 0.6% is the boundary cells alone, which the plan now says. The
-       measured share of all hold buffers and delay cells is added: 5.81% of
+       measured share of all hold buffers and delay cells is added: 5.18% of
        the top's cell area and 1.15% of a slice's.
      - hold script
    * - R3-6
@@ -318,6 +318,7 @@ made, the fix column says why.
      - The clock tree serves port registers in the channel, which the
        floorplan said holds no logic.
      - minor
-     - The floorplan now says that placement puts 22 port registers there.
+     - The floorplan now says that placement puts port registers there (34
+       in the release run).
      - plan
 

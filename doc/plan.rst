@@ -33,16 +33,16 @@ Levels and sizes
    * - ``rob_top``
      - top level
      - 36,409
-     - 52,214
+     - 52,223
      - translation table, 4 x ``fakeregfile_128x64``
    * - whole design
      - 
      - 163,905
-     - 196,758
+     - 196,767
      - 36
 
 The counts come from the release run of release 1.1 (slice back end run 20,
-top back end run 41), and the placed ones are the standard cells of the final
+top back end run 43), and the placed ones are the standard cells of the final
 layouts without taps, fill and decaps. The whole design holds
 about twice the 102,000 cells that were first estimated for it, and each level
 holds more than the 22,000 and 14,000 cells that this plan first gave it. No
@@ -50,7 +50,7 @@ unit was cut or padded to meet those figures. The causes, by unit, are given
 under First synthesis below. Placement and routing add 4,300 cells to each
 slice, of which 760 are hold buffers and delay cells by the hold script's
 count and the rest the clock tree and repair buffers, and 15,800 to the top,
-of which 6,500 are hold buffers and delay cells, most of them on the slice
+of which 5,700 are hold buffers and delay cells, most of them on the slice
 boundary and the scan paths, and the rest the clock trees and repair buffers
 of its long spine wires.
 
@@ -581,8 +581,8 @@ above and one below the channel. The address-side pair sits next to the walker
 and the ingress, and the translation-side pair next to the merge and issue. A
 pair is 8.36 + 8 + 8.36 = 24.7 um wide.
 
-The channel is 10 um. It holds wires and repeaters, and placement puts 22 port
-registers of the spine's west and east ends there. Over the
+The channel is 10 um. It holds wires and repeaters, and placement puts port
+registers of the spine's west and east ends there (34 in release 1.1). Over the
 full die width it offers 10 / 0.064 = 156 M6 tracks and 10 / 0.048 = 208 M4
 tracks, enough for the 162 request wires (``req_valid``, ``req_data``,
 ``req_ready``) from the west pins to the spine. The requirement allows 12 um,
@@ -750,8 +750,8 @@ builds the tree from the placement:
 - Every leaf, clone, branch and root takes its loads from one side of the
   macro column only, and those above and below the column apart. A branch
   that reached across the column came 45 ps late at its far side.
-- The 22 port registers that placement puts in the channel, far west and
-  east of the spine, have leaves of their own, a branch halfway out on each
+- The port registers that placement puts in the channel (34 in the release
+  run), far west and east of the spine, have leaves of their own, a branch halfway out on each
   side and a root at the tap point.
 - The table macros hang on BUFx12f branch buffers of their own, each sized so
   that its macros come about 15 ps ahead of the registers.
@@ -761,7 +761,7 @@ builds the tree from the placement:
 
 The tap buffer drives 11 roots. Their nets run 45 to 140 um in all, and the
 branch, leaf and clone nets about 30 to 45 um on average. The arrivals below
-are late arrivals with derates, taken from the final layout of top run 41,
+are late arrivals with derates, taken from the final layout of top run 43,
 along the path to the merge slot registers at the south end of the spine.
 Each row gives the delay of its cell and of the wire ahead of it.
 
@@ -773,44 +773,44 @@ Each row gives the delay of its cell and of the wire ahead of it.
      - SS (ps)
      - FF (ps)
    * - pin to H-tree root output
-     - BUFx16f feed, 146 um of M7, BUFx16f root
-     - 93
-     - 61
+     - BUFx16f feed, 150 um of M7, BUFx16f root
+     - 105
+     - 71
    * - trunk and leg buffer
      - 74 um of M7, BUFx12f
-     - 50
-     - 35
+     - 49
+     - 34
    * - leg and tap buffer
-     - 95 um of M6 and M7, BUFx24 driving 11 roots over 167 um of net
-     - 57
+     - 95 um of M6 and M7, BUFx24 driving 11 roots over 174 um of net
+     - 58
      - 38
    * - root, far south
      - BUFx24 (SLVT), up to 60 um out
-     - 54
-     - 42
+     - 55 to 57
+     - 43 to 45
    * - branch
      - BUFx24 (SLVT), eight leaves
-     - 50 to 67
-     - 39 to 56
+     - 50 to 63
+     - 39 to 53
    * - leaf or clone
      - BUFx12f or ICGx5, 16 to 32 registers
-     - 28 to 33
-     - 19 to 21
+     - 28 to 32
+     - 18 to 21
    * - top's far registers
      -
-     - 333 to 350
-     - 233 to 252
+     - 350 to 361
+     - 247 to 261
 
-Flat timing of top run 41, the release run, gives the clock with the mean of
+Flat timing of top run 43, the release run, gives the clock with the mean of
 early and late arrival. The five tap inputs (each slice's root buffer, and the
-top's tap buffer) stand at 151.7 to 153.4 ps and 144.8 ps at SS, 8.6 ps apart,
-and at 106.3 to 107.8 ps and 101.0 ps at FF, 6.8 ps apart. Each slice's
+top's tap buffer) stand at 163.0 to 163.7 ps and 156.7 ps at SS, 7.0 ps apart,
+and at 115.6 to 116.3 ps and 110.9 ps at FF, 5.4 ps apart. Each slice's
 registers follow about 161 ps after its pin at SS and 101 ps at FF, and their
-means lie at 328.1 to 329.9 ps at SS and 215.0 to 216.5 ps at FF. The
-insertion delay is 363.2 ps at SS and 259.6 ps at FF, and the skew 43.6 ps
-and 51.3 ps. At FF the top's far subtrees come last, since their delay is
+means lie at 339.4 to 340.2 ps at SS and 224.3 to 225.0 ps at FF. The
+insertion delay is 377.2 ps at SS and 271.9 ps at FF, and the skew 39.9 ps
+and 48.0 ps. At FF the top's far subtrees come last, since their delay is
 mostly wire, which does not shrink with the cells. The top's sinks then span
-208 to 260 ps against the slices' 215 ps.
+224 to 272 ps against the slices' 225 ps.
 
 .. list-table::
    :header-rows: 1
@@ -835,12 +835,12 @@ Hold across the H-tree legs
 
 Between a slice and the top, the launching and the capturing flip-flop hang on
 different legs of the H-tree, and the last buffer they share is the H-tree's
-root. At FF the slice's side has about 140 ps of clock below it, and the top's
-side up to 190 ps (about 166 ps each in release 1.0). 5% OCV is applied to
-both. The top's capturing registers also stand up to 44 ps after the slice's
+root. At FF the slice's side has about 155 ps of clock below it, and the top's
+side up to 200 ps (about 166 ps each in release 1.0). 5% OCV is applied to
+both. The top's capturing registers also stand up to 47 ps after the slice's
 mean at FF, and the table counts that too. It gives the worst case, a south
 slice's output into the merge slots' port registers, with figures from top
-run 41.
+run 43.
 
 .. list-table::
    :header-rows: 1
@@ -849,8 +849,8 @@ run 41.
      - Arithmetic
      - ps
    * - OCV on the unshared clock
-     - 0.05 x (140 + 190)
-     - 16.5
+     - 0.05 x (155 + 200)
+     - 17.8
    * - tap arrival spread
      -
      - 10
@@ -858,23 +858,23 @@ run 41.
      -
      - 8
    * - top's capturing register after the slice's mean
-     - 260 - 216
-     - 44
+     - 272 - 225
+     - 47
    * - total to cover
-     - 16.5 + 10 + 8 + 44
-     - 78.5
+     - 17.8 + 10 + 8 + 47
+     - 82.8
    * - slice output after the slice's mean (clock-to-output and output logic)
      -
      - 40 to 51
    * - margin without added delay
-     - 40 - 78.5 and 51 - 78.5
-     - -38.5 to -27.5
+     - 40 - 82.8 and 51 - 82.8
+     - -42.8 to -31.8
    * - boundary hold cell, ``HB3xp67`` or ``HB4xp67``
      -
-     - 28 to 44
+     - 26 to 39
    * - margin with it
-     - 40 + 28 - 78.5 and 51 + 44 - 78.5
-     - -10.5 to 16.5
+     - 40 + 26 - 82.8 and 51 + 39 - 82.8
+     - -16.8 to 7.2
 
 Wire delay and the hold time of the capturing flip-flop are not in these
 figures, and flat timing adds them. A slice port has a register on each side.
@@ -888,16 +888,16 @@ about 22 to 34 ps under a light load, and flat hold timing picks the cell. We
 put these cells in the spine, so the slice is the same wherever it is placed.
 The merge slots' port registers capture the south slices' ``rel_data`` over a
 short path and come late at FF, so those bits take ``HB4xp67``. Hold repair
-adds delay cells where the boundary cell alone falls short. In top run 41 the
-worst boundary row at FF, ``u_slice2``'s ``rel_data``, met hold by 53.2 ps and
-its outside minimum by 6.9 ps, and every row of the four slices met both in
-both modes.
+adds delay cells where the boundary cell alone falls short. In top run 43 the
+worst boundary row at FF, ``u_slice2``'s ``rel_data``, met hold by 41.4 ps and
+its outside minimum by 2.0 ps, ``u_slice2``'s ``reg_rdata`` its outside minimum
+by 0.6 ps, and every row of the four slices met both in both modes.
 
 There are 240 boundary bits per slice (135 in, 105 out), 960 in all. Their hold
 cells alone take about 100 um2, or 0.6% of the 17,150 um2 of planned cells
 (4 x 3,700 + 2,352). The limit for hold buffers is 10%, which leaves room for
 the macro hold on the 720 macro inputs of each slice and for repair. In top
-run 41 all hold buffers and delay cells took 5.81% of the top's cell area and
+run 43 all hold buffers and delay cells took 5.18% of the top's cell area and
 1.15% of a slice's. Flat timing verifies hold for each of the four slice
 positions.
 

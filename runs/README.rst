@@ -490,7 +490,7 @@ of the runs are the other files of this folder.
      - 7,625
      - Clock tree without the slice root delay
    * - slice 20
-     - slice, release run of release 1.1 (commit 8813e90)
+     - slice, first release run of release 1.1 (commit 8813e90)
      - signed off
      - +62.2 (sign-off)
      - 0
@@ -500,12 +500,42 @@ of the runs are the other files of this folder.
      - 5,200
      - Clock tree without the slice root delay
    * - top 41
-     - top, release run of release 1.1 (commit 8813e90)
-     - signed off
+     - top, first release run of release 1.1 (commit 8813e90), 88 pins moved
+     - signed off, not released
      - +39.0 (sign-off), +22.3 (flat)
      - 0
      - +6.8 (FF, sign-off), +28.5 (SS) and +8.9 (FF) flat
      - none over tracks
      - none
      - 7,625
+     - Clock tree without the slice root delay
+   * - top 42
+     - top, slice 20, north and south pins as in release 1.0
+     - final database and GDS, flat timing and clock report
+     - +41.7 (flat)
+     - 0
+     - +26.7 (SS), +8.3 (FF), flat
+     - none over tracks
+     - not read
+     - 7,610
+     - Clock tree without the slice root delay
+   * - slice 21
+     - slice, release run of release 1.1 (commit 1f8c49b)
+     - signed off
+     - +62.2 (sign-off)
+     - 0
+     - +6.0 (FF, sign-off)
+     - none over tracks
+     - none
+     - 5,200
+     - Clock tree without the slice root delay
+   * - top 43
+     - top, release run of release 1.1 (commit 1f8c49b)
+     - signed off
+     - +63.5 (sign-off), +41.7 (flat)
+     - 0
+     - +7.2 (FF, sign-off), +26.7 (SS) and +8.3 (FF) flat
+     - none over tracks
+     - none
+     - 7,610
      - Clock tree without the slice root delay

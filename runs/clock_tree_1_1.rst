@@ -733,11 +733,44 @@ repair and the gates' cloned enables cost setup inside the top.
 Release run
 -----------
 
-Release 1.1 was built by one ``make signoff`` from a fresh clone of commit
-8813e90 with an empty ``build/``: slice run 20 and top run 41. They repeat
-slice run 19 and top run 40 figure for figure, since the flow pins its thread
-counts. Release 1.0's figures are those of its release run, and its power and
-clock cells those of its rebuild from commit 47595a9 (section Later runs).
+The first release run, from a fresh clone of commit 8813e90 (slice run 20 and
+top run 41), repeated slice run 19 and top run 40 figure for figure, since the
+flow pins its thread counts, and gave SIGNOFF PASS at both levels. Its pins,
+however, were not release 1.0's. The pin placer puts the top's north and
+south pins (clocks, resets, the control port and scan) by the netlist, and
+the top's netlist changed with the slices' new views, so 88 of the 714 pins
+moved, by up to 11 um. The floorplan now places those pins from a file written
+from release 1.0's floorplan, and every pin matches release 1.0's. The new
+placement changed the whole top: top run 42 tried it from the top's
+synthesis, and the release run repeated it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top run 41 (pins moved)
+     - top run 42 (pins as released)
+   * - flat setup at SS, hold at SS and FF
+     - +22.3, +28.5 and +8.9 ps
+     - +41.7, +26.7 and +8.3 ps
+   * - skew, SS and FF
+     - 43.6 and 51.3 ps
+     - 39.9 and 48.0 ps
+   * - insertion delay, SS and FF
+     - 363.2 and 259.6 ps
+     - 377.2 and 271.9 ps
+   * - tap spread, SS and FF
+     - 8.6 and 6.8 ps
+     - 7.0 and 5.4 ps
+   * - top's hold buffers
+     - 5.81%
+     - 5.18%
+
+Release 1.1 was then built by one ``make signoff`` from a fresh clone of
+commit 1f8c49b with an empty ``build/``: slice run 21 and top run 43, which
+repeat slice run 20 and top run 42. Release 1.0's figures are those of its
+release run, and its power and clock cells those of its rebuild from commit
+47595a9 (section Later runs).
 
 .. list-table::
    :header-rows: 1
@@ -747,25 +780,25 @@ clock cells those of its rebuild from commit 47595a9 (section Later runs).
      - Release 1.1
    * - insertion delay, SS and FF
      - 492.9 and 315.2 ps
-     - 363.2 and 259.6 ps
+     - 377.2 and 271.9 ps
    * - skew, SS and FF
      - 87.9 and 53.0 ps
-     - 43.6 and 51.3 ps
+     - 39.9 and 48.0 ps
    * - tap spread, SS and FF
      - 0.8 and 0.9 ps
-     - 8.6 and 6.8 ps
+     - 7.0 and 5.4 ps
    * - flat setup at SS, hold at SS and FF
      - +11.7, +15.6 and +4.4 ps
-     - +22.3, +28.5 and +8.9 ps
+     - +41.7, +26.7 and +8.3 ps
    * - slice boundary rows, both modes, SS and FF
      - all met
      - all met (84 in functional mode, 80 in shift)
    * - hold buffers of the cell area, slice and top
      - 1.35% and 6.02%
-     - 1.15% and 5.81%
+     - 1.15% and 5.18%
    * - SLVT share of cells, slice and top
      - 3.66% and 0.17%
-     - 8.50% and 0.86%
+     - 8.50% and 0.99%
    * - clock cells, slice
      - 268, the pin driving a chain of BUFx4 (four in a row that each drive
        one buffer)
@@ -773,14 +806,14 @@ clock cells those of its rebuild from commit 47595a9 (section Later runs).
        row that drives one buffer)
    * - clock cells, top (H-tree included)
      - 542: BUFx12f 303, BUFx8 169, BUFx16f 31, BUFx24 1, ICGx1 38
-     - 503: BUFx12f 89 and 99 in SLVT, BUFx24 20 and 46 in SLVT, BUFx16f 2,
-       BUFx10 1, BUFx8 2, BUFx6f 1, ICGx5 23 and 220 in SLVT
+     - 507: BUFx12f 90 and 99 in SLVT, BUFx24 20 and 47 in SLVT, BUFx16f 2,
+       BUFx6f 2, BUFx10 1, BUFx8 1, ICGx5 26 and 219 in SLVT
    * - slice power at TT, of which clock network
      - 56.857 and 3.645 mW
      - 56.598 and 3.577 mW
    * - whole design at TT, of which clock network
      - 274.8 and 17.9 mW
-     - 275.5 and 19.7 mW (the top's own 5.39 mW)
+     - 275.5 and 19.8 mW (the top's own 5.48 mW)
    * - sign-off, slice and top
      - SIGNOFF PASS, 28 and 29 checks
      - SIGNOFF PASS, 28 and 29 checks
@@ -791,25 +824,27 @@ BUFx2 2, BUFx5 2 and ICGx1 48. In release 1.0: BUFx12f 163, BUFx16f 27,
 BUFx24 9, BUFx4 8 (the five root delay cells and three others), BUFx6f 5,
 BUFx10 3, BUFx4f 3, BUFx3 2 and ICGx1 48.
 
-The insertion delay falls by 130 ps at SS. The skew halves at SS and stays
-just under release 1.0's at FF, where the top's far subtrees, bound by wire,
-come last. The tap spread rises from under 1 ps to 8.6 ps, with the top's tap
-buffer 7 to 9 ps ahead of the slices' root buffers. The slice's SLVT share rose to 7 to 8.5% once its root
-delay was taken out (slice runs 16 to 19), far below the 28% limit.
+The insertion delay falls by 116 ps at SS and 43 ps at FF, and the skew by
+more than half at SS and by 5 ps at FF, where the top's far subtrees, bound
+by wire, come last. The tap spread rises from under 1 ps to 7.0 ps, with the
+top's tap buffer 6 to 7 ps ahead of the slices' root buffers. The slice's
+SLVT share rose to 7 to 8.5% once its root delay was taken out (slice runs 16
+to 19), far below the 28% limit.
 
 Open
 ----
 
-- The top's capturing registers for the south slices' ``rel_data`` come late
-  at FF, and the margin there rests on the HB4xp67 boundary cells and hold
-  repair: the outside minimum of ``u_slice2`` is +6.9 ps. Port registers on
+- The top's capturing registers for the south slices' outputs come late at
+  FF, and the margin there rests on the boundary cells and hold repair: the
+  outside minimum of ``u_slice2`` is +2.0 ps on ``rel_data`` and +0.6 ps on
+  ``reg_rdata``. Port registers on
   leaves of their own, balanced at FF against the slices', were not tried.
-- The skew at FF, 51.3 ps, is 1.7 ps under release 1.0's. The far subtrees
+- The skew at FF, 48.0 ps, is 5 ps under release 1.0's. The far subtrees
   are wire-bound and set it.
 - The slice's sign-off hold is +6.0 ps at FF against +9.2 ps in release 1.0.
 - Power on the sustained workload rises from 274.8 to 275.5 mW, and the clock
-  network's part from 17.9 to 19.7 mW. The top's own clock network takes
-  5.39 mW against 3.28 mW, with 243 ICGx5 gates and clones in the place of 38
+  network's part from 17.9 to 19.8 mW. The top's own clock network takes
+  5.48 mW against 3.28 mW, with 245 ICGx5 gates and clones in the place of 38
   ICGx1 gates and SLVT in the far subtrees, while each slice's falls from
   3.645 to 3.577 mW.
 - The H-tree's legs inside the slices have ordinary slice routing beside them,
