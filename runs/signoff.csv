@@ -17,16 +17,16 @@ rob_slice,wire_length_um,297627
 rob_top,bench_hit_latency_cycles,11
 rob_top,bench_inval_done_cycles,261
 rob_top,bench_issue_gbps,64
-rob_top,cell_area_um2,7624.96
+rob_top,cell_area_um2,7610.31
 rob_top,core_area_um2,103280
 rob_top,die_area_um2,103464
 rob_top,excepted_endpoints,1288
 rob_top,exceptions,15
-rob_top,hold_slack_ns,0.006793
+rob_top,hold_slack_ns,0.007189
 rob_top,max_delays_ns,1
 rob_top,period_ns,1
-rob_top,power_mw,275.45
-rob_top,setup_slack_ns,0.038983
+rob_top,power_mw,275.541
+rob_top,setup_slack_ns,0.063492
 rob_top,synth_cells,36409
-rob_top,timed_endpoints,39818
-rob_top,wire_length_um,605955
+rob_top,timed_endpoints,39822
+rob_top,wire_length_um,651926
