@@ -759,7 +759,7 @@ builds the tree from the placement:
   SLVT flavour of their buffers and gates. Their nets are bound by wire,
   whose delay does not shrink at FF as a cell's does.
 
-The tap buffer drives 11 roots. Their nets run 45 to 140 um in all, and the
+The tap buffer drives 11 roots. Their nets run 45 to 130 um in all, and the
 branch, leaf and clone nets about 30 to 45 um on average. The arrivals below
 are late arrivals with derates, taken from the final layout of top run 43,
 along the path to the merge slot registers at the south end of the spine.
