@@ -842,6 +842,9 @@ Open
 - The skew at FF, 48.0 ps, is 5 ps under release 1.0's. The far subtrees
   are wire-bound and set it.
 - The slice's sign-off hold is +6.0 ps at FF against +9.2 ps in release 1.0.
+- The hold-buffer script misses the buffers that repair names inside a module
+  (794 in top run 43). Counted in full from the final DEFs, the top's share is
+  5.58% in release 1.1 against 6.83% in release 1.0.
 - Power on the sustained workload rises from 274.8 to 275.5 mW, and the clock
   network's part from 17.9 to 19.8 mW. The top's own clock network takes
   5.48 mW against 3.28 mW, with 245 ICGx5 gates and clones in the place of 38
