@@ -61,6 +61,8 @@ gate-slice: build/rob_slice/3_place.odb
 	done
 	CELL_LIBS="$(CORNER_LIBS_ss)" MACRO_LIBS="$(call macro_libs,$(SLICE_MACROS))" PNR=$(PNR) \
 		bash tests/cases/placement_gate_unmatched.sh
+	CELL_LIBS="$(CORNER_LIBS_ss)" MACRO_LIBS="$(call macro_libs,$(SLICE_MACROS))" PNR=$(PNR) \
+		bash tests/cases/placement_gate_unclocked.sh
 
 # SIGN-OFF
 # Both levels from RTL to GDS, the sign-off command at each level, flat timing, the clock

@@ -267,8 +267,12 @@ proc clock_root {net} {
     }
     return ""
 }
-set flops [lmap inst $cells {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}}]
-# Only the reset synchronizers' set/reset flip-flops stay off the chains.
+# Spare flip-flops stay off the chains.
+source flow/common/spare_group.tcl
+set flops [lmap inst $cells {
+    expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]] ? $inst : [continue]}
+}]
+# Otherwise only the reset synchronizers' set/reset flip-flops stay off the chains.
 set plain [lmap inst $cells {expr {[string match DFFHQ* [[$inst getMaster] getName]] ? $inst : [continue]}}]
 if {[llength $plain]} {
     fail "[llength $plain] flip-flops without scan, such as [[lindex $plain 0] getName]"

@@ -76,7 +76,7 @@ proc flat_pin {slice name} {
 proc slice_mean {slice} {
     set total 0.0
     set count 0
-    foreach pin [all_registers -clock_pins -edge_triggered] {
+    foreach pin [all_registers -clock [all_clocks] -clock_pins -edge_triggered] {
         set name [get_full_name $pin]
         if {![string match $slice/* $name] || [get_property [get_property $pin instance] is_macro]} continue
         set total [expr {$total + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]

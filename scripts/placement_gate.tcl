@@ -28,7 +28,28 @@ if {$unmatched > 0} {
 sta::with_output_to_variable text {
     check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 }
-set text [string trim $text]
+
+# SPARE FLIP-FLOPS
+# A spare flip-flop's clock is tied low by a tie cell of its own group, and only such a pin
+# may stand unclocked. The report's count line goes with them when they are all it lists.
+set kept {}
+set spares 0
+foreach line [split [string trim $text] \n] {
+    set pin [string trim $line]
+    if {[regexp {^(spare_g\d+)_sdfhx1_\d+/CLK$} $pin -> group]} {
+        set net [get_nets -quiet -of_objects [get_pins $pin]]
+        if {$net ne "" && [get_full_name $net] eq "${group}_tie_seq"} {
+            incr spares
+            continue
+        }
+    }
+    lappend kept $line
+}
+if {[llength $kept] == 1 && [regexp "^Warning: There are $spares unclocked register/latch pins\\.\$" [lindex $kept 0]]} {
+    set kept {}
+}
+puts "$level $mode: $spares spare flip-flops with their clocks tied"
+set text [string trim [join $kept \n]]
 if {$text ne ""} {
     puts [join [lrange [split $text \n] 0 40] \n]
     lappend failures "unconstrained endpoints or unclocked registers"

@@ -14,6 +14,7 @@ read_verilog $::env(CHECK_NETLIST)
 link_design $::env(CHECK_LEVEL)
 set block [ord::get_db_block]
 set level [$block getName]
+source flow/common/spare_group.tcl
 
 # SCAN ENABLE NET
 set port [$block findBTerm scan_en]
@@ -37,6 +38,15 @@ proc repeater_input {inst} {
     return NULL
 }
 
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return NULL
+}
+
 # The cell that breaks the path from the port to a pin, or "" when repeaters alone drive
 # it with the port's polarity.
 proc enable_source {term} {
@@ -50,16 +60,10 @@ proc enable_source {term} {
         if {$net eq $enable_net} {
             return [expr {$inverted ? "an odd number of inverters" : ""}]
         }
-        set driver NULL
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver $other
-            }
-        }
-        if {$driver eq "NULL"} {
+        set inst [net_driver $net]
+        if {$inst eq "NULL"} {
             return "net [$net getName] without a driver"
         }
-        set inst [$driver getInst]
         set input [repeater_input $inst]
         if {$input eq "NULL"} {
             return "[$inst getName] ([[$inst getMaster] getName])"
@@ -72,9 +76,27 @@ proc enable_source {term} {
     return "a chain of more than 64 repeaters"
 }
 
+# Why a spare flip-flop could shift or take part in a chain, or "" when it cannot.
+proc spare_fault {inst} {
+    set net [[$inst findITerm SE] getNet]
+    set tie [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+    if {$tie eq "NULL" || ![string match TIELO* [[$tie getMaster] getName]] || ![string match $::spare_prefix* [$tie getName]]} {
+        return "SE is not tied low by a spare tie cell"
+    }
+    set net [[$inst findITerm SI] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+    if {$driver ne "NULL" && [regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} {
+        return "SI follows flip-flop [$driver getName]"
+    }
+    return ""
+}
+
 # SCAN FLIP-FLOPS AND BLOCKS
+# Spare flip-flops keep SE tied low and stay off the chains until an ECO uses them.
 set checked 0
 set failures 0
+set spares 0
+set spare_failures 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] && [$master findMTerm scan_en] ne "NULL"} {
@@ -82,6 +104,15 @@ foreach inst [$block getInsts] {
     } elseif {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} {
         set pin SE
     } else {
+        continue
+    }
+    if {[string match $spare_prefix* [$inst getName]]} {
+        set fault [spare_fault $inst]
+        incr spares
+        if {$fault ne ""} {
+            incr spare_failures
+            puts "SCAN FAIL $level: spare [$inst getName]: $fault"
+        }
         continue
     }
     set term [$inst findITerm $pin]
@@ -98,9 +129,9 @@ if {$checked == 0} {
     puts "SCAN FAIL $level: no scan flip-flop or block found in $::env(CHECK_NETLIST)"
     exit 1
 }
-set result [format "%s scan_enable: %d of %d scan enable pins follow scan_en" \
-    $level [expr {$checked - $failures}] $checked]
-if {$failures} {
+set result [format "%s scan_enable: %d of %d scan enable pins follow scan_en; %d of %d spare flip-flops tied low and off the chains" \
+    $level [expr {$checked - $failures}] $checked [expr {$spares - $spare_failures}] $spares]
+if {$failures || $spare_failures} {
     puts "SCAN FAIL $result"
     exit 1
 }

@@ -29,12 +29,12 @@ read_spef $build/$::env(VIEW_STAGE).spef
 write_timing_model -library_name rob_slice_$::env(VIEW_CORNER) -cell_name rob_slice $views/rob_slice_$::env(VIEW_CORNER).lib
 
 # CLOCK LATENCY
-# The mean clock arrival at the slice's registers, from its clock pin and midway between
-# early and late, as flat timing counts it. The top holds its boundary inputs to the slice
-# port budgets, which count from this mean.
+# The mean clock arrival at the slice's clocked registers (the spare flip-flops have no
+# clock), from its clock pin and midway between early and late, as flat timing counts it.
+# The top holds its boundary inputs to the slice port budgets, which count from this mean.
 set total 0.0
 set count 0
-foreach pin [all_registers -clock_pins -edge_triggered] {
+foreach pin [all_registers -clock [all_clocks] -clock_pins -edge_triggered] {
     if {[get_property [get_property $pin instance] is_macro]} continue
     set total [expr {$total + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
     incr count

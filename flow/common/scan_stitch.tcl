@@ -46,7 +46,11 @@ proc only_follower {net} {
 # CHAINS BY LOCATION
 # A flip-flop whose output feeds only the D pin of another (a synchronizer's first stage) is
 # followed by that one in its chain, so that no chain ends on it and it feeds nothing else.
-set flops [insts_of_master SDFH*]
+# Spare flip-flops stay off the chains.
+source flow/common/spare_group.tcl
+set flops [lmap flop [insts_of_master SDFH*] {
+    expr {[string match $spare_prefix* [$flop getName]] ? [continue] : $flop}
+}]
 set band [dbu 10]
 set domains {}
 set follower {}

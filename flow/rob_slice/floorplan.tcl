@@ -101,6 +101,48 @@ foreach {x0 x1 y} $mouths {
     create_blockage -region "$x0 [expr {max(0.27, $y - 5)}] $x1 [expr {min($height - 0.27, $y + 5)}]" -soft
 }
 
+# SPARE CELLS
+# Groups stand on a grid of 22 um where the control logic goes, south of the bank row and
+# in the column between the link block and the bank row, and of 30 um elsewhere, each at
+# least 4 um clear of a macro and off the channel mouths.
+source flow/common/spares.tcl
+set spare_control [list \
+    [list [expr {$link_east + $halo}] 0.27 $width [expr {$bank_y - $halo}]] \
+    [list [expr {$link_east + $halo}] [expr {$bank_y - $halo}] [expr {$bank_row_west - $halo}] [expr {$height - 0.27}]]]
+set spare_keep_out [spare_obstacles [expr {$halo + 2.0}]]
+set spare_anchors {}
+foreach box $spare_control {
+    lappend spare_anchors {*}[spare_anchors {*}$box 22 $spare_keep_out]
+}
+lappend spare_anchors {*}[spare_anchors 0 0.27 $width [expr {$height - 0.27}] 30 [concat $spare_keep_out $spare_control]]
+
+# The SRAM pin channels carry the macros' pin wiring, so each takes one group alone, among
+# the registers near its open end: 22 um into a bank channel, and halfway along the link
+# channel, which is open at both ends.
+lassign [lrange $mouths 6 end] link_x0 link_x1 link_low - - link_high
+set spare_channels [list \
+    [list {*}[lrange $mouths 0 1] $bank_y $height [expr {$bank_y + 22}]] \
+    [list {*}[lrange $mouths 3 4] $bank_y $height [expr {$bank_y + 22}]] \
+    [list $link_x0 $link_x1 $link_low $link_high [expr {($link_low + $link_high) / 2}]]]
+set spare_anchors [lmap anchor $spare_anchors {
+    lassign $anchor x y
+    set inside 0
+    foreach channel $spare_channels {
+        lassign $channel x0 x1 y0 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set inside 1
+        }
+    }
+    expr {$inside ? [continue] : $anchor}
+}]
+foreach channel $spare_channels {
+    lassign $channel x0 x1 - - y
+    lappend spare_anchors [list [expr {($x0 + $x1) / 2}] $y]
+}
+lassign [place_spare_groups $spare_anchors] spare_groups spare_cells spare_area
+puts [format "floorplan: %d spare groups, %d cells, %.1f um2, %.2f%% of the cells' area" \
+    $spare_groups $spare_cells $spare_area [expr {100.0 * $spare_area / $cell_area}]]
+
 # RESERVED M6 TRACKS
 # The top routes on every third M6 track across the slice. Supply straps come in VDD and VSS
 # pairs every 84 tracks (5.376 um, a multiple of 0.192 um), six tracks apart, with VDD on a

@@ -84,6 +84,30 @@ foreach {x0 x1} [list 0 $spine_west $spine_east $width] {
     create_blockage -region "$x0 $channel_low $x1 $channel_high" -soft
 }
 
+# SPARE CELLS
+# Groups stand on a grid of 24 um along the spine, of 20 um north of the table column,
+# where the control port and the register block go, and of 40 um along the channel among
+# its port registers, each at least 4 um clear of a slice or a table macro. The strips
+# beside the table column carry the macros' pin wiring and the spine's traffic past the
+# column, so each takes three groups alone.
+source flow/common/spares.tcl
+set spare_keep_out [spare_obstacles [expr {$halo + 2.0}] 0]
+set spare_control [list $spine_west [expr {$table_y + $halo}] $spine_east [expr {$height - 0.27}]]
+set spare_strips [list [list $spine_west $column_low $table_x $table_y] \
+    [list [expr {$table_x + $table_width}] $column_low $spine_east $table_y]]
+set spare_anchors [spare_anchors {*}$spare_control 20 $spare_keep_out]
+lappend spare_anchors {*}[spare_anchors $spine_west 0.27 $spine_east [expr {$height - 0.27}] 24 \
+    [concat $spare_keep_out [list $spare_control] $spare_strips]]
+foreach strip $spare_strips {
+    lappend spare_anchors {*}[spare_anchors {*}$strip [expr {($table_y - $column_low) / 3}] $spare_keep_out]
+}
+foreach {x0 x1} [list 0 $spine_west $spine_east $width] {
+    lappend spare_anchors {*}[spare_anchors $x0 $channel_low $x1 $channel_high 40 $spare_keep_out]
+}
+lassign [place_spare_groups $spare_anchors 0] spare_groups spare_cells spare_area
+puts [format "floorplan: %d spare groups, %d cells, %.1f um2, %.2f%% of the cells' area" \
+    $spare_groups $spare_cells $spare_area [expr {100.0 * $spare_area / ($spine_area - 4 * $table_width * $table_height)}]]
+
 # PINS
 # Requests enter on the west edge and completions, invalidations, re-requests and issue
 # leave on the east edge, on the M6 tracks that the slices keep free and on every other M6

@@ -5,8 +5,8 @@ netlist=build/rob_slice/$stage.v
 copy=build/checks/cases/functional_enable.v
 mkdir -p "$(dirname "$copy")"
 
-# The thousandth scan flip-flop takes its scan enable from its own data input.
-awk '/^ SDFH/ {count++; data = ""}
+# The thousandth scan flip-flop, spares aside, takes its scan enable from its own data input.
+awk '/^ SDFH/ && !/ spare_/ {count++; data = ""}
   count == 1000 && match($0, /\.D\([^)]*\)/) {data = substr($0, RSTART + 3, RLENGTH - 4)}
   count == 1000 && !done && data != "" && /\.SE\(/ {sub(/\.SE\([^)]*\)/, ".SE(" data ")"); done = 1}
   {print}' "$netlist" > "$copy"
