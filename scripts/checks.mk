@@ -1,6 +1,7 @@
 # PROJECT CHECKS
 # Targets that the sign-off command does not measure, on any stage of the layout:
-# make hold-share CHECK_STAGE=5_route reads build/<level>/5_route.def.
+# make vt-share CHECK_STAGE=5_route reads build/<level>/5_route.def. The hold share reads
+# the database, which alone carries the hold repair record.
 CHECK_STAGE ?= 3_place
 UTILIZATION_STAGE ?= 2_floorplan
 SLICE_MACRO_LEFS = $(call macro_lefs,$(SLICE_MACROS))
@@ -9,7 +10,7 @@ slice_check = $(checks_env) MACRO_LEFS="$(SLICE_MACRO_LEFS)" CHECK_DEF=$(2) open
 top_check = $(checks_env) MACRO_LEFS="$(TOP_MACRO_LEFS)" CHECK_DEF=$(2) openroad -no_init -exit $(1)
 check_log = build/checks/logs
 
-.PHONY: hold-share vt-share utilization clock-cells scan-shift scan-enable xcheck check-bad-inputs
+.PHONY: hold-share vt-share utilization spare-distance clock-cells scan-shift scan-enable xcheck check-bad-inputs
 
 # Each check prints its result line last; the full log stays in build/checks/logs.
 define run_check
@@ -19,12 +20,17 @@ define run_check
 endef
 
 hold-share:
-	$(call run_check,$(call slice_check,scripts/hold_share.tcl,build/rob_slice/$(CHECK_STAGE).def),hold_share_rob_slice)
-	$(call run_check,$(call top_check,scripts/hold_share.tcl,build/rob_top/$(CHECK_STAGE).def),hold_share_rob_top)
+	$(call run_check,CHECK_DB=build/rob_slice/$(CHECK_STAGE).odb $(PNR) -no_init -exit scripts/hold_share.tcl,hold_share_rob_slice)
+	$(call run_check,CHECK_DB=build/rob_top/$(CHECK_STAGE).odb $(PNR) -no_init -exit scripts/hold_share.tcl,hold_share_rob_top)
 
 vt-share:
 	$(call run_check,$(call slice_check,scripts/vt_share.tcl,build/rob_slice/$(CHECK_STAGE).def),vt_share_rob_slice)
 	$(call run_check,$(call top_check,scripts/vt_share.tcl,build/rob_top/$(CHECK_STAGE).def),vt_share_rob_top)
+
+# Every register within reach of a complete spare group, for a metal-only fix.
+spare-distance:
+	$(call run_check,SPARE_LIMIT=30 $(call slice_check,scripts/spare_distance.tcl,build/rob_slice/$(CHECK_STAGE).def),spare_distance_rob_slice)
+	$(call run_check,SPARE_LIMIT=40 $(call top_check,scripts/spare_distance.tcl,build/rob_top/$(CHECK_STAGE).def),spare_distance_rob_top)
 
 # Clock cells of each level by type, read from its netlist, and no delay chain.
 clock-cells:
@@ -52,15 +58,17 @@ xcheck:
 	$(call run_check,bash scripts/xcheck.sh,xcheck_rob_top)
 
 # BAD INPUTS
-# Each case breaks a copy of an input and passes only when its check fails on it.
+# Each case breaks a copy of an input and passes only when its check fails on it. The hold
+# share case reads the final slice whatever the stage, since hold repair starts at the clock
+# tree.
 bad_input_cases := tests/cases/hold_share_buffers.sh tests/cases/vt_share_slvt.sh \
-	tests/cases/utilization_grown.sh tests/cases/utilization_channel.sh \
+	tests/cases/utilization_grown.sh tests/cases/utilization_channel.sh tests/cases/spare_distance_group.sh \
 	tests/cases/scan_shift_open_enable.sh tests/cases/scan_shift_cut_link.sh tests/cases/scan_enable_functional_net.sh \
 	tests/cases/xcheck_no_reset.sh tests/cases/clock_cells_chain.sh
 check-bad-inputs:
 	@failed=0; for case in $(bad_input_cases); do \
 		$(checks_env) MACRO_LEFS="$(SLICE_MACRO_LEFS)" SLICE_MACRO_LEFS="$(SLICE_MACRO_LEFS)" TOP_MACRO_LEFS="$(TOP_MACRO_LEFS)" \
-			CHECK_STAGE=$(CHECK_STAGE) bash $$case || failed=1; \
+			PNR=$(PNR) CHECK_STAGE=$(CHECK_STAGE) bash $$case || failed=1; \
 	done; exit $$failed
 
 # INTEGRATION TABLES

@@ -13,11 +13,13 @@ SUPPLY_V = {"SS": 0.63, "TT": 0.70, "FF": 0.77}
 NUMBER = r"-?\d+(?:\.\d+)?"
 
 
+# Share, hold-buffer area and cell area without the spare cells, from the repair record.
 def hold_share(path):
-    match = re.search(r"^HOLD PASS \w+ \w+: hold buffers (" + NUMBER + r")% of cell area", read_text(path), re.M)
+    match = re.search(r"^HOLD PASS \w+ \w+: hold buffers (" + NUMBER + r")% of cell area \(\d+ cells, (" + NUMBER
+                      + r") of (" + NUMBER + r") um2 without", read_text(path), re.M)
     if not match:
         fail(f"{path}: no passing hold share line")
-    return float(match.group(1))
+    return tuple(float(group) for group in match.groups())
 
 
 # Worst boundary slacks of one flat report, and the whole design's hold-buffer share.
@@ -89,13 +91,11 @@ def main():
 
     # SLICE BOUNDARY
     worst = {}
-    share = None
     for mode in MODES:
         for corner in CORNERS:
             path = f"{build}/flat/flat_{mode}_{corner}.rpt"
             sources.append(path)
             worst[mode, corner] = flat_report(path)
-            share = worst[mode, corner][2]
     rows = []
     for mode in MODES:
         setup = worst[mode, "ss"][0]
@@ -113,11 +113,14 @@ def main():
         path = f"{build}/checks/logs/hold_share_{level}.log"
         sources.append(path)
         shares[level] = hold_share(path)
+    slice_share, slice_hold, slice_cells = shares["rob_slice"]
+    top_share, top_hold, top_cells = shares["rob_top"]
+    share = 100.0 * (4 * slice_hold + top_hold) / (4 * slice_cells + top_cells)
     lines += ["", "Hold buffers", "~~~~~~~~~~~~", ""]
-    lines += list_table(["Level", "Share of cell area (limit under 10%)"],
-                        [["``rob_slice``, each", f"{shares['rob_slice']:.2f}%"],
-                         ["``rob_top``, its own cells", f"{shares['rob_top']:.2f}%"],
-                         ["Whole design", f"{share:.2f}%"]])
+    lines += list_table(["Level", "Share of cell area without spare cells (limit under 10%)"],
+                        [["``rob_slice``, each", f"{slice_share:.2f}%"],
+                         ["``rob_top``, its own cells", f"{top_share:.2f}%"],
+                         ["Whole design, four slices and the top", f"{share:.2f}%"]])
 
     # POWER AND IR DROP
     rows = []

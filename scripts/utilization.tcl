@@ -12,15 +12,18 @@ set level [$block getName]
 set stage [file rootname [file tail $::env(CHECK_DEF)]]
 set unit [$block getDbUnitsPerMicron]
 proc um {dbu} { expr {double($dbu) / $::unit} }
+source flow/common/spare_group.tcl
 
 set slices [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "rob_slice" ? $inst : [continue]}}]
 if {[llength $slices] == 0} {
     # UTILIZATION
     # Cells and macros over the core, as the floorplan sizes the outline. Taps, fill and
-    # decap come after the sizing and stay out.
+    # decap come after the sizing and stay out. The spare cells take their room in the
+    # outline, so the target counts them.
     set target 54.0
     set tolerance 1.0
     set cell_area 0.0
+    set spare_area 0.0
     set macro_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -34,6 +37,9 @@ if {[llength $slices] == 0} {
         } else {
             set cell_area [expr {$cell_area + $area}]
         }
+        if {[string match $spare_prefix* [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+        }
     }
     set core [$block getCoreArea]
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -42,8 +48,9 @@ if {[llength $slices] == 0} {
         exit 1
     }
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    set result [format "%s %s: utilization %.2f%% (cells %.1f um2, macros %.1f um2, core %.2f x %.2f um), target %.0f%% within %.0f point" \
-        $level $stage $utilization $cell_area $macro_area [um [$core dx]] [um [$core dy]] $target $tolerance]
+    set without_spares [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $core_area}]
+    set result [format "%s %s: utilization %.2f%% with spare cells, %.2f%% without (cells %.1f um2 of which spares %.1f um2, macros %.1f um2, core %.2f x %.2f um), target %.0f%% within %.0f point with spares" \
+        $level $stage $utilization $without_spares $cell_area $spare_area $macro_area [um [$core dx]] [um [$core dy]] $target $tolerance]
     if {abs($utilization - $target) > $tolerance} {
         puts "UTILIZATION FAIL $result"
         exit 1

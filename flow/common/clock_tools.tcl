@@ -129,11 +129,16 @@ proc report_sram_clocks {srams} {
     }
 }
 
-# Instances that hold repair has added, by their names.
+proc is_hold_cell {inst} {
+    set mark [odb::dbBoolProperty_find $inst hold_repair]
+    return [expr {$mark ne "NULL" && [$mark getValue]}]
+}
+
+# Instances that hold repair has added, by the record.
 proc hold_buffers {} {
     set found {}
     foreach inst [[block] getInsts] {
-        if {[string match -nocase hold* [lindex [split [$inst getName] /] end]]} {
+        if {[is_hold_cell $inst]} {
             lappend found $inst
         }
     }
@@ -149,7 +154,7 @@ proc hold_buffer_share {} {
         if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
         set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
         set all [expr {$all + $area}]
-        if {[string match -nocase hold* [lindex [split [$inst getName] /] end]]} {
+        if {[is_hold_cell $inst]} {
             set hold [expr {$hold + $area}]
         }
     }

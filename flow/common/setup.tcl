@@ -97,7 +97,54 @@ proc dbu {microns} {
     expr {round($microns * [[block] getDbUnitsPerMicron])}
 }
 
+# HOLD REPAIR RECORD
+# Every cell that a repair inserts for hold carries the property hold_repair, whatever its
+# name, and the block lists each repair with the number of cells it added; the hold-buffer
+# check counts from this record. A hold repair records all it adds. A setup repair also
+# mends hold where its own moves broke it, and records the cells that it names hold<N> as
+# it inserts them.
+proc hold_repair_begin {} {
+    set names {}
+    foreach inst [[block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+proc hold_repair_end {before step {only_named 0}} {
+    set added 0
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]} continue
+        if {$only_named && ![regexp {^hold\d+$} [lindex [split $name /] end]]} continue
+        odb::dbBoolProperty_create $inst hold_repair 1
+        incr added
+    }
+    set entry "$step:$added"
+    set record [odb::dbStringProperty_find [block] hold_repair_record]
+    if {$record eq "NULL"} {
+        odb::dbStringProperty_create [block] hold_repair_record $entry
+    } else {
+        $record setValue "[$record getValue] $entry"
+    }
+    return $added
+}
+
+if {[info commands repair_timing_unrecorded] eq ""} {
+    rename repair_timing repair_timing_unrecorded
+    proc repair_timing {args} {
+        set before [hold_repair_begin]
+        uplevel 1 [list repair_timing_unrecorded {*}$args]
+        set step [file rootname [file tail [info script]]]
+        if {[info exists ::env(ECO_MODE)]} {
+            append step _$::env(ECO_MODE)
+        }
+        hold_repair_end $before $step [expr {"-hold" ni $args}]
+    }
+}
+
 # Options that only some tools take come from the tool layer, and are empty elsewhere.
 set ::hold_repair_options {}
+set ::setup_only_options {}
 array set ::cts_skew_options {20 {} 30 {}}
 run_hook settings
