@@ -92,6 +92,13 @@ foreach {x0 x1} [list 0 $spine_west $spine_east $width] {
 # column, so each takes three groups alone.
 source flow/common/spares.tcl
 set spare_keep_out [spare_obstacles [expr {$halo + 2.0}] 0]
+# The H-tree's leg buffers stand in the spine at the height of the slices' clock pins, and
+# the trunk comes down to them there, so no group stands within 6 um of those rows.
+foreach slice $slices {
+    set box [[$slice findITerm core_clk] getBBox]
+    set leg_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend spare_keep_out [list $spine_west [expr {$leg_y - 6.0}] $spine_east [expr {$leg_y + 6.0}]]
+}
 set spare_control [list $spine_west [expr {$table_y + $halo}] $spine_east [expr {$height - 0.27}]]
 set spare_strips [list [list $spine_west $column_low $table_x $table_y] \
     [list [expr {$table_x + $table_width}] $column_low $spine_east $table_y]]
