@@ -15,6 +15,7 @@ set_wire_rc -clock -layer M5
 # is held constant in both modes and gets none.
 set hold_cell HB3xp67_ASAP7_75t_L
 set hold_cells {}
+set before [hold_repair_begin]
 set die_middle [expr {[[[block] getDieArea] xMax] / 2}]
 foreach slice [insts_of_master rob_slice] {
     set box [$slice getBBox]
@@ -42,6 +43,7 @@ foreach slice [insts_of_master rob_slice] {
     }
 }
 set_dont_touch $hold_cells
+hold_repair_end $before boundary
 puts "clock: [llength $hold_cells] hold buffers on the slice boundary"
 detailed_placement
 
@@ -81,7 +83,7 @@ estimate_parasitics -placement
 # Hold waits for the global route. Before it, the legs into the slices are estimated round
 # the slices' outlines rather than along the reserved tracks, which puts the slices' clocks
 # some 140 ps late and asks for thousands of false hold buffers.
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp {*}$::setup_only_options
 detailed_placement
 check_placement
 puts [format "clock: SLVT %.1f%% of cells" [slvt_share]]

@@ -1,42 +1,4 @@
-# THE TOP'S CORE CLOCK TREE BELOW THE FIFTH TAP
-#
-# The top's registers fill the spine, 41.5 um wide and 302.4 um tall, with the column of
-# table macros in its middle third and a strip of logic on each side of it. The fifth tap's
-# leg ends near the spine's centre. Most clock-gated registers, the merge slots, stand in
-# the southern third, up to 140 um from the tap, and a few port registers stand in the
-# channel, up to 150 um west and east of it. The tree is built by structure, with four
-# stages below the tap, as a slice's own tree has below its clock pin:
-#
-#     leg > tap buffer > root buffer > branch buffer > leaf buffer or clock gate > register
-#
-# - The leg ends on one tap buffer, as a slice's leg ends on its clock pin and the slice's
-#   root buffer, so that the five taps carry like loads and arrive together.
-# - Each clock gate is cloned once for every further leaf of 16 of its registers, and each
-#   clone stands among its registers and drives them directly, in the place of a leaf
-#   buffer. Free registers are cut into leaves of 32 by recursive halving along the longer
-#   side, each leaf buffer at the centre of its registers.
-# - Leaves are cut into branches of eight the same way, each branch buffer at the centre of
-#   its leaves.
-# - Every group, leaf, clone, branch or root, takes its loads from one side of the macro
-#   column only, and those above the column and those below it apart: a branch whose
-#   leaves lay in both strips reached the far strip 45 ps late, and a root that reached
-#   across the column 55 ps late. A root of one strip stands in that strip.
-# - A leaf or clone whose registers would span more than 40 um is halved.
-# - Branches are cut into roots of eight. Each root stands 45% of the way from the tap
-#   towards the centre of its branches, at most 60 um out, so that the tap buffer's and the
-#   roots' wires share the distance to the far loads.
-# - The channel registers get leaves of their own, one branch on each side halfway out,
-#   and a root of their own at the tap.
-# - The table macros hang on a branch buffer of their own beside them, sized so that their
-#   clock comes ahead of the registers'.
-# - The subtrees whose branches centre more than 70 um from the tap, the far south and far
-#   north, take the SLVT flavour of their buffers and clock gates. The nets there run up to
-#   60 um between stages, and their delay does not shrink at FF as the cells' does, so
-#   without this the far merge slots set the skew at FF.
-#
-# The tree builder then builds nothing on the core clock. What balances the stages is their
-# like structure and load.
-
+# CELLS
 set tree_tap_cell BUFx24_ASAP7_75t_L
 set tree_root_cell BUFx24_ASAP7_75t_L
 set tree_branch_cell BUFx24_ASAP7_75t_L
@@ -45,20 +7,28 @@ set tree_leaf_cell BUFx12f_ASAP7_75t_L
 set tree_gate_cell ICGx5_ASAP7_75t_L
 set tree_channel_leaf_cell BUFx12f_ASAP7_75t_L
 set tree_channel_branch_cell BUFx12f_ASAP7_75t_L
-# Registers per leaf, leaves per branch, and loads per root.
+
+# GROUP SIZES
 set tree_leaf_size 32
 set tree_gated_leaf_size 16
 set tree_channel_leaf_size 8
 set tree_branch_size 8
 set tree_root_size 8
-# No leaf or clone drives registers that span more than this, in um.
+# A leaf or clone whose registers would span more than this, in um, is halved.
 set tree_max_span 40.0
-# Where a root stands: this share of the way from the tap towards its loads, and at most
-# this far, in um. The channel branches stand halfway out.
+
+# PLACES
+# A root stands 45% of the way from the tap towards its loads and at most 70 um out, so
+# that the tap buffer's net and the roots' nets share the distance to the far loads. At
+# 60 um the far north roots drove up to 97 um of net to their branches.
 set tree_root_share 0.45
-set tree_root_reach 60.0
+set tree_root_reach 70.0
 set tree_channel_branch_share 0.5
-# Subtrees whose loads centre farther from the tap than this, in um, are SLVT.
+
+# SLVT AND MACRO LEAD
+# Subtrees whose loads centre more than 70 um from the tap take SLVT buffers and clock
+# gates. Their nets run up to 60 um between stages, and wire delay does not shrink at FF as
+# cell delay does, so in LVT the far merge slots set the skew at FF.
 set tree_fast_reach 70.0
 set tree_macro_lead_ps 15
 
@@ -274,9 +244,25 @@ foreach gate $gates {
     }
 }
 
+# A gate's leaf in the channel hangs on that side's channel branch. On a branch of the
+# spine, a merge slot register that placement put 120 um out in the east channel came 35 ps
+# after the other merge slots.
+set channel_gated {west {} east {}}
+set spine_gated {}
+foreach leaf $gated_leaves {
+    set x [lindex $leaf 0]
+    if {$x < $spine_x_min} {
+        dict lappend channel_gated west $leaf
+    } elseif {$x > $spine_x_max} {
+        dict lappend channel_gated east $leaf
+    } else {
+        lappend spine_gated $leaf
+    }
+}
+
 # FREE LEAVES AND BRANCHES
 set macro_branches {}
-set leaves [concat [tree_leaves top_clock_leaf $register_pins $tree_leaf_size $tree_leaf_cell] $gated_leaves]
+set leaves [concat [tree_leaves top_clock_leaf $register_pins $tree_leaf_size $tree_leaf_cell] $spine_gated]
 set branch_sets {}
 foreach leaf $leaves {
     set half [expr {[lindex $leaf 1] >= $tap_y ? "north" : "south"}]
@@ -314,22 +300,32 @@ foreach half {north south} {
 set channel_branches {}
 foreach side {west east} {
     set pins [dict get $channel_pins $side]
-    if {![llength $pins]} continue
-    set side_leaves [tree_leaves top_clock_leaf_$side $pins $tree_channel_leaf_size $tree_channel_leaf_cell]
+    set side_leaves [dict get $channel_gated $side]
+    if {[llength $pins]} {
+        lappend side_leaves {*}[tree_leaves top_clock_leaf_$side $pins $tree_channel_leaf_size $tree_channel_leaf_cell]
+    }
+    if {![llength $side_leaves]} continue
     lassign [tree_centre $side_leaves] x y
     set x [expr {round($tap_x + ($x - $tap_x) * $tree_channel_branch_share)}]
     set y [expr {round($tap_y + ($y - $tap_y) * $tree_channel_branch_share)}]
     set branch [tree_buffer top_clock_branch_$side $tree_channel_branch_cell $x $y]
-    tree_drive $branch [lmap item $side_leaves {[lindex $item 2] findITerm A}]
+    tree_drive $branch [lmap item $side_leaves {
+        [lindex $item 2] findITerm [expr {[string match ICG* [[[lindex $item 2] getMaster] getName]] ? "CLK" : "A"}]
+    }]
     lappend channel_branches [$branch findITerm A]
-    puts [format "clock: channel %s: %d registers in %d leaves, branch at %.1f %.1f um" $side [llength $pins] [llength $side_leaves] [microns $x] [microns $y]]
+    puts [format "clock: channel %s: %d registers and %d gate leaves in %d leaves, branch at %.1f %.1f um" $side \
+        [llength $pins] [llength [dict get $channel_gated $side]] [llength $side_leaves] [microns $x] [microns $y]]
 }
 
 # ROOTS
-# The tap buffer at the tap point takes the leg's load and drives the roots.
+# The tap buffer takes the leg's load and drives the roots. It stands 16 um south of the tap
+# point, because a slice's leg runs on inside the slice, 27 um to its root buffer. At the
+# tap point the top's tap came 6.3 to 7.0 ps ahead of the slices' at SS and 4.7 to 5.4 ps
+# at FF.
+set tree_tap_distance 16.0
 set root_count 0
 set reach [dbu $tree_root_reach]
-set tap_buffer [tree_buffer top_clock_tap $tree_tap_cell $tap_x $tap_y]
+set tap_buffer [tree_buffer top_clock_tap $tree_tap_cell $tap_x [expr {$tap_y - [dbu $tree_tap_distance]}]]
 [$tap_buffer findITerm A] connect $tap_net
 set root_source [[$tap_buffer findITerm Y] getNet]
 foreach half {north south} {
