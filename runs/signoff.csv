@@ -2,31 +2,31 @@ name,figure,value
 rob_slice,bench_hit_latency_cycles,11
 rob_slice,bench_inval_done_cycles,261
 rob_slice,bench_issue_gbps,64
-rob_slice,cell_area_um2,5200.41
+rob_slice,cell_area_um2,5318.29
 rob_slice,core_area_um2,22000.2
 rob_slice,die_area_um2,22081.4
 rob_slice,excepted_endpoints,8
 rob_slice,exceptions,5
-rob_slice,hold_slack_ns,0.005998
+rob_slice,hold_slack_ns,0.009106
 rob_slice,period_ns,1
-rob_slice,power_mw,56.5981
-rob_slice,setup_slack_ns,0.062216
+rob_slice,power_mw,56.593
+rob_slice,setup_slack_ns,0.047282
 rob_slice,synth_cells,31874
 rob_slice,timed_endpoints,24542
-rob_slice,wire_length_um,297627
+rob_slice,wire_length_um,312891
 rob_top,bench_hit_latency_cycles,11
 rob_top,bench_inval_done_cycles,261
 rob_top,bench_issue_gbps,64
-rob_top,cell_area_um2,7610.31
+rob_top,cell_area_um2,7861.92
 rob_top,core_area_um2,103280
 rob_top,die_area_um2,103464
 rob_top,excepted_endpoints,1288
 rob_top,exceptions,15
-rob_top,hold_slack_ns,0.007189
+rob_top,hold_slack_ns,0.006059
 rob_top,max_delays_ns,1
 rob_top,period_ns,1
-rob_top,power_mw,275.541
-rob_top,setup_slack_ns,0.063492
-rob_top,synth_cells,36409
-rob_top,timed_endpoints,39822
-rob_top,wire_length_um,651926
+rob_top,power_mw,275.803
+rob_top,setup_slack_ns,0.040867
+rob_top,synth_cells,36413
+rob_top,timed_endpoints,39834
+rob_top,wire_length_um,689837
