@@ -23,36 +23,40 @@ Levels and sizes
      - Placed as
      - Cells of its own, synthesis
      - Cells of its own, placed and routed
+     - Spare cells
      - SRAM macros
    * - ``rob_slice``
      - ``u_slice0``, ``u_slice1``, ``u_slice2``, ``u_slice3``
      - 31,874
-     - 36,136
+     - 36,205
+     - 552
      - entry banks, 4 x ``fakeram_256x128``, and link store,
        4 x ``fakeram7_256x32``
    * - ``rob_top``
      - top level
-     - 36,409
-     - 52,223
+     - 36,413
+     - 52,643
+     - 736
      - translation table, 4 x ``fakeregfile_128x64``
    * - whole design
-     - 
-     - 163,905
-     - 196,767
+     -
+     - 163,909
+     - 197,463
+     - 2,944
      - 36
 
-The counts come from the release run of release 1.1 (slice back end run 20,
-top back end run 43), and the placed ones are the standard cells of the final
-layouts without taps, fill and decaps. The whole design holds
-about twice the 102,000 cells that were first estimated for it, and each level
-holds more than the 22,000 and 14,000 cells that this plan first gave it. No
-unit was cut or padded to meet those figures. The causes, by unit, are given
-under First synthesis below. Placement and routing add 4,300 cells to each
-slice, of which 760 are hold buffers and delay cells by the hold script's
-count and the rest the clock tree and repair buffers, and 15,800 to the top,
-of which 5,700 are hold buffers and delay cells, most of them on the slice
-boundary and the scan paths, and the rest the clock trees and repair buffers
-of its long spine wires.
+The counts come from the release run of release 1.2 (slice back end run 27,
+top back end run 61). The placed ones are the standard cells of the final
+layouts without taps, fill, decaps and spare cells, which have a column of
+their own. The whole design holds about twice the 102,000 cells that were
+first estimated for it, spares aside, and each level holds more than the
+22,000 and 14,000 cells that this plan first gave it. No unit was cut or padded
+to meet those figures. The causes, by unit, are given under First synthesis
+below. Placement and routing add 4,300 cells to each slice, of which 1,000 are
+hold buffers and delay cells by the record of the hold repairs and the rest the
+clock tree and repair buffers, and 16,200 to the top, of which 6,000 are hold
+buffers and delay cells, most of them on the slice boundary and the scan paths,
+and the rest the clock trees and repair buffers of its long spine wires.
 
 The parameter ``STREAMS`` sets the number of streams per slice. It was planned
 at 64, may lie anywhere from 48 to 96, and was chosen once from the first
@@ -734,9 +738,13 @@ table macros in a column in its middle third. Most gated registers, the merge
 slots, stand in the southern third, up to 140 um from the tap point. A script
 builds the tree from the placement:
 
-- The fifth leg ends on one BUFx24 tap buffer at the tap point, as a slice's
-  leg ends on the slice's root buffer (a BUFx12), so that the five taps carry
-  like loads.
+- The fifth leg ends on one BUFx24 tap buffer, as a slice's leg ends on the
+  slice's root buffer (a BUFx12), so that the five taps carry like loads. The
+  tap buffer stands 16 um below the tap point, so that the leg runs on into
+  it as a slice's leg runs on inside the slice, 27 um to its root buffer. At
+  the tap point the top's tap came 6.3 ps ahead of the slices' at SS in
+  release 1.1, for that wire (4.3 ps) and the heavier slice legs on the
+  reserved M6 tracks (3.7 ps).
 - Free registers are cut into leaves of 32 by halving along the longer side,
   each under a BUFx12f at their centre. Each clock gate becomes an ICGx5 and is
   cloned once for every further 16 of its registers, and each clone stands
@@ -745,14 +753,15 @@ builds the tree from the placement:
   spans more than 40 um.
 - Leaves are grouped by eight under BUFx24 branch buffers, and branches by
   eight under BUFx24 roots. Each root stands 45% of the way from the tap point
-  towards its branches, 60 um out at most, so that the tap buffer's and the
+  towards its branches, 70 um out at most, so that the tap buffer's and the
   roots' nets share the distance to the far loads.
 - Every leaf, clone, branch and root takes its loads from one side of the
   macro column only, and those above and below the column apart. A branch
   that reached across the column came 45 ps late at its far side.
-- The port registers that placement puts in the channel (34 in the release
-  run), far west and east of the spine, have leaves of their own, a branch halfway out on each
-  side and a root at the tap point.
+- The port registers that placement puts in the channel, far west and east of
+  the spine, have leaves of their own, a branch halfway out on each side and
+  a root at the tap point. A clock gate's leaf in the channel hangs on that
+  side's branch too.
 - The table macros hang on BUFx12f branch buffers of their own, each sized so
   that its macros come about 15 ps ahead of the registers.
 - Subtrees whose branches centre more than 70 um from the tap point use the
@@ -761,9 +770,11 @@ builds the tree from the placement:
 
 The tap buffer drives 11 roots. Their nets run 45 to 130 um in all, and the
 branch, leaf and clone nets about 30 to 45 um on average. The arrivals below
-are late arrivals with derates, taken from the final layout of top run 43,
-along the path to the merge slot registers at the south end of the spine.
-Each row gives the delay of its cell and of the wire ahead of it.
+are late arrivals with derates, taken from the final layout of release 1.1
+(top run 43), along the path to the merge slot registers at the south end of
+the spine. Each row gives the delay of its cell and of the wire ahead of it.
+In release 1.2 the leg runs 16 um further, to the tap buffer below the tap
+point, and the roots stand up to 70 um out.
 
 .. list-table::
    :header-rows: 1
@@ -801,16 +812,18 @@ Each row gives the delay of its cell and of the wire ahead of it.
      - 350 to 361
      - 247 to 261
 
-Flat timing of top run 43, the release run, gives the clock with the mean of
-early and late arrival. The five tap inputs (each slice's root buffer, and the
-top's tap buffer) stand at 163.0 to 163.7 ps and 156.7 ps at SS, 7.0 ps apart,
-and at 115.6 to 116.3 ps and 110.9 ps at FF, 5.4 ps apart. Each slice's
-registers follow about 161 ps after its pin at SS and 101 ps at FF, and their
-means lie at 339.4 to 340.2 ps at SS and 224.3 to 225.0 ps at FF. The
-insertion delay is 377.2 ps at SS and 271.9 ps at FF, and the skew 39.9 ps
-and 48.0 ps. At FF the top's far subtrees come last, since their delay is
-mostly wire, which does not shrink with the cells. The top's sinks then span
-224 to 272 ps against the slices' 225 ps.
+Flat timing of top run 61, the release run of release 1.2, gives the clock
+with the mean of early and late arrival. The five tap inputs (each slice's
+root buffer, and the top's tap buffer) stand at 163.9 to 168.4 ps and 166.1 ps
+at SS, 4.5 ps apart, and at 116.4 to 120.4 ps and 119.0 ps at FF, 4.0 ps
+apart. The north slices' taps come about 4 ps after the south ones, from the
+trunk's two halves, and the top's tap lies at their mean. The slices'
+registers have their means at 336.7 to 341.6 ps at SS. The insertion delay is
+399.1 ps at SS and 285.4 ps at FF, and the skew 54.3 ps and 52.8 ps. The top's
+far registers are the latest sinks, since their delay is mostly wire, which
+does not shrink with the cells at FF. In release 1.1 the top's tap came
+6.3 ps ahead of the slices' at SS, and the insertion delay and skew were
+377.2 and 271.9 ps and 39.9 and 48.0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -820,10 +833,10 @@ mostly wire, which does not shrink with the cells. The top's sinks then span
    * - arrival spread among the five taps, SS and FF
      - 10 ps
    * - skew
-     - 100 ps, and for release 1.1 not above release 1.0's 87.9 ps (SS) and
+     - 100 ps, and since release 1.1 not above release 1.0's 87.9 ps (SS) and
        53.0 ps (FF)
    * - insertion delay
-     - 600 ps, and for release 1.1 400 ps at SS and below release 1.0's
+     - 600 ps, and since release 1.1 400 ps at SS and below release 1.0's
        315.2 ps at FF
 
 The port budgets are measured from the average clock arrival at the port
@@ -1037,6 +1050,125 @@ Two groups of ports differ from this:
 
 In shift mode every port gets 60% of the 10 ns shift period outside, with no minimum
 delay.
+
+Spare cells
+-----------
+
+A functional fix found after the layout is frozen is made in metal alone, on
+cells that were placed for it before the first tape-out. Both levels carry
+groups of spare cells from the floorplan on.
+
+The fixes we expect are small:
+
+- in the top, a register field or a counter in the register block
+  (``rob_regs``), a changed condition in the control port (``rob_csr_port``)
+  or in the waiter and merge control;
+- in a slice, a changed condition in the stream selection
+  (``rob_stream_select``), the release logic (``rob_release``) or the free
+  map (``rob_free_map``);
+- at either level, a setup or hold fix on a boundary path, by a buffer or an
+  inverter pair in the path.
+
+Such a change needs a few gates of logic, one or two flip-flops, at times a
+clock gate for a new gated field, and buffers. One group holds what one such
+change needs, and every group is alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use
+   * - INVx2, INVx4
+     - 2, 1
+     - inversions, two strengths
+   * - BUFx2, BUFx4
+     - 1, 1
+     - repeaters and hold delay, two strengths
+   * - NAND2x1, NOR2x1
+     - 2, 2
+     - new terms of a condition
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - and-or conditions, enables
+   * - XOR2x2, XNOR2x2
+     - 1 each
+     - compares and counter bits
+   * - AO22x1
+     - 2
+     - a two-way mux in AND-OR form (the kit has no mux cell)
+   * - SDFHx1
+     - 2
+     - a new register or counter bit, with its scan twin's pins
+   * - ICGx1
+     - 1
+     - a clock gate for a new gated field (both levels gate registers)
+   * - TIELOx1, TIEHIx1
+     - 2, 1
+     - hold the group's inputs
+
+A group has 23 cells and 2.96 um2 in three rows about 3.7 um wide. The
+floorplan script places the groups after the macros, taps and blockages,
+and before global placement. It finds the free core by query: every macro and
+slice outline grown by its 2 um halo and 2 um more, and every blockage. It
+lays a grid over the free core and puts one group at the free point nearest
+the centre of each grid cell, then at the nearest legal place within 8 um.
+Pin channels and the strips beside the table column carry the macros' pin
+wiring, so they take only the groups that their own registers need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Groups
+     - Cells
+     - Area
+   * - ``rob_slice``
+     - 22 um south of the bank row and in the column between the link block
+       and the bank row, where the control logic is placed, and 30 um
+       elsewhere. One group in each SRAM pin channel, among its registers
+       (22 um into a bank channel, halfway along the link channel), and none
+       on a channel mouth
+     - 24
+     - 552
+     - 71.0 um2, 1.48% of the synthesized cells
+   * - ``rob_top``
+     - 24 um along the spine, 20 um north of the table column, where the
+       control port and the register block are placed, three groups in each
+       strip beside the column, and 40 um along the channel among its port
+       registers. None within 6 um of the rows of the H-tree's leg buffers
+     - 32
+     - 736
+     - 94.7 um2, 1.53% of the synthesized cells
+
+The groups are kept as they are placed:
+
+- Every cell is fixed before global placement, so placement flows round it.
+- Inputs are tied: the flip-flops and the clock gate to the group's second
+  TIELO (clock, data, scan input and scan enable, clock enable), the NAND,
+  AOI and OAI gates to the TIEHI, the rest to the first TIELO. Outputs are
+  open.
+- The spare flip-flops are on no scan chain and have no clock, so no timing
+  check and no clock tree reaches them.
+- Cells and tie nets are marked do-not-touch, so no repair resizes, buffers or
+  removes them.
+- Every name starts with ``spare_`` (``spare_g012_nand2x1_1``), so a
+  ``[frozen]`` table can list ``spare*`` under its exceptions.
+
+The spare distance script measures, on the routed layout, the Manhattan
+distance from every register of a level to the nearest complete group (all
+23 cells present and unused). The target is 30 um in a slice and 40 um in the
+top, the channel's port registers included. In the release run of release 1.2
+the farthest register stands 23.3 um from a group in the slice and 25.2 um in
+the top, and the 95th percentile lies at 17.6 and 16.3 um.
+
+The spares are counted as follows. The cell counts in the table of levels
+and sizes give them in a column of their own, and the comparison with the
+first estimate leaves them out. Utilization at the floorplan counts them,
+since they are placed there (54.11% with them, 53.78% without). The
+hold-buffer share and the SLVT share are taken over the cells without the
+spares.
 
 Verification
 ------------

@@ -539,3 +539,186 @@ of the runs are the other files of this folder.
      - none
      - 7,610
      - Clock tree without the slice root delay
+   * - slice 22
+     - slice, 30 spare groups, three in each bank pin channel
+     - final database
+     - +24.4 (flow)
+     - 0
+     - +9.2 (FF, flow)
+     - none over tracks
+     - none
+     - 5,209 and 89 of spares
+     - Spare cells, release 1.2
+   * - slice 23
+     - slice 22 with the port edge kept clear of groups
+     - placement; the clock stage refused four cells on the clock pin
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - Spare cells, release 1.2
+   * - slice 24
+     - slice 22 with an SRAM clock lead of 12 ps
+     - final database
+     - +26.5 (flow)
+     - 0
+     - +9.2 (FF, flow)
+     - none over tracks
+     - none
+     - 5,232 and 89 of spares
+     - Spare cells, release 1.2
+   * - slice 25
+     - slice 22 without hold repair in the clock stage
+     - final database
+     - +17.2 (flow)
+     - 0
+     - +9.3 (FF, flow)
+     - none over tracks
+     - none
+     - 5,210 and 89 of spares
+     - Spare cells, release 1.2
+   * - slice 26
+     - slice, 24 spare groups, one in each SRAM pin channel
+     - final database and GDS, sign-off without the record check
+     - +47.3 (sign-off)
+     - 0
+     - +9.1 (FF, sign-off)
+     - none over tracks
+     - none
+     - 5,247 and 71 of spares
+     - Spare cells, release 1.2
+   * - top 44
+     - top, 36 spare groups, slice 22, release 1.1's flow
+     - global route; stopped at -198.4 ps after three rounds
+     - -198.4 (global route)
+     - -17.8
+     - +8.1 (FF)
+     - none after the rounds
+     - not routed
+     - not read
+     - Spare cells, release 1.2
+   * - top 45
+     - top 44 without spare groups in the top
+     - global route; the incremental route stopped on congestion
+     - -39.7 (global route)
+     - not read
+     - -6.8 (FF)
+     - 11,288
+     - not routed
+     - not read
+     - Spare cells, release 1.2
+   * - top 46, 47
+     - top 44 with a 24 um and a 30 um grid over the whole spine
+     - global route; -186.5 ps, and congestion as in top 45
+     - -186.5, not read
+     - not read
+     - not read
+     - 47 stopped on congestion
+     - not routed
+     - not read
+     - Spare cells, release 1.2
+   * - top 48
+     - top 44 with the first hold repair at global route to 0 ps
+     - final database, flat timing and clock report
+     - +21.1 (flat)
+     - 0
+     - +28.0 (SS), +8.8 (FF), flat
+     - none over tracks
+     - none
+     - not read
+     - Spare cells, release 1.2
+   * - top 49 to 51, 53
+     - top 44 with the clock stage's hidden hold pass held, rounds taken back,
+       the tap buffer moved, hold at global route to -12 ps
+     - detailed route, 58 to 61 markers left; extraction refused the layout
+     - -47.8 to -27.4 (global route)
+     - not read
+     - not read
+     - none over tracks
+     - 58 to 61
+     - not read
+     - Spare cells, release 1.2
+   * - top 52
+     - top 51 with a new global route after a round taken back
+     - final database, flat timing
+     - +12.8 (flat)
+     - 0
+     - +22.0 (SS), -2.2 (FF) flat; 3 boundary rows missed at FF
+     - none over tracks
+     - none
+     - not read
+     - Spare cells, release 1.2
+   * - top 54
+     - slice 26, three groups in each strip beside the table column, hold at
+       global route to -12 ps
+     - final database, flat timing
+     - +40.8 (flat)
+     - 0
+     - +23.1 (SS), +3.9 (FF) flat; 3 boundary rows missed at FF
+     - none over tracks
+     - none
+     - 7,539 and 95 of spares
+     - Spare cells, release 1.2
+   * - top 55
+     - top 54 with hold at global route to 8 ps
+     - final database, flat timing and clock report
+     - +40.8 (flat)
+     - 0
+     - +26.5 (SS), +7.2 (FF) flat
+     - none over tracks
+     - none
+     - 7,570 and 95 of spares
+     - Spare cells, release 1.2
+   * - top 56 to 58
+     - top 55 with channel gate leaves on the channel branch; tap buffer at
+       8 um; roots up to 70 um
+     - final database, flat timing and clock report
+     - +16.6, +29.5, +18.8 (flat)
+     - 0
+     - +8.8, +8.2, +8.9 (FF, flat)
+     - none over tracks
+     - none
+     - not read
+     - Spare cells, release 1.2
+   * - top 59
+     - top 58 with groups 6 um clear of the leg buffer rows
+     - final database, flat timing
+     - +22.3 (flat)
+     - 0
+     - +28.5 (SS), +7.3 (FF) flat; 1 boundary row missed at FF
+     - none over tracks
+     - none
+     - not read
+     - Spare cells, release 1.2
+   * - top 60
+     - top 59 with the tap buffer 16 um out
+     - final database, flat timing and clock report
+     - +33.7 (flat)
+     - 0
+     - +18.1 (SS), +6.5 (FF) flat
+     - none over tracks
+     - none
+     - 7,767 and 95 of spares
+     - Spare cells, release 1.2
+   * - slice 27
+     - slice, release run of release 1.2 (commit 5f4c7c7)
+     - signed off
+     - +47.3 (sign-off)
+     - 0
+     - +9.1 (FF, sign-off)
+     - none over tracks
+     - none
+     - 5,247 and 71 of spares
+     - Spare cells, release 1.2
+   * - top 61
+     - top, release run of release 1.2 (commit 5f4c7c7)
+     - signed off
+     - +40.9 (sign-off), +33.7 (flat)
+     - 0
+     - +6.1 (FF, sign-off), +18.1 (SS) and +6.5 (FF) flat
+     - none over tracks
+     - none
+     - 7,767 and 95 of spares
+     - Spare cells, release 1.2
