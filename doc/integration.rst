@@ -115,6 +115,12 @@ following. Any rebuild or ECO of the top or of a slice must keep them.
   ``u_slice3`` in MY, so that every slice's port edge faces the spine. The
   slice port budgets and the H-tree legs assume exactly these positions and
   orientations.
+- Both levels carry groups of spare cells for a metal-only fix, 24 in each
+  slice and 32 in the top, named ``spare_g<NNN>_<cell>_<n>``. Their inputs are
+  tied by tie cells of their own group and their outputs are open. They are
+  marked do-not-touch, and no optimization at chip level may remove, resize or
+  buffer them. The Sardonyx-ROB plan, section Spare cells, gives a group's
+  contents.
 
 Ports and pins
 --------------
