@@ -301,11 +301,34 @@ with the record added, which repeated it figure for figure.
 
 Flat timing lost 8.0 ps of setup and 8.6 and 1.8 ps of hold against release
 1.1, and stays above release 1.0's +11.7, +15.6 and +4.4 ps. The worst paths
-lie inside the top in both releases: setup on a different path in each
-layout, since the spares and the tree moved the top's placement, and hold
-between merge slot registers, which the ECO repairs to a margin of 4 ps at
-FF. Skew and insertion delay rise because the top's tree now starts later:
-its tap arrives with the slices' instead of 6.3 ps ahead, and the 16 um of
-leg before the tap buffer slows the buffer's input edge. The top's far
+of release 1.2 lie inside the top: setup on a different path in each layout,
+since the spares and the tree moved the top's placement, and hold at FF on a
+scan path between two merge slot registers, which the ECO repairs to a margin
+of 4 ps. Skew and insertion delay rise because the top's tree now starts
+later: its tap arrives with the slices' instead of 6.3 ps ahead, and the 16 um
+of leg before the tap buffer slows the buffer's input edge. The top's far
 registers are the latest sinks of the design, with 54.3 ps of skew at SS
 against 39.9 ps, and 52.8 ps at FF, 0.2 ps under release 1.0's 53.0 ps.
+
+The sign-off command's last lines, ``make signoff`` and then ``signoff run
+--release`` on its results:
+
+.. code-block:: text
+
+   SIGNOFF PASS rob_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rob_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS rob_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's slack items of the release run:
+
+.. code-block:: text
+
+   setup/func/SS   0.040867 ns (at least 0), u_ingress/fifo_empty$_SDFF_PP1_/QN to u_ingress/credit_count[3][10]$_SDFFE_PP1P_/D
+   hold/func/SS    0.011742 ns (at least 0), req_data[111] to u_ingress/port_data[111]$_DFF_P_/D
+   hold/func/FF    0.006059 ns (at least 0), u_merge/g_slice[2].g_slot[7].slot_data[37]$_DFF_P_/QN to u_merge/g_slice[2].g_slot[0].slot_data[41]$_DFF_P_/SI
+   hold/shift/FF   0.006059 ns (at least 0), the same scan path
+
+A clean-clone rehearsal of the landing checks (``.ci/run`` without ``HOME``)
+passed on commit cdcd2ce, with every flow and check file of the release, in 13
+minutes.
