@@ -21,6 +21,7 @@ $(SUMS)/%.sum: %
 -include flow/top_back.mk
 -include scripts/checks.mk
 -include model/Makefile.model
+-include eco/counter_freeze/eco.mk
 
 .PHONY: help ci ci-top ci-slice ci-layout signoff bench gate-slice signoff-function clean
 

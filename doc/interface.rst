@@ -606,7 +606,9 @@ Counters count up, wrap at 2^32 and clear when written with any value.
      - CONTROL
      - RW
      - 0x0
-     - Bit 0 issue pause, no read or fault is issued while set
+     - Bit 0 issue pause, no read or fault is issued while set. Bit 1 counter
+       freeze, no event is counted while set, see Counter freeze (from release
+       1.3; in release 1.2 bit 1 reads 0 and writes to it are ignored)
    * - 0x183
      - STATUS
      - RO
@@ -652,6 +654,75 @@ Counters count up, wrap at 2^32 and clear when written with any value.
      - RW
      - 0x0
      - Free for software
+
+Counter freeze
+~~~~~~~~~~~~~~
+
+Bit 1 of CONTROL, counter freeze, holds the six event counters (DROP_COUNT to
+STRAY_COUNT) still, so that software can read them as one snapshot: it sets
+the bit, reads the counters and clears the bit. The field is present in the
+layout from release 1.3 on. Release 1.2's layout does not have it: there bit 1
+reads 0 and a write to it has no effect.
+
+The bit resets to 0 with the core reset alone, like every core register; the
+control reset leaves it as it is. While the bit is set:
+
+- no event is counted by any of the six counters, and a read of a counter
+  returns the value that it held when counting stopped;
+- a write to a counter clears it, and it then stays 0 until the bit is
+  cleared;
+- bit 0 and every other register read and behave as they do with the bit
+  clear.
+
+An event that arrives while the bit is set is lost, not counted later.
+
+To the cycle, where an edge is a rising edge of ``core_clk`` unless named
+otherwise, and a beat at edge E is one whose valid is high in the cycle that
+edge E ends:
+
+- A write to CONTROL completes in the core at a core edge W, and both bits
+  hold their new value from W on. If ``csr_req`` is first sampled high at
+  ``cfg_clk`` edge A and the core is idle, W is the third ``core_clk`` edge
+  after ``cfg_clk`` edge A + 2, or the fourth when the request synchronizer
+  resolves late. A simulation without metastability gives the third.
+- Each event reaches the counters in one core cycle, its count cycle, which
+  ends at a core edge C. The event is counted if the bit is 0 during that
+  cycle: after a write that sets the bit, the events with C up to W are
+  counted and those with C after W are not; after a write that clears it,
+  those with C up to W are not counted and those with C after W are. A counted
+  event appears in its counter from edge C + 1 on.
+- A write to a counter that completes at edge W leaves it at 1 if an event
+  with C = W - 1 is counted, and at 0 otherwise, as without the field. While
+  the bit is set no event is counted, so the counter is 0 from W on and stays
+  0 until the bit is cleared.
+
+The count cycle of each event, against the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Event
+     - Count cycle ends at
+   * - DROP_COUNT
+     - A request for a stream without a slot, taken at edge E
+     - E + 1, when no earlier request still waits in the block's request
+       queue; later when one does
+   * - FAULT_COUNT
+     - A read with a status other than 0, its ``iss_valid`` beat at edge E
+     - E - 1
+   * - REWIND_COUNT
+     - A release rewound at issue
+     - No port shows it (see Rewind count)
+   * - RRQ_COUNT
+     - A re-request, its ``rrq_valid`` beat at edge E
+     - E - 1
+   * - INV_COUNT
+     - An invalidation done, ``inv_done`` high in the cycle that ends at E
+     - E
+   * - STRAY_COUNT
+     - A completion dropped or discarded, its ``cpl_valid`` beat at edge E
+     - E + 1 when it is looked up at once; later when it waits for a replay
 
 Rewind count
 ~~~~~~~~~~~~
