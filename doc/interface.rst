@@ -680,21 +680,26 @@ To the cycle, where an edge is a rising edge of ``core_clk`` unless named
 otherwise, and a beat at edge E is one whose valid is high in the cycle that
 edge E ends:
 
-- A write to CONTROL completes in the core at a core edge W, and both bits
-  hold their new value from W on. If ``csr_req`` is first sampled high at
-  ``cfg_clk`` edge A and the core is idle, W is the third ``core_clk`` edge
-  after ``cfg_clk`` edge A + 2, or the fourth when the request synchronizer
-  resolves late. A simulation without metastability gives the third.
+- A write to CONTROL is taken by the core at a core edge W, the edge at which
+  Resets says that a transfer is started, and both bits hold their new value
+  from W on. If ``csr_req`` is first sampled high at ``cfg_clk`` edge A and
+  the core is idle (out of reset, with no other transfer in progress), W is
+  the third ``core_clk`` edge after ``cfg_clk`` edge A + 2, or the fourth
+  when the request synchronizer resolves late. A simulation without
+  metastability gives the third. A write that waits for the core in reset is
+  taken at edge 5 after ``core_rst_n`` rises.
 - Each event reaches the counters in one core cycle, its count cycle, which
   ends at a core edge C. The event is counted if the bit is 0 during that
   cycle: after a write that sets the bit, the events with C up to W are
   counted and those with C after W are not; after a write that clears it,
   those with C up to W are not counted and those with C after W are. A counted
   event appears in its counter from edge C + 1 on.
-- A write to a counter that completes at edge W leaves it at 1 if an event
-  with C = W - 1 is counted, and at 0 otherwise, as without the field. While
-  the bit is set no event is counted, so the counter is 0 from W on and stays
-  0 until the bit is cleared.
+- A write to a counter that is taken at edge W leaves it at 1 if an event
+  with C = W - 1 is counted, and at 0 otherwise, as without the field. Two
+  control transfers are taken more than 20 core cycles apart, so during a
+  freeze that event always falls after the write that set the bit and is not
+  counted. The counter is then 0 from W on and stays 0 until the bit is
+  cleared.
 
 The count cycle of each event, against the ports:
 
