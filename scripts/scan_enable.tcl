@@ -91,8 +91,16 @@ proc spare_fault {inst} {
     return ""
 }
 
+# A spare flip-flop is in use once an ECO has given it a clock other than its group's tie.
+proc spare_unused {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set tie [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+    expr {$tie ne "NULL" && [string match TIELO* [[$tie getMaster] getName]] && [string match $::spare_prefix* [$tie getName]]}
+}
+
 # SCAN FLIP-FLOPS AND BLOCKS
-# Spare flip-flops keep SE tied low and stay off the chains until an ECO uses them.
+# Spare flip-flops keep SE tied low and stay off the chains until an ECO uses them, and
+# then follow scan_en like every other.
 set checked 0
 set failures 0
 set spares 0
@@ -106,7 +114,7 @@ foreach inst [$block getInsts] {
     } else {
         continue
     }
-    if {[string match $spare_prefix* [$inst getName]]} {
+    if {[string match $spare_prefix* [$inst getName]] && [spare_unused $inst]} {
         set fault [spare_fault $inst]
         incr spares
         if {$fault ne ""} {
