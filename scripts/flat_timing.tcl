@@ -176,29 +176,8 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew 
 if {$judge_setup} {
     report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap} > $out/flat_${mode}_${corner}_setup.txt
 }
-set hold_area 0.0
-set cell_area 0.0
-set hold_count 0
-set areas {}
-set micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
-foreach inst [get_cells -hierarchical *] {
-    set cell [get_property $inst ref_name]
-    if {![dict exists $areas $cell]} {
-        # Standard cells only: macros, fill, decaps and taps are left out.
-        set master [[ord::get_db] findMaster $cell]
-        set physical [expr {$master eq "NULL" || [$master getType] ne "CORE" || [regexp {^(DECAP|FILLER|TAPCELL)} $cell]}]
-        dict set areas $cell [expr {$physical ? -1 : double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
-    }
-    set area [dict get $areas $cell]
-    if {$area < 0} continue
-    set cell_area [expr {$cell_area + $area}]
-    if {[string match hold* [lindex [split [get_full_name $inst] /] end]]} {
-        set hold_area [expr {$hold_area + $area}]
-        incr hold_count
-    }
-}
-set summary [format "flat %s %s: %d boundary rows, %d missed; setup WNS %s ps, hold WNS %.1f ps; %d hold buffers, %.2f%% of cell area" \
-    $mode $corner $rows $failures [shown $setup $judge_setup] $hold $hold_count [expr {100.0 * $hold_area / max($cell_area, 1e-9)}]]
+set summary [format "flat %s %s: %d boundary rows, %d missed; setup WNS %s ps, hold WNS %.1f ps" \
+    $mode $corner $rows $failures [shown $setup $judge_setup] $hold]
 puts $report $summary
 close $report
 puts $summary

@@ -22,18 +22,17 @@ def hold_share(path):
     return tuple(float(group) for group in match.groups())
 
 
-# Worst boundary slacks of one flat report, and the whole design's hold-buffer share.
+# Worst boundary slacks of one flat report.
 def flat_report(path):
     setup = None
     hold = None
-    share = None
+    summary = False
     rows = 0
     for number, line in enumerate(read_text(path).splitlines(), 1):
         if re.fullmatch(r"\w+ \w+ u_slice\d: mean clock arrival " + NUMBER + " ps", line):
             continue
-        match = re.search(r"hold buffers, (" + NUMBER + r")% of cell area$", line)
-        if line.startswith("flat ") and match:
-            share = float(match.group(1))
+        if re.match(r"flat \w+ \w+: \d+ boundary rows, \d+ missed; ", line):
+            summary = True
             continue
         match = re.search(r"  setup +(\S+)  hold +(" + NUMBER + r")  (ok|MISS.*)$", line)
         if not match:
@@ -42,9 +41,9 @@ def flat_report(path):
         if match.group(1) != "-":
             setup = min(setup, float(match.group(1))) if setup is not None else float(match.group(1))
         hold = min(hold, float(match.group(2))) if hold is not None else float(match.group(2))
-    if rows == 0 or share is None:
+    if rows == 0 or not summary:
         fail(f"{path}: no boundary rows or no summary line")
-    return setup, hold, share
+    return setup, hold
 
 
 def signoff_report(path):
