@@ -112,17 +112,18 @@ endef
 
 # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, the H-tree script and the
 # hand-off note, with a list of checksums.
-handoff: views-top $(SLICE)/6_final.gds
+# $(1) top's layout folder, $(2) its views folder
+define handoff_copy
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef \
 		$(HANDOFF)/sdc $(HANDOFF)/scripts $(HANDOFF)/doc
-	cp $(TOP)/6_final.gds $(HANDOFF)/gds/rob_top.gds
+	cp $(1)/6_final.gds $(HANDOFF)/gds/rob_top.gds
 	cp $(SLICE)/6_final.gds $(HANDOFF)/gds/rob_slice.gds
-	cp $(TOP_VIEWS)/rob_top.lef $(SLICE_VIEWS)/rob_slice.lef $(HANDOFF)/lef/
-	cp $(foreach corner,ss tt ff,$(TOP_VIEWS)/rob_top_$(corner).lib $(SLICE_VIEWS)/rob_slice_$(corner).lib) $(HANDOFF)/lib/
-	cp $(TOP)/6_final.v $(HANDOFF)/netlist/rob_top.v
+	cp $(2)/rob_top.lef $(SLICE_VIEWS)/rob_slice.lef $(HANDOFF)/lef/
+	cp $(foreach corner,ss tt ff,$(2)/rob_top_$(corner).lib $(SLICE_VIEWS)/rob_slice_$(corner).lib) $(HANDOFF)/lib/
+	cp $(1)/6_final.v $(HANDOFF)/netlist/rob_top.v
 	cp $(SLICE)/6_final.v $(HANDOFF)/netlist/rob_slice.v
-	cp $(TOP)/6_final.spef $(HANDOFF)/spef/rob_top.spef
+	cp $(1)/6_final.spef $(HANDOFF)/spef/rob_top.spef
 	cp $(SLICE)/6_final.spef $(HANDOFF)/spef/rob_slice.spef
 	cp constraints/rob_top.func.sdc constraints/rob_top.shift.sdc constraints/rob_slice.func.sdc \
 		constraints/rob_slice.shift.sdc $(HANDOFF)/sdc/
@@ -131,6 +132,10 @@ handoff: views-top $(SLICE)/6_final.gds
 		$(HANDOFF)/doc/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
+endef
+
+handoff: views-top $(SLICE)/6_final.gds
+	$(call handoff_copy,$(TOP),$(TOP_VIEWS))
 
 # HAND-OFF READBACK
 # Every view read back once, a session each, by the open tools: the abstract of each level

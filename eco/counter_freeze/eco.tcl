@@ -115,8 +115,9 @@ set global_read [find_net {u_regs/_0332_}]
 set core_leaf [[$pause findITerm CLK] getNet]
 
 # FREEZE REGISTER
-# The spare flip-flop holds the complement, so that its QN gives the bit. It keeps the
-# group's ties on SE and SI and stays off the scan chains.
+# The spare flip-flop holds the complement, so that its QN gives the bit. It joins the scan
+# chain of issue_pause just ahead of it: left off the chains it would start unknown in
+# test mode and send X through the event registers into the captured patterns.
 set freeze [new_net u_regs/count_freeze]
 set freeze_n [new_net u_regs/count_freeze_n]
 set freeze_next [new_net u_regs/count_freeze_next]
@@ -126,6 +127,9 @@ set register [take "count_freeze register" SDFHx1_ASAP7_75t_L $pause]
 connect $register CLK $core_leaf
 connect $register D $freeze_d
 connect $register QN $freeze
+connect $register SE [[$pause findITerm SE] getNet]
+connect $register SI [[$pause findITerm SI] getNet]
+connect $pause SI $freeze
 
 set mux [take "count_freeze load or hold" AO22x1_ASAP7_75t_L $pause]
 connect $mux A1 $keep
