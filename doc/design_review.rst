@@ -5,8 +5,9 @@ Before design work, the Sardonyx-ROB plan went to reviewers who saw nothing
 but the requirements and the plan, and who tried to break it with worked
 examples. Every fix listed here is in the plan. DR-1 to DR-18 are the findings
 on the first plan, and R2-1 to R2-6 those of a second review of the revised
-plan. R3-1 to R3-10, in the last section, review the plan's section Clock tree
-as rewritten for release 1.1.
+plan. R3-1 to R3-10 review the plan's section Clock tree as rewritten for
+release 1.1, and R4-1 and R4-2, in the last section, the counter freeze change
+of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -321,4 +322,56 @@ made, the fix column says why.
      - The floorplan now says that placement puts port registers there (34
        in the release run).
      - plan
+
+Counter freeze of release 1.3
+-----------------------------
+
+Before the ECO script was written, one reviewer who had no part in the change
+got the interface specification's new section Counter freeze and CONTROL row,
+the RTL patch and the planned mapping of its gates onto spare cells. The
+reviewer worked cases through each of them in simulation and evaluated the
+mapped cones of release 1.2's netlist with the cells' Liberty functions. Two
+faults were found. The rest was found sound: the cycle semantics at set and
+clear (17 and 43 of a stray completion each cycle counted, as the
+specification gives), the table of count cycles, a counter write during the
+freeze, each reset alone in mid-traffic and an access in the first cycle after
+it, the read of CONTROL and of the other registers, the new register's
+ungated leaf, the crossing of ``access_write_data[1]`` from ``cfg_clk``, and
+the mapping, which gives the patched RTL's next state in every state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R4-1
+     - The freeze register was planned off the scan chains. In shift mode no
+       reset is asserted, so it starts unknown after power-up and holds X. One
+       capture clock then loads X into every event register whose event is
+       high, and into ``access_read_data[1]`` on a global read of 0x182, and
+       those bits leave on a core chain. The faults on its side of the gates
+       could not be tested.
+     - medium
+     - The spare flip-flop joins the scan chain of ``issue_pause`` in metal:
+       its SE takes that register's scan enable net and its SI the link ahead
+       of it, and ``issue_pause`` now shifts from the freeze register's QN.
+       Chain 16 of the top is one longer (3,067). The scan enable check now
+       holds a spare in use to ``scan_en`` like any other flip-flop.
+     - scan shift through all 20 chains and the scan enable check on the ECO
+       netlist, with a new bad input (the used spare's SE back on its tie)
+   * - R4-2
+     - The section Counter freeze said that a CONTROL write "completes in the
+       core" at edge W, while Resets uses "completes" for the edge after the
+       one at which the transfer is started. A write raised during a core
+       reset sets both bits at edge 5, where the two texts together give 6.
+     - low
+     - W is now the edge at which the core takes the write, the edge that
+       Resets calls the start, and edge 5 after a core reset. The text also
+       defines an idle core and shows that a counter write during the freeze
+       always leaves 0.
+     - bench ``csr`` (the freeze test, after each reset)
 

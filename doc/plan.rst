@@ -459,8 +459,37 @@ with steady data. While the core is in reset, no new transfer is acknowledged.
 
 Word addresses ``0x000`` to ``0x17F`` reach the stream attributes, which the top
 passes to the slice that owns the stream over the register bus. All other
-registers are global control, status and counters. The full map is in the
+registers are global control, status and counters, held in ``rob_regs``. The
+full map, with the reset values and the exact timing of each field, is in the
 Sardonyx-ROB interface specification, section Control port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Fields
+   * - 0x180, 0x181
+     - ID, CONFIG
+     - read-only constants
+   * - 0x182
+     - CONTROL
+     - bit 0 issue pause; bit 1 counter freeze, present in the layout from
+       release 1.3 on (release 1.2's layout reads it as 0 and ignores writes)
+   * - 0x183, 0x184
+     - STATUS, EPOCH
+     - read-only state of the walker, queue and epoch
+   * - 0x185 to 0x18A
+     - DROP_COUNT to STRAY_COUNT
+     - six event counters, cleared by a write, held while the freeze is set
+   * - 0x18B
+     - SCRATCH
+     - free for software
+
+The counter freeze was added after release 1.2 was frozen, as a metal-only ECO
+on spare cells (section Spare cells). While it is set, the event registers
+in front of the counters take no event, so every counter holds and a write
+still clears it.
 
 Floorplan
 ---------
@@ -1150,7 +1179,7 @@ The groups are kept as they are placed:
   AOI and OAI gates to the TIEHI, the rest to the first TIELO. Outputs are
   open.
 - The spare flip-flops are on no scan chain and have no clock, so no timing
-  check and no clock tree reaches them.
+  check and no clock tree reaches them, until an ECO uses one.
 - Cells and tie nets are marked do-not-touch, so no repair resizes, buffers or
   removes them.
 - Every name starts with ``spare_`` (``spare_g012_nand2x1_1``), so a
@@ -1169,6 +1198,43 @@ first estimate leaves them out. Utilization at the floorplan counts them,
 since they are placed there (54.11% with them, 53.78% without). The
 hold-buffer share and the SLVT share are taken over the cells without the
 spares.
+
+Release 1.3 uses 17 cells of three top groups for the counter freeze, all
+taken by query as the nearest free cell of each kind to the register that it
+serves:
+
+- ``spare_g010`` beside ``issue_pause``: the freeze register (SDFHx1), its
+  load mux (AO22), reset (NAND2) and complement (INVx2), the read of CONTROL
+  bit 1 (NOR2 and AO22), the gates of events 0 and 2, and the buffer that
+  drives the complement north;
+- ``spare_g015``: the gates of events 1, 3 and 4;
+- ``spare_g005``, 185 um north beside the completion logic: the AND that
+  gates the reset of STRAY_COUNT's event, whose path keeps its cells.
+
+The freeze register joins the scan chain of ``issue_pause`` in metal, which
+lengthens chain 16 by one. Left off the chains, it would start unknown in test
+mode and load X into the event registers at capture. Groups 005, 010 and 015
+are no longer complete, and the spare distance on the ECO's layout counts the
+other 29.
+
+ECO on the frozen top
+~~~~~~~~~~~~~~~~~~~~~
+
+A fix of the frozen top is made as a block owner makes one late:
+
+- The RTL and bench change are patches in ``eco/``, which make applies to
+  copies under ``build/``. ``rtl/``, ``tb/`` and the flow of the frozen release
+  stay unchanged, so that make rebuilds its database bit for bit.
+- The patched RTL is synthesized, and its registers' next-state cones are
+  compared with the routed database to find the registers that change.
+- A script maps the change onto spare cells of the routed database and
+  routes the nets whose pins changed. It routes them in a copy of the
+  design in which every other net is held as special wiring, and then takes
+  their wires into the database, so no other net moves. No cell is added,
+  moved, resized or removed, and the fill stays as it is.
+- The result has its own sign-off configuration, with the release's limits
+  and a ``[frozen]`` table on the release's top, and passes the project's own
+  checks as the release did.
 
 Verification
 ------------

@@ -1,11 +1,8 @@
 include = "signoff/rob_top_eco.toml"
 
-# Every mutant of this run is drawn from the register block, which the ECO changes: the
+# The mutants of this run are drawn from the register block, which the ECO changes, and
+# from the top module's own few statements, which the tool does not let a run keep: the
 # other modules are simulated as written.
-
-[[mutants.keep]]
-module = "rob_clock_gate"
-reason = "unchanged by the counter freeze ECO; its mutants are drawn by rob_top_eco"
 
 [[mutants.keep]]
 module = "rob_completion"
@@ -13,14 +10,6 @@ reason = "unchanged by the counter freeze ECO; its mutants are drawn by rob_top_
 
 [[mutants.keep]]
 module = "rob_csr_port"
-reason = "unchanged by the counter freeze ECO; its mutants are drawn by rob_top_eco"
-
-[[mutants.keep]]
-module = "rob_entry_store"
-reason = "unchanged by the counter freeze ECO; its mutants are drawn by rob_top_eco"
-
-[[mutants.keep]]
-module = "rob_free_map"
 reason = "unchanged by the counter freeze ECO; its mutants are drawn by rob_top_eco"
 
 [[mutants.keep]]
@@ -36,19 +25,7 @@ module = "rob_issue"
 reason = "unchanged by the counter freeze ECO; its mutants are drawn by rob_top_eco"
 
 [[mutants.keep]]
-module = "rob_link_store"
-reason = "unchanged by the counter freeze ECO; its mutants are drawn by rob_top_eco"
-
-[[mutants.keep]]
 module = "rob_merge"
-reason = "unchanged by the counter freeze ECO; its mutants are drawn by rob_top_eco"
-
-[[mutants.keep]]
-module = "rob_regfile_128x64"
-reason = "unchanged by the counter freeze ECO; its mutants are drawn by rob_top_eco"
-
-[[mutants.keep]]
-module = "rob_release"
 reason = "unchanged by the counter freeze ECO; its mutants are drawn by rob_top_eco"
 
 [[mutants.keep]]
@@ -64,39 +41,7 @@ module = "rob_slice"
 reason = "unchanged by the counter freeze ECO; its mutants are drawn by rob_top_eco"
 
 [[mutants.keep]]
-module = "rob_slice_ingress"
-reason = "unchanged by the counter freeze ECO; its mutants are drawn by rob_top_eco"
-
-[[mutants.keep]]
-module = "rob_slice_regs"
-reason = "unchanged by the counter freeze ECO; its mutants are drawn by rob_top_eco"
-
-[[mutants.keep]]
-module = "rob_sram_256x128"
-reason = "unchanged by the counter freeze ECO; its mutants are drawn by rob_top_eco"
-
-[[mutants.keep]]
-module = "rob_sram_256x32"
-reason = "unchanged by the counter freeze ECO; its mutants are drawn by rob_top_eco"
-
-[[mutants.keep]]
-module = "rob_stream_select"
-reason = "unchanged by the counter freeze ECO; its mutants are drawn by rob_top_eco"
-
-[[mutants.keep]]
-module = "rob_stream_table"
-reason = "unchanged by the counter freeze ECO; its mutants are drawn by rob_top_eco"
-
-[[mutants.keep]]
-module = "rob_sync"
-reason = "unchanged by the counter freeze ECO; its mutants are drawn by rob_top_eco"
-
-[[mutants.keep]]
 module = "rob_tag_table"
-reason = "unchanged by the counter freeze ECO; its mutants are drawn by rob_top_eco"
-
-[[mutants.keep]]
-module = "rob_top"
 reason = "unchanged by the counter freeze ECO; its mutants are drawn by rob_top_eco"
 
 [[mutants.keep]]
