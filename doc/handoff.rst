@@ -1,10 +1,12 @@
 Sardonyx-ROB hand-off note
 ==========================
 
-Sardonyx-ROB is handed over as the routed ``rob_top`` with its four
-``rob_slice`` instances, built by ``make handoff`` into ``build/handoff/``.
-The views, the H-tree script and the slice port budgets are listed in the
-Sardonyx-ROB integration notes.
+Sardonyx-ROB is handed over as the routed ``rob_top`` of release 1.3 with its
+four ``rob_slice`` instances. The top is release 1.2's with the counter freeze
+bit of CONTROL added by a metal-only ECO on its spare cells, and the slices
+are release 1.2's unchanged. ``make eco-handoff``, which ``make signoff``
+runs, gathers the views into ``build/handoff/``. The views, the H-tree script
+and the slice port budgets are listed in the Sardonyx-ROB integration notes.
 
 The figures below are written by the full ``make signoff`` run that built this
 hand-off, and the README names that run and its commit. Clock and boundary

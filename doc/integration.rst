@@ -121,6 +121,12 @@ following. Any rebuild or ECO of the top or of a slice must keep them.
   marked do-not-touch, and no optimization at chip level may remove, resize or
   buffer them. The Sardonyx-ROB plan, section Spare cells, gives a group's
   contents.
+- In release 1.3, 17 spare cells of the top's groups ``spare_g005``,
+  ``spare_g010`` and ``spare_g015`` carry the counter freeze bit of CONTROL,
+  and keep their spare names. One of them, ``spare_g010_sdfhx1_1``, is the
+  freeze register: it is clocked by the leaf of ``issue_pause`` and stands on
+  the top's scan chain 16. These cells are logic now, and the other 29 top
+  groups stay free.
 
 Ports and pins
 --------------

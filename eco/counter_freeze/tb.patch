@@ -83,7 +83,7 @@
          model.scratch = command.wdata;
        else
          model.counter_written(command.address, command.request_cycle, command.ack_cycle);
-@@ -2580,6 +2619,373 @@
+@@ -2580,6 +2619,426 @@
      drain();
    endtask
  
@@ -206,6 +206,7 @@
 +    string change;
 +    rob_csr_command command;
 +    rob_csr_command first;
++    rob_csr_command counter_reads[REG_DROP_COUNT:REG_STRAY_COUNT];
 +    fault_stream = 10;
 +    wait_stream = 2;
 +    exact_control_edge = 1'b1;
@@ -367,6 +368,58 @@
 +    for (int reg_address = REG_CONTROL; reg_address <= REG_STRAY_COUNT; reg_address++)
 +      csr_check(12'(reg_address), 1'b1);
 +
++    // counters through a core reset
++    // Every counter holds a count when the reset comes, so a counter that
++    // kept its value would read above 0 once the core leaves reset.
++    paused_rewind(3, 7, 186);
++    send_drops(8);
++    send_faults(fault_stream, 8);
++    send_strays(8);
++    drain();
++    for (int reg_address = REG_DROP_COUNT; reg_address <= REG_STRAY_COUNT; reg_address++) begin
++      csr_read(12'(reg_address), held[reg_address], 1'b1);
++      if (held[reg_address] == 0)
++        error($sformatf("counter %03h at 0 before the core reset, so its reset is not checked", reg_address));
++    end
++    $display("counters before the core reset: drops %0d, faults %0d, rewinds %0d, re-requests %0d, invalidations %0d, strays %0d",
++             held[REG_DROP_COUNT], held[REG_FAULT_COUNT], held[REG_REWIND_COUNT], held[REG_RRQ_COUNT],
++             held[REG_INV_COUNT], held[REG_STRAY_COUNT]);
++    traffic_active = 16;
++    traffic_limit = 1000000;
++    traffic_drop_percent = 10;
++    traffic_fault_percent = 10;
++    inval_every = 40;
++    traffic_on = 1'b1;
++    run_cycles(300);
++    #(0.13);
++    core_rst_n = 1'b0;
++    traffic_on = 1'b0;
++    inval_every = 0;
++    run_cycles(8);
++    for (int reg_address = REG_DROP_COUNT; reg_address <= REG_STRAY_COUNT; reg_address++)
++      counter_reads[reg_address] = csr_post(1'b0, 12'(reg_address), 32'd0, 1'b0, 1'b0);
++    run_cycles(40);
++    #(0.41);
++    core_rst_n = 1'b1;
++    for (int reg_address = REG_DROP_COUNT; reg_address <= REG_STRAY_COUNT; reg_address++) begin
++      csr_wait_done(counter_reads[reg_address]);
++      if (counter_reads[reg_address].rdata != 32'd0)
++        error($sformatf("counter %03h read %0d after the core reset, expected 0", reg_address,
++                        counter_reads[reg_address].rdata));
++    end
++
++    // counting again after the core reset
++    send_drops(3);
++    send_faults(fault_stream, 3);
++    send_strays(3);
++    invalidate(fresh_page(), 20'hFFFFE, 32'd0);
++    drain();
++    for (int reg_address = REG_DROP_COUNT; reg_address <= REG_STRAY_COUNT; reg_address++)
++      csr_check(12'(reg_address), 1'b1);
++    csr_expect(REG_DROP_COUNT, 32'd3, "DROP_COUNT after the core reset");
++    csr_expect(REG_FAULT_COUNT, 32'd3, "FAULT_COUNT after the core reset");
++    csr_expect(REG_INV_COUNT, 32'd1, "INV_COUNT after the core reset");
++
 +    // core reset in mid-traffic
 +    // The freeze is set when the reset comes. A CONTROL read raised in reset
 +    // and drops taken from the first open cycle show it cleared.
@@ -457,7 +510,7 @@
    // TEST: STRESS
    task automatic test_stress();
      start_block();
-@@ -2664,7 +3070,10 @@
+@@ -2664,7 +3123,10 @@
        "races": test_races();
        "core_reset": test_core_reset();
        "cfg_reset": test_cfg_reset();
