@@ -155,3 +155,13 @@ eco-cones: $(ECO_LAYOUT)/6_final.odb $(ECO_SYNTH)/1_synth.v
 		python3 scripts/register_cones.py $(ECO_SYNTH)/1_synth.v $(ECO_LAYOUT)/6_final.v $(cones_libs) \
 		--work $(ECO_CONES)/eco --same 'u_regs/count_freeze$$_SDFFE_PP0P_='"$$register"':inverted' \
 		| tee $(ECO_CONES)/eco.txt; exit $${PIPESTATUS[0]}
+
+# The nets that the ECO routed, over the spine, cut to 24 colours like the other pictures.
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT)/6_final.gds
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	DEF=$(ECO_LAYOUT)/6_final.def NETS=$(ECO_LAYOUT)/reports/nets_routed.txt PICTURE=$(ECO_LAYOUT)/eco.png \
+	PICTURE_WIDTH=300 PICTURE_AREA="145 40 200 260" \
+		openroad -exit $(ECO_DIR)/picture.tcl > $(ECO_LAYOUT)/picture.log 2>&1
+	convert $(ECO_LAYOUT)/eco.png -colors 24 PNG8:doc/images/rob_top_eco.png
