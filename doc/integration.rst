@@ -72,7 +72,7 @@ or matched. ``HANDOFF=`` names another hand-off folder.
        LEF outline
 
 In the release run, nets without a load had no SPEF entry and were counted only: 221 in the
-slice (unused SRAM read bits and a spare carry output) and 19 in the top
+slice (unused SRAM read bits and a spare carry output) and 16 in the top
 (spare carry outputs and 14 gate outputs in the tag table that drive
 nothing). Some pins have no arc in the Liberty views, so the wrapper
 leaves them untimed: ``scan_en`` at both levels, which the ``func``

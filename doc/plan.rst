@@ -1215,7 +1215,8 @@ The freeze register joins the scan chain of ``issue_pause`` in metal, which
 lengthens chain 16 by one. Left off the chains, it would start unknown in test
 mode and load X into the event registers at capture. Groups 005, 010 and 015
 are no longer complete, and the spare distance on the ECO's layout counts the
-other 29.
+other 29: the farthest register stands 30.7 um from one, and the 95th
+percentile lies at 22.0 um (ECO run 7).
 
 ECO on the frozen top
 ~~~~~~~~~~~~~~~~~~~~~

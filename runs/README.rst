@@ -722,3 +722,93 @@ of the runs are the other files of this folder.
      - none
      - 7,767 and 95 of spares
      - Spare cells, release 1.2
+   * - eco 1
+     - top, counter freeze on release 1.2's top, every event gated at D, router on the whole database
+     - final database
+     - +20.0
+     - 0
+     - +18.2 (SS), +6.5 (FF)
+     - none over tracks
+     - none
+     - unchanged
+     - Counter freeze ECO, release 1.3
+   * - eco 2
+     - eco 1 with STRAY_COUNT's reset AND gated instead
+     - final database
+     - +33.7
+     - 0
+     - +18.1 (SS), +6.5 (FF)
+     - none over tracks
+     - none
+     - unchanged
+     - Counter freeze ECO, release 1.3
+   * - eco 3
+     - eco 1 with STRAY_COUNT's event gated by INVx4 and NOR2
+     - final database
+     - +27.5
+     - 0
+     - +18.2 (SS), +6.5 (FF)
+     - none over tracks
+     - none
+     - unchanged
+     - Counter freeze ECO, release 1.3
+   * - eco 4
+     - eco 3, changed nets routed in a copy with every other net held
+     - final database
+     - +8.8
+     - 0
+     - +18.1 (SS), +6.5 (FF)
+     - none over tracks
+     - none
+     - unchanged
+     - Counter freeze ECO, release 1.3
+   * - eco 5
+     - eco 2, routed in the held copy
+     - final database
+     - +33.7
+     - 0
+     - +18.1 (SS), +6.5 (FF)
+     - none over tracks
+     - none
+     - unchanged
+     - Counter freeze ECO, release 1.3
+   * - eco 6
+     - eco 5 with the freeze register on a scan chain
+     - sign-off and checks, by parts
+     - +33.7 (flat)
+     - 0
+     - +18.1 (SS), +6.5 (FF) flat
+     - none over tracks
+     - none
+     - unchanged
+     - Counter freeze ECO, release 1.3
+   * - slice 28
+     - slice, release 1.2 rebuilt in the release run of release 1.3 (commit 79358cb)
+     - signed off
+     - +47.3 (sign-off)
+     - 0
+     - +9.1 (FF, sign-off)
+     - none over tracks
+     - none
+     - 5,247 and 71 of spares
+     - Counter freeze ECO, release 1.3
+   * - top 62
+     - top, release 1.2 rebuilt in the same run
+     - signed off
+     - +40.9 (sign-off), +33.7 (flat)
+     - 0
+     - +6.1 (FF, sign-off), +18.1 (SS) and +6.5 (FF) flat
+     - none over tracks
+     - none
+     - 7,767 and 95 of spares
+     - Counter freeze ECO, release 1.3
+   * - eco 7
+     - counter freeze ECO on top run 62, release run of release 1.3
+     - signed off
+     - +40.9 (sign-off), +33.7 (flat)
+     - 0
+     - +6.1 (FF, sign-off), +18.1 (SS) and +6.5 (FF) flat
+     - none over tracks
+     - none
+     - unchanged, 17 spare cells used
+     - Counter freeze ECO, release 1.3

@@ -30,3 +30,19 @@ rob_top,setup_slack_ns,0.040867
 rob_top,synth_cells,36413
 rob_top,timed_endpoints,39834
 rob_top,wire_length_um,689837
+rob_top_eco,bench_hit_latency_cycles,11
+rob_top_eco,bench_inval_done_cycles,261
+rob_top_eco,bench_issue_gbps,64
+rob_top_eco,cell_area_um2,7861.92
+rob_top_eco,core_area_um2,103280
+rob_top_eco,die_area_um2,103464
+rob_top_eco,excepted_endpoints,1292
+rob_top_eco,exceptions,15
+rob_top_eco,hold_slack_ns,0.006058
+rob_top_eco,max_delays_ns,1
+rob_top_eco,period_ns,1
+rob_top_eco,power_mw,275.806
+rob_top_eco,setup_slack_ns,0.040864
+rob_top_eco,synth_cells,36317
+rob_top_eco,timed_endpoints,39838
+rob_top_eco,wire_length_um,690187
