@@ -356,15 +356,68 @@ package rob_ref_pkg;
     endfunction
   endclass
 
+  // COUNTER FREEZE
+  // Each window holds the core edges at which the write that set the freeze
+  // and the write that cleared it may have completed.
+  typedef struct packed {
+    longint set_low;
+    longint set_high;
+    longint clear_low;
+    longint clear_high;
+  } rob_freeze_window;
+
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  class rob_freeze;
+    rob_freeze_window windows[$];
+
+    function void reset();
+      windows.delete();
+    endfunction
+
+    function void start(longint low, longint high);
+      rob_freeze_window window;
+      window.set_low = low;
+      window.set_high = high;
+      window.clear_low = NEVER;
+      window.clear_high = NEVER;
+      windows.push_back(window);
+    endfunction
+
+    function void stop(longint low, longint high);
+      rob_freeze_window window;
+      if (windows.size() == 0)
+        return;
+      window = windows[$];
+      window.clear_low = low;
+      window.clear_high = high;
+      windows[$] = window;
+    endfunction
+
+    // An event is lost when its count cycle ends after the setting write's
+    // edge and no later than the clearing write's edge.
+    function bit lost(longint count_edge, bit maybe);
+      foreach (windows[i])
+        if (maybe ? count_edge > windows[i].set_low && count_edge <= windows[i].clear_high :
+                    count_edge > windows[i].set_high && count_edge <= windows[i].clear_low)
+          return 1;
+      return 0;
+    endfunction
+  endclass
+
   // COUNTER
   // Keeps the cycle of every event since the last reset, so that a read can
   // be judged against the window in which the block may have sampled it.
   class rob_counter;
-    longint events[$];
-    longint clear_low = 0;
-    longint clear_high = 0;
+    longint    events[$];
+    longint    clear_low = 0;
+    longint    clear_high = 0;
+    int        lead = 0;            // edge that ends the count cycle, less the port cycle
+    rob_freeze freeze = null;
 
-    function new();
+    function new(int count_lead = 0, rob_freeze shared = null);
+      lead = count_lead;
+      freeze = shared;
       reset();
     endfunction
 
@@ -405,11 +458,36 @@ package rob_ref_pkg;
       clear_high = high;
     endfunction
 
+    function longint between(longint after, longint last);
+      if (last <= after)
+        return 0;
+      return upto(last) - upto(after);
+    endfunction
+
+    // Events after one cycle and up to another that the freeze surely took,
+    // or may have taken.
+    function longint frozen(longint after, longint last, bit maybe);
+      longint total;
+      longint first;
+      longint stop;
+      total = 0;
+      if (freeze == null || freeze.windows.size() == 0 || last <= after)
+        return 0;
+      first = upto(after);
+      stop = upto(last);
+      for (longint i = first; i < stop; i++)
+        if (freeze.lost(events[i] + lead, maybe))
+          total++;
+      return total;
+    endfunction
+
+    function longint counted(longint after, longint last, bit maybe);
+      return between(after, last) - frozen(after, last, !maybe);
+    endfunction
+
     function void range(longint read_low, longint read_high, output longint low, output longint high);
-      low = upto(read_low - SKEW) - upto(clear_high + SKEW);
-      if (low < 0)
-        low = 0;
-      high = upto(read_high + SKEW) - upto(clear_low - SKEW);
+      low = counted(clear_high + SKEW, read_low - SKEW, 1'b0);
+      high = counted(clear_low - SKEW, read_high + SKEW, 1'b1);
     endfunction
   endclass
 
@@ -437,6 +515,7 @@ package rob_ref_pkg;
     longint    raise_edge = 0;
     longint    ack_edge = 0;
     bit        core_up = 0;
+    bit        core_down = 0;
   endclass
 
   // REFERENCE MODEL
@@ -460,11 +539,14 @@ package rob_ref_pkg;
     rob_invalidation invalidations[$];
     rob_host_request host_requests[$];
 
+    rob_freeze  freeze;
     rob_counter drops;
     rob_counter faults;
     rob_counter rerequests;
     rob_counter done;
     rob_counter inval_accepts;
+    rob_counter strays;            // completions that every path drops or discards
+    rob_counter arrivals;          // every completion, for the freeze of STRAY_COUNT
     longint     stray_base_min = 0;
     longint     stray_base_max = 0;
     longint     rewind_epoch_base = 0;
@@ -472,6 +554,7 @@ package rob_ref_pkg;
     bit [31:0]  scratch = 0;
     bit         control_pause = 0;
     longint     pause_from = 0;
+    bit         control_freeze = 0;
 
     longint accepted_total = 0;
     longint issued_total = 0;
@@ -493,11 +576,14 @@ package rob_ref_pkg;
         tags[i] = new();
         tags[i].index = i;
       end
-      drops = new();
-      faults = new();
-      rerequests = new();
-      done = new();
+      freeze = new();
+      drops = new(1, freeze);
+      faults = new(-1, freeze);
+      rerequests = new(-1, freeze);
+      done = new(0, freeze);
       inval_accepts = new();
+      strays = new(1, freeze);
+      arrivals = new(1, freeze);
       reset(0);
     endfunction
 
@@ -534,6 +620,10 @@ package rob_ref_pkg;
       rerequests.reset();
       done.reset();
       inval_accepts.reset();
+      strays.reset();
+      arrivals.reset();
+      freeze.reset();
+      control_freeze = 0;
       stray_base_min = 0;
       stray_base_max = 0;
       rewind_epoch_base = 0;
@@ -969,6 +1059,7 @@ package rob_ref_pkg;
     function void completion(rob_translation translation, longint cycle);
       rob_tag tag;
       rob_path path;
+      bit stray;
       translation.arrive_cycle = cycle;
       translations[translation.serial] = translation;
       tag = tags[translation.tag];
@@ -981,19 +1072,23 @@ package rob_ref_pkg;
       if (translation.binding != null)
         if (translation.binding.outstanding > 0)
           translation.binding.outstanding--;
+      arrivals.add(cycle);
       if (tag.binding == null) begin
         tag.stray_min++;
         tag.stray_max++;
+        strays.add(cycle);
         return;
       end
       if (translation.binding == tag.binding)
         tag.binding.last_arrival = cycle;
       close_tag(tag, cycle);
+      stray = tag.paths.size() > 0;
       for (int i = 0; i < tag.paths.size(); i++) begin
         path = tag.paths[i];
         if (path.state == TAG_PENDING && !path.flagged) begin
           path.state = TAG_VALID;
           path.translation = translation.serial;
+          stray = 1'b0;
         end else if (path.state == TAG_PENDING) begin
           path.flagged = 1'b0;
           path.owed = 1'b1;
@@ -1004,6 +1099,8 @@ package rob_ref_pkg;
         tag.paths[i] = path;
       end
       dedupe(tag);
+      if (stray)
+        strays.add(cycle);
       trace(translation.tag, cycle, {"completion ", translation.describe()});
     endfunction
 
@@ -1032,7 +1129,7 @@ package rob_ref_pkg;
       int holding;
       if (rewind_expected < 0)
         return;
-      if (!control_pause || cycle < pause_from + 64 || !releases_settled(cycle - 64)) begin
+      if (control_freeze || !control_pause || cycle < pause_from + 64 || !releases_settled(cycle - 64)) begin
         rewind_expected = -1;
         return;
       end
@@ -1177,6 +1274,18 @@ package rob_ref_pkg;
       end
     endfunction
 
+    // The bench gives the core edges at which the write may have completed.
+    function void freeze_written(bit value, longint low, longint high);
+      if (value == control_freeze)
+        return;
+      if (value)
+        freeze.start(low, high);
+      else
+        freeze.stop(low, high);
+      control_freeze = value;
+      rewind_expected = -1;
+    endfunction
+
     function bit [31:0] attribute_value(int stream);
       if (stream >= stream_count())
         return 0;
@@ -1212,6 +1321,8 @@ package rob_ref_pkg;
           stray_range(stray_low, stray_high);
           stray_base_min = stray_low;
           stray_base_max = stray_high;
+          strays.clear(low, high);
+          arrivals.clear(low, high);
         end
         REG_SCRATCH: scratch = 0;
         default: ;
@@ -1239,8 +1350,8 @@ package rob_ref_pkg;
         REG_ID: expected = ID_VALUE;
         REG_CONFIG: expected = {16'd0, 8'(SLICES), 8'(streams_per_slice)};
         REG_CONTROL: begin
-          if (data[0] != control_pause) begin
-            fail($sformatf("CONTROL read %08h, expected bit 0 %0d", data, control_pause));
+          if (data != {30'd0, control_freeze, control_pause}) begin
+            fail($sformatf("CONTROL read %08h, expected bit 0 %0d and bit 1 %0d", data, control_pause, control_freeze));
             return 0;
           end
           return 1;
@@ -1280,8 +1391,8 @@ package rob_ref_pkg;
         end
         REG_STRAY_COUNT: begin
           stray_range(expect_low, expect_high);
-          expect_low -= stray_base_max;
-          expect_high -= stray_base_min;
+          expect_low -= stray_base_max + arrivals.frozen(arrivals.clear_high, high, 1'b1);
+          expect_high -= stray_base_min + strays.frozen(strays.clear_high, high, 1'b0);
           if (expect_low < 0)
             expect_low = 0;
           if (quiet && (data < expect_low || data > expect_high)) begin
@@ -1299,8 +1410,8 @@ package rob_ref_pkg;
             default: begin counter = done; name = "INV_COUNT"; end
           endcase
           if (quiet) begin
-            expect_low = counter.upto(high) - counter.upto(counter.clear_high);
-            expect_high = expect_low;
+            expect_low = counter.counted(counter.clear_high, high, 1'b0);
+            expect_high = counter.counted(counter.clear_high, high, 1'b1);
           end else
             counter.range(low, high, expect_low, expect_high);
           if (data < expect_low || data > expect_high) begin
