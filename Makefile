@@ -21,9 +21,8 @@ $(SUMS)/%.sum: %
 -include flow/top_back.mk
 -include scripts/checks.mk
 -include model/Makefile.model
--include eco/counter_freeze/eco.mk
 
-.PHONY: help ci ci-top ci-slice ci-layout ci-eco signoff bench gate-slice signoff-function clean
+.PHONY: help ci ci-top ci-slice ci-layout signoff bench gate-slice signoff-function clean
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -38,7 +37,7 @@ bench:
 # Function at both levels (bench and mutants), and the slice through placement with its
 # gate, the floorplan check, equivalence and the early sign-off of both levels on what was
 # placed or synthesized. The three groups are independent and run side by side.
-ci: ci-top ci-slice ci-layout ci-eco
+ci: ci-top ci-slice ci-layout
 
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
@@ -47,10 +46,6 @@ ci-top:
 
 ci-slice:
 	signoff run signoff/rob_slice.toml --only $(SIGNOFF_FUNCTION)
-
-# The counter freeze ECO's patched RTL and bench, on their copies under build/.
-ci-eco: eco-sources
-	signoff run signoff/rob_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/rob_top_eco_ci
 
 ci-layout: place-slice gate-slice check-floorplan equiv-slice early-slice slice-views synth-top early-top
 
@@ -70,15 +65,12 @@ gate-slice: build/rob_slice/3_place.odb
 		bash tests/cases/placement_gate_unclocked.sh
 
 # SIGN-OFF
-# Both levels of release 1.2 from RTL to GDS, the sign-off command at each level, flat
-# timing, the clock report and the own checks on the final layouts; then the counter
-# freeze ECO on release 1.2's top, with the same checks and its own sign-off, and the
-# hand-off views of the ECO's top, each read back. The slice's sign-off runs beside the
-# top's layout, which needs only the slice's GDS and views, and the top's sign-off beside
-# the ECO's layout and checks. The ECO's sign-off follows, then a run of mutants drawn from
-# the register block alone. The tables of the notes are written from the ECO's reports, and
-# the hand-off views gathered with them. Every step runs, and the target fails at the end if
-# any of them failed.
+# Both levels from RTL to GDS, the sign-off command at each level, flat timing, the clock
+# report, the own checks on the final layouts, and the hand-off views, each read back. The
+# slice's sign-off runs beside the top's layout, which needs only the slice's GDS and views,
+# and the top's sign-off follows, since it reads the slice's result. The tables of the notes
+# are then written from the run's reports, and the hand-off views gathered with them. Every
+# step runs, and the target fails at the end if any of them failed.
 # A full run renews the figures in runs/signoff.csv, which are then committed with it.
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 SIGNOFF_RECORD ?= --record
@@ -90,16 +82,10 @@ SIGNOFF_TOP_STEPS := \
 	"$(MAKE) -k CHECK_STAGE=6_final hold-share vt-share utilization spare-distance clock-cells" \
 	"$(MAKE) -k CHECK_STAGE=6_final scan-shift scan-enable" \
 	"$(MAKE) -k xcheck check-bad-inputs"
-SIGNOFF_ECO_STEPS := \
-	"$(MAKE) eco-sources eco-synth eco-layout eco-gds" \
-	"$(MAKE) -k eco-cones eco-flat-timing eco-clock-report eco-checks"
-SIGNOFF_ECO_SIGNOFF_STEPS := \
-	"signoff run signoff/rob_top_eco.toml $(SIGNOFF_RECORD)" \
-	"signoff run signoff/rob_top_eco_regs.toml --only mutants"
 SIGNOFF_HANDOFF_STEPS := \
-	"$(MAKE) eco-views" \
-	"$(MAKE) eco-tables" \
-	"$(MAKE) eco-handoff" \
+	"$(MAKE) views-top" \
+	"$(MAKE) integration-tables" \
+	"$(MAKE) handoff" \
 	"$(MAKE) handoff-readback"
 
 # $(1) steps, each quoted
@@ -113,11 +99,7 @@ signoff:
 	$(call run_steps,$(SIGNOFF_TOP_STEPS)); \
 	wait; \
 	cat $(BUILD)/signoff_slice.log
-	{ $(call run_steps,"signoff run signoff/rob_top.toml $(SIGNOFF_RECORD)"); } > $(BUILD)/signoff_top.log 2>&1 & \
-	$(call run_steps,$(SIGNOFF_ECO_STEPS)); \
-	wait; \
-	cat $(BUILD)/signoff_top.log
-	$(call run_steps,$(SIGNOFF_ECO_SIGNOFF_STEPS))
+	$(call run_steps,"signoff run signoff/rob_top.toml $(SIGNOFF_RECORD)")
 	$(call run_steps,$(SIGNOFF_HANDOFF_STEPS))
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "SIGN-OFF STEPS FAILED:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
