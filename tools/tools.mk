@@ -57,27 +57,3 @@ export SCAN_SIM := poppy sim --top scan_shift_tb --timescale 1ns/1ps -nospecify 
 export XCHECK_SIM := poppy sim --top xcheck_tb --timescale 1ns/1ps --threads 2 --build-threads 2
 export CHECK_SIM_DEFINE := +define+
 
-# SCRIPTS OUTSIDE THE LEVEL'S STAGES
-# An ECO or a check writes under a folder of its own, so its layout script and its
-# synthesis take the output folder and the log from the caller.
-# $(1) script, $(2) log, $(3) macro Liberty, $(4) macro LEF, $(5) corner (ss)
-define layout_script
-	PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
-	CELL_LIBS="$(CORNER_LIBS_$(or $(5),ss))" VIEW_CORNER=$(or $(5),ss) \
-	MACRO_LIBS="$(3)" MACRO_LEFS="$(4)" PNR_DONT_USE="$(PNR_DONT_USE)" PNR_DONT_USE_SLVT="$(PNR_DONT_USE_SLVT)" \
-	THREADS=$(THREADS) FLOW_HOOKS=tools/hooks \
-	$(PNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
-endef
-
-# $(1) level, $(2) RTL files, $(3) black boxes, $(4) macro Liberty, $(5) macro LEF, $(6) output folder
-define synthesize_into
-	mkdir -p $(6)
-	SYNTH_TOP=$(1) SYNTH_OUT=$(6) SYNTH_FILES="$(2)" SYNTH_BLACKBOXES="$(3)" \
-	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(4)" TECH_LEF=$(TECH_LEF) \
-	SYNTH_LEFS="$(SYNTH_LEFS) $(5)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RESETS="$(RESETS_$(1))" \
-	SYNTH_SDC=constraints/$(1).func.sdc THREADS=$(THREADS) \
-	$(SYNTHESIS) --run-record $(6)/synth_record.json tools/synth.tcl > $(6)/synth.log 2>&1 \
-		|| { tail -30 $(6)/synth.log; exit 1; }
-	! grep "SDC-002" $(6)/synth.log || { echo "synthesis skipped a constraint line"; exit 1; }
-	cat $(6)/synth_cells.txt
-endef
