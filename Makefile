@@ -79,7 +79,7 @@ SIGNOFF_SLICE_STEPS := \
 SIGNOFF_TOP_STEPS := \
 	"$(MAKE) gds-top" \
 	"$(MAKE) -k flat-timing clock-report" \
-	"$(MAKE) -k CHECK_STAGE=6_final hold-share vt-share utilization spare-distance clock-cells" \
+	"$(MAKE) -k CHECK_STAGE=6_final hold-share vt-share utilization spare-distance clock-cells inserted-cells" \
 	"$(MAKE) -k CHECK_STAGE=6_final scan-shift scan-enable" \
 	"$(MAKE) -k xcheck check-bad-inputs"
 SIGNOFF_HANDOFF_STEPS := \

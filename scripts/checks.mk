@@ -10,7 +10,7 @@ slice_check = $(checks_env) MACRO_LEFS="$(SLICE_MACRO_LEFS)" CHECK_DEF=$(2) open
 top_check = $(checks_env) MACRO_LEFS="$(TOP_MACRO_LEFS)" CHECK_DEF=$(2) openroad -no_init -exit $(1)
 check_log = build/checks/logs
 
-.PHONY: hold-share vt-share utilization spare-distance clock-cells scan-shift scan-enable xcheck check-bad-inputs
+.PHONY: hold-share vt-share utilization spare-distance clock-cells inserted-cells scan-shift scan-enable xcheck check-bad-inputs
 
 # Each check prints its result line last; the full log stays in build/checks/logs.
 define run_check
@@ -36,6 +36,12 @@ spare-distance:
 clock-cells:
 	$(call run_check,python3 scripts/clock_cells.py build/rob_slice/$(CHECK_STAGE).v core_clk rob_slice,clock_cells_rob_slice)
 	$(call run_check,python3 scripts/clock_cells.py build/rob_top/$(CHECK_STAGE).v core_clk rob_top,clock_cells_rob_top)
+
+# The cells that the top's layout adds to its synthesized netlist, by the step that inserted
+# them, and its hold cells by the repair record, spare cells aside.
+inserted-cells:
+	$(call run_check,CHECK_DB=build/rob_top/$(CHECK_STAGE).odb OUT=$(check_log)/inserted_cells_rob_top.txt \
+		ADDED_LIMIT=10800 HOLD_LIMIT=3000 $(PNR) -no_init -exit scripts/inserted_cells.tcl,inserted_cells_rob_top)
 
 # The slice is held to its floorplan, the top's channels to its placed slices.
 utilization:
@@ -64,7 +70,7 @@ xcheck:
 bad_input_cases := tests/cases/hold_share_buffers.sh tests/cases/vt_share_slvt.sh \
 	tests/cases/utilization_grown.sh tests/cases/utilization_channel.sh tests/cases/spare_distance_group.sh \
 	tests/cases/scan_shift_open_enable.sh tests/cases/scan_shift_cut_link.sh tests/cases/scan_enable_functional_net.sh \
-	tests/cases/xcheck_no_reset.sh tests/cases/clock_cells_chain.sh
+	tests/cases/xcheck_no_reset.sh tests/cases/clock_cells_chain.sh tests/cases/inserted_cells_untagged.sh
 check-bad-inputs:
 	@failed=0; for case in $(bad_input_cases); do \
 		$(checks_env) MACRO_LEFS="$(SLICE_MACRO_LEFS)" SLICE_MACRO_LEFS="$(SLICE_MACRO_LEFS)" TOP_MACRO_LEFS="$(TOP_MACRO_LEFS)" \

@@ -44,6 +44,7 @@ foreach slice [insts_of_master rob_slice] {
 }
 set_dont_touch $hold_cells
 hold_repair_end $before boundary
+record_cells $before "boundary hold cells"
 puts "clock: [llength $hold_cells] hold buffers on the slice boundary"
 detailed_placement
 

@@ -1,5 +1,9 @@
 source flow/rob_top/setup.tcl
 read_netlist $build/1_synth.v
+set synthesized [cell_names]
+record_entry "synthesis|netlist|[llength [lmap inst [[block] getInsts] {expr {[[$inst getMaster] isBlock] ? [continue] : $inst}}]]|0"
+# Tool settings that the database keeps for the later stages.
+run_hook rob_top/settings
 read_constraints func
 
 # OUTLINE
