@@ -20,7 +20,7 @@ $(TOP)/4_1_htree.odb: $(call sums,$(TOP)/3_place.odb flow/rob_top/htree.tcl)
 	$(call place_and_route,rob_top,htree,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
 
 cts-top: $(TOP)/4_cts.odb
-$(TOP)/4_cts.odb: $(call sums,$(TOP)/4_1_htree.odb flow/rob_top/clock.tcl flow/rob_top/top_tree.tcl flow/common/clock_tools.tcl flow/common/two_corners.tcl \
+$(TOP)/4_cts.odb: $(call sums,$(TOP)/4_1_htree.odb flow/rob_top/clock.tcl flow/rob_top/top_tree.tcl flow/rob_top/scan_order.tcl flow/common/clock_tools.tcl flow/common/two_corners.tcl \
 		flow/common/timing_report.tcl)
 	$(call place_and_route,rob_top,clock,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
 

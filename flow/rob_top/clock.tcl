@@ -51,6 +51,7 @@ detailed_placement
 # CORE CLOCK BELOW THE TAP
 source flow/rob_top/top_tree.tcl
 detailed_placement
+source flow/rob_top/scan_order.tcl
 
 # CFG_CLK TREE
 # cfg_clk gets an ordinary tree from its port. Gated branches get trees only when they are
