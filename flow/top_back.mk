@@ -13,7 +13,23 @@ SLICE_FINAL_NETLIST ?= build/rob_slice/6_final.v
 SLICE_FINAL_SPEF ?= build/rob_slice/6_final.spef
 SLICE_FINAL_GDS ?= build/rob_slice/6_final.gds
 
-.PHONY: htree-top cts-top route-top eco-top gds-top top-route-picture flat-timing clock-report views-top handoff
+.PHONY: htree-top cts-top route-top eco-top gds-top top-route-picture flat-timing clock-report views-top handoff budget-views \
+	tap-estimate
+
+# The top's own hooks, which the slice's stages do not read.
+TOP_HOOKS = $(wildcard tools/hooks/rob_top/*.tcl)
+
+# SLICE BUDGET VIEWS
+# The slices' views with their ports at their budgets, for the top's repairs.
+BUDGET_VIEW := $(TOP)/budget/rob_slice_budget_max_ff.lib
+budget-views: $(BUDGET_VIEW)
+$(BUDGET_VIEW): $(call sums,$(foreach corner,ss ff,$(SLICE_VIEWS)/rob_slice_$(corner).lib) \
+		constraints/rob_slice.func.sdc flow/rob_top/budget_views.tcl flow/common/slice_budgets.tcl)
+	mkdir -p $(TOP)/budget
+	for corner in ss ff; do \
+		tclsh flow/rob_top/budget_views.tcl $(SLICE_VIEWS)/rob_slice_$$corner.lib \
+			$(TOP)/budget/rob_slice_budget_min_$$corner.lib $(TOP)/budget/rob_slice_budget_max_$$corner.lib || exit 1; \
+	done
 
 htree-top: $(TOP)/4_1_htree.odb
 $(TOP)/4_1_htree.odb: $(call sums,$(TOP)/3_place.odb flow/rob_top/htree.tcl)
@@ -26,16 +42,13 @@ $(TOP)/4_cts.odb: $(call sums,$(TOP)/4_1_htree.odb flow/rob_top/clock.tcl flow/r
 
 route-top: $(TOP)/5_route.odb
 $(TOP)/5_route.odb: $(call sums,$(TOP)/4_cts.odb flow/rob_top/route.tcl flow/common/two_corners.tcl \
-		flow/common/clock_tools.tcl flow/common/fill.tcl flow/common/slice_budgets.tcl flow/common/budget_holds.tcl \
-		constraints/rob_slice.func.sdc $(SLICE_VIEWS)/rob_slice_clock_ss.txt)
+		flow/common/clock_tools.tcl flow/common/fill.tcl $(BUDGET_VIEW) flow/rob_top/budget_libraries.tcl $(TOP_HOOKS))
 	$(call place_and_route,rob_top,route,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
 
 # The ECO repairs what extraction shows on the routed top and routes the changes.
 eco-top: $(TOP)/5_eco.odb
 $(TOP)/5_eco.odb: $(call sums,$(TOP)/5_route.odb flow/rob_top/eco.tcl flow/common/eco_tools.tcl \
-		flow/common/slice_budgets.tcl flow/common/budget_holds.tcl constraints/rob_slice.func.sdc \
-		$(SLICE_VIEWS)/rob_slice_clock_ss.txt \
-		flow/common/clock_tools.tcl flow/common/fill.tcl)
+		$(BUDGET_VIEW) flow/rob_top/budget_libraries.tcl flow/common/clock_tools.tcl flow/common/fill.tcl)
 	$(call place_and_route,rob_top,eco,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
 
 # The table macros have no layout in the kit and stay empty cells, like the slice's SRAMs.
@@ -88,6 +101,20 @@ clock-report: $(TOP)/6_final.gds
 		$(PNR) -threads $(TOP_BACK_THREADS) -exit scripts/clock_report.tcl > $(FLAT)/clock_$$corner.log 2>&1 || status=1; \
 		grep -h "^clock" $(FLAT)/clock_$$corner.log; \
 	done; exit $$status
+
+# TAP ESTIMATE
+# The route stage's arrivals at the five H-tree taps against the extracted layout's, within
+# 3 ps. The check must first fail on the route stage's figures with one tap moved by 7 ps.
+TAP_REPORT ?= $(TOP)/reports/5_1_taps.txt
+tap_env = PLATFORM_DIR=$(PLATFORM_DIR) CELL_LIBS="$(CORNER_LIBS_ss)" MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+	FAST_LIBS="$(TOP_FAST_LIBS)" PNR_DONT_USE="$(PNR_DONT_USE)" THREADS=$(TOP_BACK_THREADS) FLOW_HOOKS=tools/hooks \
+	TOP_DB=$(TOP)/6_final.odb TOP_SPEF=$(TOP)/6_final.spef TAP_LIMIT=3 PNR="$(PNR) -threads $(TOP_BACK_THREADS)"
+tap-estimate: $(TOP)/6_final.gds
+	mkdir -p build/checks/logs
+	$(tap_env) TAP_REPORT=$(TAP_REPORT) bash tests/cases/tap_estimate_moved.sh
+	$(tap_env) TAP_REPORT=$(TAP_REPORT) $(PNR) -threads $(TOP_BACK_THREADS) -exit scripts/tap_estimate.tcl \
+		> build/checks/logs/tap_estimate_rob_top.log 2>&1; status=$$?; \
+		sed -n '/^tap /,/^TAPS/p' build/checks/logs/tap_estimate_rob_top.log; exit $$status
 
 # Every stage of this file runs on four threads.
 TOP_BACK_STAGES := $(TOP)/4_1_htree.odb $(TOP)/4_cts.odb $(TOP)/5_route.odb $(TOP)/5_eco.odb $(TOP)/6_final.gds

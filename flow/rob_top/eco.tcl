@@ -4,6 +4,7 @@ source flow/common/clock_tools.tcl
 source flow/common/eco_tools.tcl
 source flow/common/fill.tcl
 read_stage 5_route
+source flow/rob_top/budget_libraries.tcl
 set clock_tree_built 1
 read_constraints func
 set_routing_layers -signal M2-$top_routing_layer -clock M5-$top_routing_layer
@@ -28,39 +29,7 @@ extract_both_corners 5_eco_before
 # that this session had not seen. They are read again on the extracted route.
 read_constraints func
 
-# SLICE INPUT BUDGETS
-# As in the route stage, now on the extracted wires.
-set budget_mode func
-source flow/common/slice_budgets.tcl
-source flow/common/budget_holds.tcl
-puts "eco: [hold_slice_budgets 15] slice inputs held to their budgets"
-
-# SOUTH SLICES' REL_DATA
-# rel_data of the south slices reaches the merge slots' port registers over a short path,
-# and those registers hang on the far subtrees, which the tree reaches last at FF. In top
-# run 37 u_slice2's rel_data came 1.6 ps under its minimum budget in flat timing. The
-# boundary hold cells of these bits take HB4xp67, about 7 ps more than HB3xp67 at FF.
 set snapshot [placement_snapshot]
-set slow_hold_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
-set die_middle_y [expr {[[[block] getDieArea] yMax] / 2}]
-set swapped 0
-foreach slice [insts_of_master rob_slice] {
-    if {[[$slice getBBox] yMax] > $die_middle_y} continue
-    foreach term [$slice getITerms] {
-        if {![$term isOutputSignal] || ![string match rel_data* [[$term getMTerm] getName]]} continue
-        foreach load [[$term getNet] getITerms] {
-            set cell [$load getInst]
-            if {[[$cell getMaster] getName] eq "HB3xp67_ASAP7_75t_L"} {
-                $cell setDoNotTouch 0
-                $cell swapMaster $slow_hold_cell
-                $cell setDoNotTouch 1
-                incr swapped
-            }
-        }
-    }
-}
-puts "eco: $swapped boundary hold cells of the south slices' rel_data made HB4xp67"
-
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts [format "eco: before, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup_before [total_negative_slack -max] $hold_before]
@@ -81,13 +50,23 @@ set hold_margin_ps 4
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 set setup_now $setup_before
 set hold_now $hold_before
-for {set round 1} {$round <= 2 && (($round == 1 && $swapped) || $setup_now < $setup_margin_ps || $hold_now < ($round == 1 ? $hold_margin_ps : 0))} {incr round} {
+# Slew and load limits are repaired here as well on the extracted wires: the route stage's
+# estimate left 11 pins over the 320 ps slew limit at SS in top run 70.
+proc limits_broken {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+set limits_now [limits_broken]
+puts "eco: $limits_now slew and capacitance violations"
+for {set round 1} {$round <= 2 && ($limits_now || $setup_now < $setup_margin_ps || $hold_now < ($round == 1 ? $hold_margin_ps : 0))} {incr round} {
     if {$round > 1} {
         puts [format "eco: round %d from setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $round $setup_now [total_negative_slack -max] $hold_now]
         set snapshot [placement_snapshot]
     }
     remove_fillers
     global_route -start_incremental
+    if {$limits_now} {
+        repair_design
+    }
     if {$setup_now < $setup_margin_ps} {
         repair_timing -setup -setup_margin $setup_margin_ps -skip_size_down
     }
@@ -127,6 +106,7 @@ for {set round 1} {$round <= 2 && (($round == 1 && $swapped) || $setup_now < $se
     extract_both_corners 5_eco_after
     set setup_now [worst_slack -max]
     set hold_now [worst_slack -min]
+    set limits_now [limits_broken]
 }
-puts [format "eco: after, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, hold buffers %.2f%% of cell area" \
-    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [hold_buffer_share]]
+puts [format "eco: after, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d slew and capacitance violations, hold buffers %.2f%% of cell area" \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] $limits_now [hold_buffer_share]]

@@ -30,8 +30,10 @@ set spine_x [expr {($spine_west + $spine_east) / 2}]
 # The fifth tap's branch leaves the trunk on its north half, whose end then carries one
 # more leg buffer and wire. The root stands north of the channel's centre by the length
 # that balances the two halves: at global route the north legs were 5 ps late without it,
-# and the trunk's wire adds about 0.24 ps per um on each half.
-set root_shift [dbu 10.0]
+# and the trunk's wire adds about 0.24 ps per um on each half. With the trunk kept clear
+# of its neighbours, the extracted north taps came 3.0 ps late at 10 um (top run 71) and
+# 3.5 ps early at 16 um (top run 72).
+set root_shift [dbu 13.0]
 set root_y [expr {($channel_low + $channel_high) / 2 + $root_shift}]
 
 proc pin_centre {iterm} {
@@ -150,7 +152,11 @@ foreach slice $slices {
 set trunk_length [expr {[tcl::mathop::+ {*}$north_trunks] / [llength $north_trunks]}]
 set top_leg_x [expr {$root_x + [dbu 3.0]}]
 set top_leg_y [expr {$root_pin_y + $trunk_length - abs($top_leg_x - $root_x)}]
-set top_leg [add_buffer htree_leg_top $leg_cell $top_leg_x $top_leg_y]
+# Its wire keeps one free track on each side in the route stage, which takes away the load
+# of the signal neighbours that its slice twins do not have; with a BUFx12f it then came
+# 8 ps early (top run 66). A BUFx10 puts it within 1 ps of the slice taps.
+set top_leg_cell BUFx10_ASAP7_75t_L
+set top_leg [add_buffer htree_leg_top $top_leg_cell $top_leg_x $top_leg_y]
 [$top_leg findITerm A] connect $trunk
 set top_tap_net [odb::dbNet_create [block] htree_tap_top]
 $top_tap_net setSigType CLOCK

@@ -2,6 +2,7 @@ source flow/common/two_corners.tcl
 source flow/rob_top/setup.tcl
 source flow/common/clock_tools.tcl
 read_stage 4_cts
+source flow/rob_top/budget_libraries.tcl
 set hold_at_start [llength [hold_buffers]]
 set clock_tree_built 1
 read_constraints func
@@ -37,6 +38,19 @@ foreach net [[block] getNets] {
     set_net_routing -layers $layers -max_length [expr {1.05 * [microns $length] + 2.0}] [get_nets $name]
 }
 
+# The feed, the trunk and the fifth leg run in the spine beside the top's signal wires.
+# Routed at default spacing, the trunk's north half ran along neighbours on three quarters
+# of its M7 length in release 1.3 and came 3 ps after the south half, which ran over the
+# quiet table column. The fifth leg took 13 fF of its 22 fF from neighbours, which moved
+# its tap and the north taps with every route, and the feed's coupling moved all five
+# taps together between the route stage's quick route and the final one (top runs 67 to
+# 69). One free track on each side makes their load the same in every route; the fifth
+# leg's own buffer makes up for the load that it loses.
+create_ndr -name htree_spacing -spacing {M6:M7 0.064}
+foreach name {htree_feed htree_trunk htree_tap_top} {
+    assign_ndr -ndr htree_spacing -net $name
+}
+
 # TOP TREE LAYERS
 # The nets of the top tree's tap buffer, roots and branches run up to 60 um along the
 # spine, on M6 and M7. A rule of twice the width and spacing on them reached no wire, since
@@ -59,7 +73,67 @@ set_global_routing_layer_adjustment M4-M5 0.08
 set_global_routing_layer_adjustment M6 0
 set_global_routing_layer_adjustment M7 0.04
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_1_grt_congestion.rpt -verbose
-estimate_parasitics -global_routing
+
+# CLOCK WIRES
+# On global routes the H-tree legs over the slices are estimated 35% light and the fifth
+# leg 24% heavy, which put the top's tap 12 ps late against the extraction in release 1.3
+# and sent hold repair after paths that the extracted layout does not have. The whole
+# design is therefore routed in detail here in a few quick passes and extracted. The
+# H-tree keeps its wires, whose cells do not move again, and every clock net keeps its
+# extracted parasitics through the stage; all other wires are taken out and routed at
+# the end. Parasitics of a quick route taken back whole came 4 to 7 ps early against the
+# final route (top run 71), whose H-tree had found other ways among the repaired nets.
+set clock_spef $build/5_1_clock.spef
+set clock_nets {}
+set reached {}
+set nets [list [[[block] findBTerm core_clk] getNet] [[[block] findBTerm cfg_clk] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $reached [$net getName]]} continue
+    dict set reached [$net getName] 1
+    lappend clock_nets [$net getName]
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {![$pin isInputSignal] || [[$inst getMaster] isBlock] || [[$pin getMTerm] getName] ni {A CLK}
+                || ![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+}
+proc estimate_on_routes {} {
+    estimate_parasitics -global_routing
+    read_spef $::clock_spef
+}
+file delete $clock_spef
+run_hook rob_top/clock_parasitics
+if {![file exists $clock_spef]} {
+    error "route: no clock parasitics in $clock_spef"
+}
+set kept 0
+set taken 0
+foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[string match htree_* [$net getName]] || [$net getName] eq "core_clk"} {
+        foreach pin [$net getITerms] {
+            if {[[$pin getInst] getPlacementStatus] eq "PLACED"} {
+                [$pin getInst] setPlacementStatus FIRM
+            }
+        }
+        incr kept
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr taken
+    }
+}
+puts "route: $kept H-tree nets keep their wires, $taken other nets' wires taken out"
+estimate_on_routes
 # The port delays count from a register picked at the mean clock arrival when the
 # constraints are read, so they are read again on the global routes.
 read_constraints func
@@ -76,21 +150,17 @@ foreach pin [[[block] findNet htree_tap_top] getITerms] {
         lappend top_roots [[$pin getInst] getName]/[[$pin getMTerm] getName]
     }
 }
-foreach pin [concat [lmap slice [insts_of_master rob_slice] {set pin [$slice getName]/core_clk}] $top_roots] {
-    puts [format "route: tap %-20s %6.1f ps at SS, %6.1f ps at FF" $pin \
-        [get_property [get_pins $pin] arrival_max_rise] [get_property [get_pins $pin] arrival_min_rise]]
+proc report_taps {file} {
+    set taps [open $file w]
+    foreach pin [concat [lmap slice [insts_of_master rob_slice] {set pin [$slice getName]/core_clk}] $::top_roots] {
+        set late [get_property [get_pins $pin] arrival_max_rise]
+        set early [get_property [get_pins $pin] arrival_min_rise]
+        puts [format "route: tap %-20s %6.1f ps at SS, %6.1f ps at FF" $pin $late $early]
+        puts $taps [format "%s %.2f %.2f" $pin $late $early]
+    }
+    close $taps
 }
-
-# SLICE INPUT BUDGETS
-# The inputs' budgets are held here already, so that the repair on global routes meets
-# them before the detailed route. Left to the ECO, as in top runs 29 and 30, 56 or 57 slice
-# inputs came over their budgets once the top's registers no longer led the slices', and
-# mending them there changed 650 to 800 cells whose nets, routed again, cost setup inside
-# the top.
-set budget_mode func
-source flow/common/slice_budgets.tcl
-source flow/common/budget_holds.tcl
-puts "route: [hold_slice_budgets 15] slice inputs held to their budgets"
+report_taps $build/reports/5_1_taps_global.txt
 
 # HOLD CELLS
 # Hold repair may use the kit's delay cells, HB1xp67 to HB4xp67, which the platform's list
@@ -108,8 +178,11 @@ proc repair_hold {margin_ps} {
 # Hold is repaired here first, once the legs into the slices run on their tracks. Setup is
 # repaired to a margin of 15 ps, which the ECO and flat timing then draw on.
 set setup_margin_ps 15
+set hold_margin_ps 8
 global_route -start_incremental
-repair_design
+# A tenth of each slew limit is kept in hand for the detailed route, whose wires came out
+# slower than the estimate on 11 pins of top run 70.
+repair_design -slew_margin 10
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin_ps
 if {[worst_slack -max] < $setup_margin_ps} {
     allow_slvt
@@ -121,7 +194,7 @@ if {[worst_slack -max] < $setup_margin_ps} {
 # that this session has added. What it added and the hold it leaves are printed for the
 # run record.
 set instances_before [llength [[block] getInsts]]
-repair_hold 8
+repair_hold $hold_margin_ps
 set hold_added [expr {[llength [hold_buffers]] - $hold_at_start}]
 set hold_cap [expr {$instances_before / 10}]
 puts [format "rob_top route: hold repair added %d buffers in this stage against its cap of %d%s, hold WNS %.1f ps at SS and %.1f ps at FF" \
@@ -129,7 +202,7 @@ puts [format "rob_top route: hold repair added %d buffers in this stage against 
     [worst_slack -min -scene ss] [worst_slack -min -scene ff]]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
-estimate_parasitics -global_routing
+estimate_on_routes
 
 # FURTHER ROUNDS
 # The incremental route after the repair can lead a changed net round the crowded places
@@ -138,9 +211,10 @@ estimate_parasitics -global_routing
 # NAND2x1 that drove 22.5 fF at a 292 ps slew. Up to two more rounds repair on the new
 # routes, making no cell smaller, and route the changes again. SLVT comes in only where
 # the LVT cells leave setup short: allowed at once, the second round of top run 33 swapped
-# 3,024 cells to SLVT, and hold repair then added 481 buffers.
-for {set round 2} {$round <= 3 && [worst_slack -max] < $setup_margin_ps} {incr round} {
-    puts [format "route: round %d from setup WNS %.1f ps, TNS %.1f ps" $round [worst_slack -max] [total_negative_slack -max]]
+# 3,024 cells to SLVT, and hold repair then added 481 buffers. A round also runs where
+# hold falls short on the new routes.
+for {set round 2} {$round <= 3 && ([worst_slack -max] < $setup_margin_ps || [worst_slack -min] < $hold_margin_ps)} {incr round} {
+    puts [format "route: round %d from setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $round [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin_ps -skip_size_down
     if {[worst_slack -max] < 0} {
@@ -148,11 +222,12 @@ for {set round 2} {$round <= 3 && [worst_slack -max] < $setup_margin_ps} {incr r
         repair_timing -setup -setup_margin 0 -skip_size_down
         set_dont_use $::env(PNR_DONT_USE)
     }
-    repair_hold 8
+    repair_hold $hold_margin_ps
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_round$round.rpt
-    estimate_parasitics -global_routing
+    estimate_on_routes
 }
+report_taps $build/reports/5_1_taps.txt
 set stage_name 5_1_grt
 source flow/common/timing_report.tcl
 puts [format "route: after repair, setup WNS %.1f ps, hold WNS %.1f ps at SS, %.1f ps at FF, hold buffers %.2f%% of cell area" \
