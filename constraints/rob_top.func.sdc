@@ -25,6 +25,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {core_clk cfg_clk}]
 # An output drives about 50 um of wire to the neighbour's port register.
 set_load 10 [all_outputs]
+# The west and east output pins lie up to 150 um out over the slices, on M6 tracks where no
+# repeater can stand. The neighbour's port register limits the slew at the pin, as any of
+# the kit's cell inputs does.
+set_max_transition 320 [all_outputs]
 
 # CONTROL PORT CROSSING
 # The control port crosses by a synchronized four-phase handshake, and its address, data and
