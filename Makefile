@@ -84,6 +84,7 @@ SIGNOFF_TOP_STEPS := \
 	"$(MAKE) -k xcheck check-bad-inputs"
 SIGNOFF_HANDOFF_STEPS := \
 	"$(MAKE) views-top" \
+	"$(MAKE) abstract-compare" \
 	"$(MAKE) integration-tables" \
 	"$(MAKE) handoff" \
 	"$(MAKE) handoff-readback"

@@ -14,7 +14,7 @@ SLICE_FINAL_SPEF ?= build/rob_slice/6_final.spef
 SLICE_FINAL_GDS ?= build/rob_slice/6_final.gds
 
 .PHONY: htree-top cts-top route-top eco-top gds-top top-route-picture flat-timing clock-report views-top handoff budget-views \
-	tap-estimate
+	tap-estimate abstract-compare
 
 # The top's own hooks, which the slice's stages do not read.
 TOP_HOOKS = $(wildcard tools/hooks/rob_top/*.tcl)
@@ -131,6 +131,13 @@ views-top: $(TOP_VIEWS)/rob_top_ff.lib
 $(TOP_VIEWS)/rob_top_ff.lib: $(call sums,$(TOP)/6_final.gds $(TOP)/6_final.spef $(SLICE_VIEWS)/rob_slice_ff.lib constraints/rob_top.func.sdc \
 		flow/rob_top/views.tcl)
 	$(foreach corner,ss tt ff,$(call top_view,$(corner))$(newline))
+
+# The top's abstract must equal release 1.3's, which chip integration has taken: outline,
+# pin names, directions, layers and shapes, against the digest committed from its LEF.
+ABSTRACT_REFERENCE := runs/rob_top_abstract_1_3.txt
+abstract-compare: $(TOP_VIEWS)/rob_top_ff.lib
+	ABSTRACT_REFERENCE=$(ABSTRACT_REFERENCE) ABSTRACT_LEF=$(TOP_VIEWS)/rob_top.lef bash tests/cases/abstract_moved_pin.sh
+	python3 scripts/abstract_digest.py $(TOP_VIEWS)/rob_top.lef --against $(ABSTRACT_REFERENCE)
 
 # $(1) corner
 define top_view
