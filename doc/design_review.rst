@@ -6,8 +6,8 @@ but the requirements and the plan, and who tried to break it with worked
 examples. Every fix listed here is in the plan. DR-1 to DR-18 are the findings
 on the first plan, and R2-1 to R2-6 those of a second review of the revised
 plan. R3-1 to R3-10 review the plan's section Clock tree as rewritten for
-release 1.1, and R4-1 and R4-2, in the last section, the counter freeze change
-of release 1.3.
+release 1.1, R4-1 and R4-2 the counter freeze change of release 1.3, and
+R5-1 to R5-7, in the last section, the recovery plan of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -375,3 +375,99 @@ the mapping, which gives the patched RTL's next state in every state.
        always leaves 0.
      - bench ``csr`` (the freeze test, after each reset)
 
+
+Recovery plan of release 1.4
+----------------------------
+
+Before the release runs, one reviewer who had no part in the changes got the
+plan's sections Clock wires before the detailed route, Slice port budgets and
+Hold and repair cells of the top, and the requirements. The reviewer worked the
+cases on a layout built with the planned method (top run 67), read-only, with
+timing scripts of the reviewer's own. Seven faults were found. Found sound: the
+leg loads that the sections quote, the tap estimate on that layout (within
+3 ps), the budget views' formula and that the functional minimums also cover
+shift mode, the budget arithmetic of the slice, the added-cell count, and the
+scan chains (no chain crosses clocks, no synchronizer's first stage ends a
+chain).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R5-1
+     - The budget views took the slice's register latency as one figure per
+       corner (98.4 ps at FF, 157.9 ps at SS) from the view session, where the
+       clock pin sees a sharp edge. In the top the leg brings a 56 to 71 ps
+       slew and the registers come 12 to 23 ps later. On eight input rows the
+       min view showed 9 to 10 ps (FF) and 18 to 19 ps (SS) more slack than
+       flat timing, so a repair stopping at zero on the view would leave
+       ``u_slice2`` ``reg_valid`` about 2 ps under its 20 ps minimum at SS.
+     - medium
+     - The latency is now the mean of the view's minimum and maximum clock tree
+       path tables at the slew of each table entry's clock axis, so it follows
+       the slew that the slice pin actually gets.
+     - flat timing, every boundary row at SS and FF in both modes
+   * - R5-2
+     - The plan claimed 4 ps (SS) and 3 ps (FF) to spare because the views
+       count from the late clock. Clock reconvergence pessimism removal takes
+       that back (0 to -0.5 ps). With the same latency error the outputs'
+       views were 18 ps (FF) and 29 ps (SS) pessimistic, so hold repair would
+       add cells on ``rel_data`` that flat timing does not need.
+     - medium
+     - The claim is removed, and R5-1's latency also applies to the output
+       arcs. Flat timing judges every row.
+     - flat timing; hold cells in the inserted-cell check
+   * - R5-3
+     - Maximum budgets were held only for inputs within 15 ps of their budget
+       when the session began. A hold cell added later in the same session
+       can take 103 ps at SS (``HB3xp67`` on ``sreq_data[73]``), and outputs
+       had no maximum at all (``u_slice0`` ``rel_data`` used 418 of 600 ps
+       with 374 ps of setup slack on the slice's own view).
+     - medium
+     - The repairs read a max budget view for setup as well, which holds every
+       input and output of every slice to its outside share for the whole
+       session. The maximum delays on inputs near their budget are gone.
+     - flat timing, outside max of every row at SS
+   * - R5-4
+     - Twelve output pins on the west and east edges, driven across up to
+       146 um of M6 over a slice, reached 320 to 426 ps of slew at SS
+       (``iss_data[89]``: BUFx3, 292 um, 4.1 kohm, 58.5 fF). No check looked at
+       the pin.
+     - medium
+     - The top's constraints limit the slew at every output pin to 320 ps in
+       both modes, design repair sizes the port buffers for it, and sign-off's
+       electrical check reads the limit.
+     - sign-off electrical check of the top
+   * - R5-5
+     - The fifth leg was matched to the slice legs by coupling: 13.4 fF of its
+       21.8 fF came from 24 signal nets, so a 0 to 2 times Miller swing moves
+       the top's tap by about 5 ps at SS, which sign-off does not see, and
+       each route redraws the neighbours.
+     - medium
+     - The fifth leg, like the feed and the trunk, keeps one free track on each
+       side, and its leg buffer is a BUFx10 in place of the slice legs'
+       BUFx12f, which brings its tap back to the slice taps. Drawing the leg
+       out to 140 um instead (top run 70) matched the taps but not the route
+       stage's estimate, whose quick route did not add the detour.
+     - clock report tap spread; tap estimate check
+   * - R5-6
+     - The section said the chains keep their lengths, but did not say what
+       happens when a synchronizer pair falls on the cut between two chains.
+     - low
+     - The chains are cut only between units, so a pair stays together and no
+       chain ends on a first stage. The lengths change by a few flip-flops,
+       which the text now says.
+     - scan shift through every chain
+   * - R5-7
+     - 26 fF against 21 fF is 24% heavy, not about 20%. The long nets extract
+       to 15 to 18 ohm/um, so the placement estimate is 80 to 120% high, not
+       30 to 50%. The tap check did not say which arrival it compares.
+     - low
+     - Corrected; the check compares the late arrival at SS and the early one
+       at FF.
+     - none needed

@@ -197,6 +197,8 @@ top on ``core_clk`` and one in the top on ``cfg_clk``. Top scan bits ``4k`` to
 its ``cfg_clk`` chain. No chain crosses between the two clocks, and none has
 the first flip-flop of a synchronizer as its last cell. The chains are
 connected after placement, so the RTL drives a level's own scan outputs with 0.
+From release 1.4 the top's three core chains are connected again once its clock
+tree is built (see Hold and repair cells of the top).
 
 Clock gating uses the ASAP7 integrated clock gate inside ``rob_clock_gate``,
 whose test enable is tied to ``scan_en``. We gate registers that are written
@@ -928,9 +930,10 @@ each bit that crosses between a slice and the top we add 20 to 30 ps, one
 ``HB3xp67`` or ``HB4xp67`` cell per bit. In the LVT library at FF these give
 about 22 to 34 ps under a light load, and flat hold timing picks the cell. We
 put these cells in the spine, so the slice is the same wherever it is placed.
-The merge slots' port registers capture the south slices' ``rel_data`` over a
-short path and come late at FF, so those bits take ``HB4xp67``. Hold repair
-adds delay cells where the boundary cell alone falls short. In top run 43 the
+Hold repair adds delay cells where the boundary cell alone falls short, holding
+every port to its minimum budget (see Slice port budgets). Releases 1.2 and 1.3
+gave the south slices' ``rel_data`` ``HB4xp67`` cells instead, since the merge
+slots' port registers that capture them come late at FF. In top run 43 the
 worst boundary row at FF, ``u_slice2``'s ``rel_data``, met hold by 41.4 ps and
 its outside minimum by 2.0 ps, ``u_slice2``'s ``reg_rdata`` its outside minimum
 by 0.6 ps, and every row of the four slices met both in both modes.
@@ -942,6 +945,39 @@ the macro hold on the 720 macro inputs of each slice and for repair. In top
 run 43 all hold buffers and delay cells took 5.18% of the top's cell area and
 1.15% of a slice's. Flat timing verifies hold for each of the four slice
 positions.
+
+Clock wires before the detailed route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route stage repairs hold on global routes, before the clock is routed, so it
+must see the five taps where the extracted layout puts them. On global routes
+the legs over the slices were estimated about 35% light (14 fF of wire against
+22 fF extracted) and the fifth leg about 24% heavy (26 fF against 21 fF). In
+release 1.3 the route stage saw the top's tap 12.3 ps late at SS against the
+extraction, and its hold repair added cells that the extracted layout did not
+need. From release 1.4 on:
+
+- After its global route, the route stage routes the whole design in detail in
+  four quick passes and extracts it. The H-tree keeps these wires to the end,
+  since its cells do not move again, and every clock net keeps its extracted
+  parasitics through the stage. All other wires are taken out again, their nets
+  keep their global-route estimates, and they are routed at the end. A quick
+  route taken back whole, H-tree included, put the taps up to 7 ps off the final
+  route's, since the final H-tree found other ways among the repaired nets.
+- The feed, the trunk and the fifth leg get one free track on each side on M6
+  and M7. At default spacing the trunk's north half ran beside signal wires on
+  three quarters of its M7 length in release 1.3 (12.2 fF of coupling against
+  3.1 fF on the south half), and the north taps came 3 ps after the south ones.
+  The fifth leg took 13 fF of its 22 fF from 24 signal neighbours, which moved
+  its tap with every route and, with sign-off blind to crosstalk, would move it
+  in silicon. Without neighbours it comes about 8 ps early, so its leg buffer is
+  a BUFx10 rather than the slice legs' BUFx12f.
+- The trunk's north half carries three leg buffers against two on the south
+  half. The root stands 13 um north of the channel's centre, which puts the
+  north and south taps within 1 ps of each other now that the trunk's load no
+  longer depends on its neighbours (10 um before).
+- A check compares the route stage's arrivals at the five taps with the
+  extracted layout's, late at SS and early at FF, and fails beyond 3 ps.
 
 Power
 -----
@@ -1055,11 +1091,31 @@ adds no hold buffers of its own at its inputs. The minimum output delay of 0 ps 
 hold of the spine's capture register to the same hold delay in the spine. Flat timing
 checks both in every placed context.
 
-The slice's timing view lets an input arrive as late as the slice's own registers
-allow, which can be far past the outside share, so the top's repair alone does not
-keep the budget. The top's ECO reads the slice's mean register clock latency, which
-the slice's view sessions write beside the views, and holds every slice input that
-comes near its budget to it for that session.
+The slice's timing view gives the slice's own delays, which can lie well inside or
+outside its budgets, so the top's repairs hold the budgets themselves, in the route
+stage and in the ECO:
+
+- The repairs read budget views of the slice, a max view for setup and a min view
+  for hold. They are the slice's views with every output arc set to the mean
+  register clock latency plus the output's slice share (max view) or plus the hold
+  uncertainty less its minimum budget (min view), divided by the cell derate, and
+  every input check set so that the input must arrive by the latency plus its
+  outside share and hold until the latency plus its minimum budget.
+- The latency is the mean of the view's own minimum and maximum clock tree path
+  tables at the slew that reaches the slice's clock pin, since the leg's slew in
+  the top (56 to 71 ps at SS) puts the slice's registers 12 to 23 ps later than the
+  view session's sharper clock did. With the session's single figure the min view
+  was 9 to 19 ps optimistic on inputs and 18 to 29 ps pessimistic on outputs.
+- Every boundary path is held to its budget for the whole session, not only the
+  inputs that came near their budget when the session began: a hold cell that the
+  same session adds can take 100 ps at SS.
+- Flat timing with the slices' netlists remains the judge of every boundary row.
+  Setup of the top's own paths, the reports and the hand-off views use the slice's
+  own views.
+
+The boundary hold cells stay as planned. The ``HB4xp67`` cells on the south slices'
+``rel_data``, which stood in for the output budgets in releases 1.2 and 1.3, are no
+longer needed and are ``HB3xp67`` like the rest.
 
 Every input is driven by a register or a hold-delay buffer in the spine, so the slice
 assumes a BUFx4 driver. Every output drives up to 50 um of spine wire and one register or
@@ -1079,6 +1135,65 @@ Two groups of ports differ from this:
 
 In shift mode every port gets 60% of the 10 ns shift period outside, with no minimum
 delay.
+
+Hold and repair cells of the top
+--------------------------------
+
+Placement and routing added 16,230 cells to the top's synthesized netlist in
+release 1.3: 6,015 hold buffers and delay cells by the repair record, and most of
+the rest port and repair buffers. Every cell that the top's flow inserts now
+carries the stage and step that inserted it, and a check counts the cells that
+stand in the final layout by step, against at most 10,800 cells added to the
+synthesized netlist and at most 3,000 hold cells, spare cells aside.
+
+Scan order
+~~~~~~~~~~
+
+The top's chains are stitched by location after the first placement, before the
+clock tree exists. A hop from one register's ``QN`` to the next one's ``SI`` is
+the shortest path of the design, and when the two registers hang on different
+roots of the top's tree it sees up to 45 ps of skew and derate at FF. In a run of
+release 1.3's flow on the 1.4 RTL (top run 63), 2,170 of the 2,330 top endpoints
+under the 8 ps hold margin at global route were ``SI`` pins, which is where most
+of the hold buffers went.
+
+The clock stage therefore stitches the three core chains again once the top's
+tree is built. The registers are taken in the order of the tree: a leaf's
+registers nearest first, then the leaf nearest to the last register under the same
+branch, and so on up the tree. A synchronizer's first stage keeps its second stage
+behind it, and the chains are cut only between such units, so that no chain ends on
+a first stage. The chains keep their scan ports, and their lengths change by a few
+flip-flops (3,064, 3,059 and 3,056 against 3,067, 3,056 and 3,056). Repair buffers
+left without a load are removed. About 95% of the hops then stay within one leaf,
+and fewer than 30 ``SI`` pins are left under the hold margin.
+
+Repair buffers
+~~~~~~~~~~~~~~
+
+In release 1.3 the route stage's design repair inserted 4,950 buffers, 4,570 of
+which stand in the final layout. No slew, capacitance or fanout limit called for
+them. The router's repair sharpens the edges of nets that it takes to run into or
+over hardened blocks, against crosstalk (5,570 such nets), and in a top between
+four slices that takes in most nets of the spine. Sign-off checks the Liberty
+and SDC limits, which the repair still holds, and has no crosstalk analysis. We
+turn that cure off for the top. The slice keeps its flow.
+
+The spine's long nets run 60% of their length on M4 to M7 already, since the
+router picks layers by resistance. The placement estimate prices every signal
+wire at 32.3 ohm/um, while nets of 100 to 400 um extract to 15 to 18 ohm/um. A
+100 um net on M4 to M7 driven by a BUFx2 ends at a 125 to 143 ps slew, and a
+200 um one needs one BUFx4f or BUFx6f. We tried giving the 415 nets that span
+100 um or more after the first placement the layers M4 to M7 from then on, which
+the estimates follow (top run 68). It added 373 cells rather than saving any,
+since the repair buffers of the spine are setup buffers on paths that the longer
+wires do not set, and setup on the extracted route came 24.6 ps short before the
+ECO. The long nets therefore keep the router's layers.
+
+The west and east output pins lie up to 150 um out over the slices, on M6 tracks
+where no repeater can stand, and in top run 67 twelve of them reached 320 to
+426 ps of slew at SS, which no check looked at. The top's constraints now limit
+the slew at every output pin to the 320 ps that any of the kit's cell inputs
+takes, and design repair sizes the port buffers for it.
 
 Spare cells
 -----------
