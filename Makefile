@@ -83,6 +83,7 @@ SIGNOFF_TOP_STEPS := \
 	"$(MAKE) -k CHECK_STAGE=6_final scan-shift scan-enable" \
 	"$(MAKE) -k xcheck check-bad-inputs"
 SIGNOFF_HANDOFF_STEPS := \
+	"$(MAKE) power-groups" \
 	"$(MAKE) views-top" \
 	"$(MAKE) abstract-compare" \
 	"$(MAKE) integration-tables" \

@@ -10,7 +10,7 @@ slice_check = $(checks_env) MACRO_LEFS="$(SLICE_MACRO_LEFS)" CHECK_DEF=$(2) open
 top_check = $(checks_env) MACRO_LEFS="$(TOP_MACRO_LEFS)" CHECK_DEF=$(2) openroad -no_init -exit $(1)
 check_log = build/checks/logs
 
-.PHONY: hold-share vt-share utilization spare-distance clock-cells inserted-cells scan-shift scan-enable xcheck check-bad-inputs
+.PHONY: hold-share vt-share utilization spare-distance clock-cells inserted-cells power-groups scan-shift scan-enable xcheck check-bad-inputs
 
 # Each check prints its result line last; the full log stays in build/checks/logs.
 define run_check
@@ -42,6 +42,12 @@ clock-cells:
 inserted-cells:
 	$(call run_check,CHECK_DB=build/rob_top/$(CHECK_STAGE).odb OUT=$(check_log)/inserted_cells_rob_top.txt \
 		ADDED_LIMIT=10800 HOLD_LIMIT=3000 $(PNR) -no_init -exit scripts/inserted_cells.tcl,inserted_cells_rob_top)
+
+# The top's power by group from its sign-off run, with each slice at its own run's figure
+# and each table macro at the 2.5 mW that the limits add, against release 1.3's 275.806 mW.
+power-groups:
+	$(call run_check,python3 scripts/power_groups.py build/signoff/rob_top/power \
+		--slice-report build/signoff/rob_slice/report.json --macro-mw 2.5 --limit-mw 275.806,power_groups_rob_top)
 
 # The slice is held to its floorplan, the top's channels to its placed slices.
 utilization:
