@@ -1,12 +1,13 @@
 Sardonyx-ROB hand-off note
 ==========================
 
-Sardonyx-ROB is handed over as the routed ``rob_top`` of release 1.3 with its
-four ``rob_slice`` instances. The top is release 1.2's with the counter freeze
-bit of CONTROL added by a metal-only ECO on its spare cells, and the slices
-are release 1.2's unchanged. ``make eco-handoff``, which ``make signoff``
-runs, gathers the views into ``build/handoff/``. The views, the H-tree script
-and the slice port budgets are listed in the Sardonyx-ROB integration notes.
+Sardonyx-ROB is handed over as the routed ``rob_top`` of release 1.4 with its
+four ``rob_slice`` instances. The top is laid out again from the RTL, which now
+holds release 1.3's counter freeze, and keeps release 1.3's abstract: outline,
+pins, layers and positions are unchanged. The slices are release 1.2's
+unchanged. ``make handoff``, which ``make signoff`` runs, gathers the views into
+``build/handoff/``. The views, the H-tree script and the slice port budgets are
+listed in the Sardonyx-ROB integration notes.
 
 The figures below are written by the full ``make signoff`` run that built this
 hand-off, and the README names that run and its commit. Clock and boundary

@@ -121,12 +121,9 @@ following. Any rebuild or ECO of the top or of a slice must keep them.
   marked do-not-touch, and no optimization at chip level may remove, resize or
   buffer them. The Sardonyx-ROB plan, section Spare cells, gives a group's
   contents.
-- In release 1.3, 17 spare cells of the top's groups ``spare_g005``,
-  ``spare_g010`` and ``spare_g015`` carry the counter freeze bit of CONTROL,
-  and keep their spare names. One of them, ``spare_g010_sdfhx1_1``, is the
-  freeze register: it is clocked by the leaf of ``issue_pause`` and stands on
-  the top's scan chain 16. These cells are logic now, and the other 29 top
-  groups stay free.
+- From release 1.4 the counter freeze is in the top's RTL, and all 32 of the
+  top's spare groups are free again. Release 1.3 had used 17 cells of groups
+  ``spare_g005``, ``spare_g010`` and ``spare_g015`` for it.
 
 Ports and pins
 --------------
@@ -137,6 +134,10 @@ controller. Control port, clock and reset pins are grouped on the north edge
 above the spine, and scan pins on the south edge. The ports themselves are
 listed in the Sardonyx-ROB interface specification, section Top ports. Every
 port except the clocks, resets and scan is registered just inside its pin.
+The block's timing takes a BUFx4 driving each input pin and 10 fF on each
+output pin, and from release 1.4 every output pin's slew is held to 320 ps at
+SS with that load. West and east pins stand up to 150 um out over the slices,
+where the block has no repeater.
 
 The pins as the hand-off abstract has them are listed below. ``VDD`` and
 ``VSS`` are left out and described under Power.
