@@ -34,19 +34,19 @@ Levels and sizes
        4 x ``fakeram7_256x32``
    * - ``rob_top``
      - top level
-     - 36,413
-     - 52,643
+     - 36,317
+     - 44,510
      - 736
      - translation table, 4 x ``fakeregfile_128x64``
    * - whole design
      -
-     - 163,909
-     - 197,463
+     - 163,813
+     - 189,330
      - 2,944
      - 36
 
-The counts come from the release run of release 1.2 (slice back end run 27,
-top back end run 61). The placed ones are the standard cells of the final
+The counts come from the release run of release 1.4 (slice back end run 29,
+top back end run 74); the slice is release 1.2's. The placed ones are the standard cells of the final
 layouts without taps, fill, decaps and spare cells, which have a column of
 their own. The whole design holds about twice the 102,000 cells that were
 first estimated for it, spares aside, and each level holds more than the
@@ -54,9 +54,11 @@ first estimated for it, spares aside, and each level holds more than the
 to meet those figures. The causes, by unit, are given under First synthesis
 below. Placement and routing add 4,300 cells to each slice, of which 1,000 are
 hold buffers and delay cells by the record of the hold repairs and the rest the
-clock tree and repair buffers, and 16,200 to the top, of which 6,000 are hold
-buffers and delay cells, most of them on the slice boundary and the scan paths,
-and the rest the clock trees and repair buffers of its long spine wires.
+clock tree and repair buffers, and 8,200 to the top, of which 2,600 are hold
+buffers and delay cells (956 of them the boundary hold cells), and the rest
+mostly the buffers of timing-driven placement and setup repair on the spine's
+long wires. Release 1.3's top had 16,200 added cells, 6,000 of them hold cells;
+the section Hold and repair cells of the top gives the causes.
 
 The parameter ``STREAMS`` sets the number of streams per slice. It was planned
 at 64, may lie anywhere from 48 to 96, and was chosen once from the first
@@ -736,10 +738,12 @@ as follows.
 - At each trunk end two legs run on reserved M6 tracks, west and east, to the
   clock pins of the two slices in that row. Each leg is about 95 um long, of
   which about 75 um lie inside the slice.
-- A fifth tap for the top's own logic leaves the root through the same buffer
-  types over a trunk and a leg of the same lengths (74 and 95 um), laid in the
-  spine. Being built alike, it arrives with the four slice taps at SS and at
-  FF.
+- A fifth tap for the top's own logic leaves the root over a trunk and a leg
+  of the same lengths (74 and 95 um), laid in the spine, and runs on into the
+  top's tap buffer 16 um below the tap point. Its leg buffer is a BUFx10 where
+  the slice legs have a BUFx12f, since its wire keeps a free track on each
+  side and carries less load than a slice leg over its slice. It arrives with
+  the four slice taps at SS and at FF.
 
 The same script rebuilds the H-tree on a clean checkout. Macro clock pins are
 reached early, so that part of the macros' 55 ps hold time is paid by the

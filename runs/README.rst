@@ -812,3 +812,66 @@ of the runs are the other files of this folder.
      - none
      - unchanged, 17 spare cells used
      - Counter freeze ECO, release 1.3
+   * - top 63
+     - top, release 1.3's flow on the 1.4 RTL
+     - detailed route, stopped
+     - -24.2 (global route, after repair)
+     - not read
+     - +8.0 (FF, global route)
+     - none over tracks
+     - 344 at iteration 12
+     - not read
+     - Area and hold recovery of the top, release 1.4
+   * - top 66
+     - scan chains in tree order, noise cures off, minimum budget views, clock
+       parasitics from a quick route, spacing rules
+     - final database, flat timing and clock report
+     - +28.4 (flat)
+     - 0
+     - +27.7 (SS), +9.2 (FF) flat
+     - none over tracks
+     - none
+     - not read
+     - Area and hold recovery of the top, release 1.4
+   * - top 68
+     - top 67 with long nets on M4 to M7 from placement
+     - final database, flat timing
+     - +26.8 (flat), -24.6 before the ECO
+     - 0
+     - +30.9 (SS), +6.5 (FF) flat
+     - none over tracks
+     - none
+     - not read
+     - Area and hold recovery of the top, release 1.4
+   * - top 73
+     - H-tree wires kept from the quick route, root 13 um north, min and max
+       budget views, design repair in the ECO
+     - final database, flat timing and clock report
+     - +27.4 (flat)
+     - 0
+     - +30.9 (SS), +9.2 (FF) flat
+     - none over tracks
+     - none
+     - 6,898 and 95 of spares
+     - Area and hold recovery of the top, release 1.4
+   * - slice 29
+     - slice, release 1.2 rebuilt in the release run of release 1.4 (commit
+       9b34d01), equal to slice run 28
+     - signed off
+     - +47.3 (sign-off)
+     - 0
+     - +9.1 (FF, sign-off)
+     - none over tracks
+     - none
+     - 5,247 and 71 of spares
+     - Area and hold recovery of the top, release 1.4
+   * - top 74
+     - top, release run of release 1.4, as top run 73
+     - signed off
+     - +40.6 (sign-off), +27.4 (flat)
+     - 0
+     - +11.9 (FF, sign-off), +30.9 (SS) and +9.2 (FF) flat
+     - none over tracks
+     - none
+     - 6,898 and 95 of spares
+     - Area and hold recovery of the top, release 1.4

@@ -17,19 +17,19 @@ rob_slice,wire_length_um,312891
 rob_top,bench_hit_latency_cycles,11
 rob_top,bench_inval_done_cycles,261
 rob_top,bench_issue_gbps,64
-rob_top,cell_area_um2,7861.92
+rob_top,cell_area_um2,6992.33
 rob_top,core_area_um2,103280
 rob_top,die_area_um2,103464
-rob_top,excepted_endpoints,1288
+rob_top,excepted_endpoints,1292
 rob_top,exceptions,15
-rob_top,hold_slack_ns,0.006059
+rob_top,hold_slack_ns,0.011856
 rob_top,max_delays_ns,1
 rob_top,period_ns,1
-rob_top,power_mw,275.803
-rob_top,setup_slack_ns,0.040867
-rob_top,synth_cells,36413
-rob_top,timed_endpoints,39834
-rob_top,wire_length_um,689837
+rob_top,power_mw,274.435
+rob_top,setup_slack_ns,0.040578
+rob_top,synth_cells,36317
+rob_top,timed_endpoints,39820
+rob_top,wire_length_um,620535
 rob_top_eco,bench_hit_latency_cycles,11
 rob_top_eco,bench_inval_done_cycles,261
 rob_top_eco,bench_issue_gbps,64
