@@ -20,6 +20,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # runs upright in the spine, so it takes M7 as well. Every H-tree net is routed first and
 # held to 5% over its shortest length: left to share the spine, the fifth tap's leg went
 # up and down between M6 and M7 over 33 steps, two thirds longer than its slice twins.
+# Each net's layers and longest length go to the router through a hook.
+set net_routes {}
 foreach net [[block] getNets] {
     set name [$net getName]
     if {![string match htree_* $name]} continue
@@ -35,7 +37,7 @@ foreach net [[block] getNets] {
         set length [expr {$length + abs([[$port getBBox] xCenter] - $driver_x) + abs([[$port getBBox] yCenter] - $driver_y)}]
     }
     set layers [expr {$name in {htree_feed htree_trunk htree_tap_top} ? "M6-M7" : "M6"}]
-    set_net_routing -layers $layers -max_length [expr {1.05 * [microns $length] + 2.0}] [get_nets $name]
+    dict set net_routes $name [list $layers [expr {1.05 * [microns $length] + 2.0}]]
 }
 
 # The feed, the trunk and the fifth leg run in the spine beside the top's signal wires.
@@ -59,8 +61,13 @@ foreach name {htree_feed htree_trunk htree_tap_top} {
 foreach net [[block] getNets] {
     set name [$net getName]
     if {[regexp {^top_clock_(tap|root|branch)_} $name]} {
-        set_net_routing -layers M6-M7 [get_nets $name]
+        dict set net_routes $name [list M6-M7 ""]
     }
+}
+set net_routes_held 0
+run_hook rob_top/net_routing
+if {$net_routes_held != [dict size $net_routes]} {
+    error "route: $net_routes_held of [dict size $net_routes] H-tree and top tree nets held to their layers"
 }
 
 # GLOBAL ROUTE
