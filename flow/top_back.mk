@@ -14,7 +14,7 @@ SLICE_FINAL_SPEF ?= build/rob_slice/6_final.spef
 SLICE_FINAL_GDS ?= build/rob_slice/6_final.gds
 
 .PHONY: htree-top cts-top route-top eco-top gds-top top-route-picture flat-timing clock-report views-top handoff budget-views \
-	tap-estimate abstract-compare
+	tap-estimate abstract-compare period-survey flat-timing-1ghz
 
 # The top's own hooks, which the slice's stages do not read.
 TOP_HOOKS = $(wildcard tools/hooks/rob_top/*.tcl)
@@ -91,6 +91,16 @@ flat-timing: $(TOP)/6_final.gds
 		grep -h "^flat" $(FLAT)/flat_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
+# The same layouts in functional mode with every 909 ps bound of the constraints at 1000 ps.
+flat-timing-1ghz: $(TOP)/6_final.gds
+	mkdir -p $(FLAT)/1000
+	status=0; for corner in ss ff; do \
+		$(flat_env) OUT=$(FLAT)/1000 CORE_PERIOD_PS=1000 TOP_NETLIST=$(TOP)/6_final.v MODE=func CORNER=$$corner \
+		$(PNR) -threads $(TOP_BACK_THREADS) -exit scripts/flat_timing.tcl > $(FLAT)/1000/flat_func_$$corner.log 2>&1 \
+			|| { status=1; tail -5 $(FLAT)/1000/flat_func_$$corner.log; }; \
+		grep -h "^flat" $(FLAT)/1000/flat_func_$$corner.log; \
+	done; exit $$status
+
 # The report must first fail on a top whose u_slice2 leg buffer is weakened.
 clock-report: $(TOP)/6_final.gds
 	mkdir -p $(FLAT)/unbalanced
@@ -101,6 +111,15 @@ clock-report: $(TOP)/6_final.gds
 		$(PNR) -threads $(TOP_BACK_THREADS) -exit scripts/clock_report.tcl > $(FLAT)/clock_$$corner.log 2>&1 || status=1; \
 		grep -h "^clock" $(FLAT)/clock_$$corner.log; \
 	done; exit $$status
+
+# The failing setup endpoints of the flat design at SS by level, unit and cause, with each
+# group's worst path. A measurement for the run record, not a check.
+period-survey: $(TOP)/6_final.gds
+	mkdir -p $(FLAT)/survey
+	$(flat_env) OUT=$(FLAT)/survey TOP_NETLIST=$(TOP)/6_final.v CORNER=ss \
+	$(PNR) -threads $(TOP_BACK_THREADS) -exit scripts/period_survey.tcl > $(FLAT)/survey/survey_ss.log 2>&1 \
+		|| { tail -5 $(FLAT)/survey/survey_ss.log; exit 1; }
+	cat $(FLAT)/survey/survey_ss.txt
 
 # TAP ESTIMATE
 # The route stage's arrivals at the five H-tree taps against the extracted layout's, within

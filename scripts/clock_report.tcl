@@ -10,30 +10,8 @@ set spread_limit_ps 10.0
 set skew_limit_ps 100.0
 set insertion_limit_ps 600.0
 
-foreach name {TOP_NETLIST TOP_SPEF SLICE_NETLIST SLICE_SPEF} {
-    if {![file readable $::env($name)]} {
-        error "clock: $name $::env($name) can't be read"
-    }
-}
-
-# FLAT DESIGN
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-    read_lef $lef
-}
-foreach lib $::env([string toupper $corner]_LIBS) {
-    read_liberty $lib
-}
-read_verilog $::env(SLICE_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design -hier rob_top
-read_spef $::env(TOP_SPEF)
-foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
-    read_spef -path $slice $::env(SLICE_SPEF)
-}
-set clock_tree_built 1
-read_sdc constraints/rob_top.func.sdc
-set_propagated_clock [all_clocks]
+source scripts/flat_design.tcl
+read_flat_design clock func $corner $out
 
 # Clock arrival at a pin, midway between early and late.
 proc arrival {pin} {

@@ -8,33 +8,8 @@ set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set_thread_count $::env(THREADS)
 file mkdir $out
 
-foreach name {TOP_NETLIST TOP_SPEF SLICE_NETLIST SLICE_SPEF} {
-    if {![file readable $::env($name)]} {
-        error "flat: $name $::env($name) can't be read"
-    }
-}
-
-# FLAT DESIGN
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-    read_lef $lef
-}
-foreach lib $::env([string toupper $corner]_LIBS) {
-    read_liberty $lib
-}
-read_verilog $::env(SLICE_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design -hier rob_top
-read_spef $::env(TOP_SPEF)
-foreach slice $slices {
-    read_spef -path $slice $::env(SLICE_SPEF)
-}
-set clock_tree_built 1
-read_sdc constraints/rob_top.$mode.sdc
-# The slice's own constraints derate its SRAMs, which have a typical view only.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
-set_propagated_clock [all_clocks]
+source scripts/flat_design.tcl
+read_flat_design flat $mode $corner $out
 
 # SLICE BUDGETS
 set budget_mode $mode
