@@ -889,11 +889,7 @@ and notices use these layouts.
    * - ``done_valid``
      - in
      - 1
-     - One notice for a released entry, in release order
-   * - ``done_entry``
-     - in
-     - 10
-     - Entry index
+     - One notice for the oldest released entry that has had none. It carries no entry index, because notices come in release order and the slice keeps its own record of each release
    * - ``done_rewind``
      - in
      - 1

@@ -20,16 +20,13 @@ module rob_issue (
   input  logic         stage_raced,
   output logic [7:0]   valid_lookup_tag,
   input  logic         valid_lookup,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [63:0]  translation_word,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [49:0]  translation_word,
 
   input  logic         purge_valid,
   input  logic [7:0]   purge_tag,
 
   output logic [3:0]   flush,
   output logic [3:0]   done_valid,
-  output logic [9:0]   done_entry,
   output logic         done_rewind,
 
   output logic         decrement,
@@ -127,7 +124,6 @@ module rob_issue (
   end
 
   always_ff @(posedge clk) begin
-    done_entry <= stage_data[95:86];
     done_rewind <= rewind;
   end
 

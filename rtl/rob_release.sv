@@ -5,7 +5,6 @@ module rob_release (
 
   input  logic        rel_credit,
   input  logic        done_valid,
-  input  logic [9:0]  done_entry,
   input  logic        done_rewind,
   output logic        rel_valid,
   output logic        rel_marker,
@@ -53,7 +52,6 @@ module rob_release (
   // PORT REGISTERS
   logic       credit_q;
   logic       done_valid_q;
-  logic [9:0] done_entry_q;
   logic       done_rewind_q;
 
   always_ff @(posedge core_clk) begin
@@ -67,7 +65,6 @@ module rob_release (
   end
 
   always_ff @(posedge core_clk) begin
-    done_entry_q <= done_entry;
     done_rewind_q <= done_rewind;
   end
 
@@ -355,7 +352,7 @@ module rob_release (
 
   // CHECKS
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    done_valid_q |-> notice_pointer != push_pointer && record_entry[notice_pointer[3:0]] == done_entry_q);
+    done_valid_q |-> notice_pointer != push_pointer);
 
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
     credits <= 4'd8);

@@ -23,7 +23,6 @@ module rob_slice #(
   input  logic        rel_credit,
 
   input  logic        done_valid,
-  input  logic [9:0]  done_entry,
   input  logic        done_rewind,
 
   input  logic        reg_valid,
@@ -248,7 +247,6 @@ module rob_slice #(
     .core_rst_n      (core_rst_n),
     .rel_credit      (rel_credit),
     .done_valid      (done_valid),
-    .done_entry      (done_entry),
     .done_rewind     (done_rewind),
     .rel_valid       (rel_valid),
     .rel_marker      (rel_marker),

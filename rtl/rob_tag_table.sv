@@ -19,7 +19,7 @@ module rob_tag_table (
   input  logic [63:0]  translation_write_word,
   input  logic         translation_read,
   input  logic [7:0]   translation_read_tag,
-  output logic [63:0]  translation_read_word,
+  output logic [49:0]  translation_read_word,
 
   input  logic         completion_valid,
   input  logic [7:0]   completion_tag,
@@ -100,7 +100,7 @@ module rob_tag_table (
     translation_read_half <= translation_read_tag[7];
   end
 
-  assign translation_read_word = translation_read_data[64*translation_read_half +: 64];
+  assign translation_read_word = translation_read_data[64*translation_read_half +: 50];
 
   // EVENT DECODE
   always_comb begin

@@ -63,7 +63,6 @@ module rob_top #(
   logic [383:0] rel_data;
   logic [3:0]   rel_credit;
   logic [3:0]   done_valid;
-  logic [9:0]   done_entry;
   logic         done_rewind;
   logic [3:0]   reg_valid;
   logic         reg_write;
@@ -114,7 +113,7 @@ module rob_top #(
   logic         valid_lookup;
   logic         translation_read;
   logic [7:0]   translation_read_tag;
-  logic [63:0]  translation_read_word;
+  logic [49:0]  translation_read_word;
 
   // INVALIDATION
   logic         purge_valid;
@@ -402,7 +401,6 @@ module rob_top #(
     .purge_tag        (purge_tag),
     .flush            (flush),
     .done_valid       (done_valid),
-    .done_entry       (done_entry),
     .done_rewind      (done_rewind),
     .decrement        (decrement),
     .decrement_tag    (decrement_tag),
@@ -479,7 +477,6 @@ module rob_top #(
     .rel_data        (rel_data[95:0]),
     .rel_credit      (rel_credit[0]),
     .done_valid      (done_valid[0]),
-    .done_entry      (done_entry),
     .done_rewind     (done_rewind),
     .reg_valid       (reg_valid[0]),
     .reg_write       (reg_write),
@@ -506,7 +503,6 @@ module rob_top #(
     .rel_data        (rel_data[191:96]),
     .rel_credit      (rel_credit[1]),
     .done_valid      (done_valid[1]),
-    .done_entry      (done_entry),
     .done_rewind     (done_rewind),
     .reg_valid       (reg_valid[1]),
     .reg_write       (reg_write),
@@ -533,7 +529,6 @@ module rob_top #(
     .rel_data        (rel_data[287:192]),
     .rel_credit      (rel_credit[2]),
     .done_valid      (done_valid[2]),
-    .done_entry      (done_entry),
     .done_rewind     (done_rewind),
     .reg_valid       (reg_valid[2]),
     .reg_write       (reg_write),
@@ -560,7 +555,6 @@ module rob_top #(
     .rel_data        (rel_data[383:288]),
     .rel_credit      (rel_credit[3]),
     .done_valid      (done_valid[3]),
-    .done_entry      (done_entry),
     .done_rewind     (done_rewind),
     .reg_valid       (reg_valid[3]),
     .reg_write       (reg_write),

@@ -52,8 +52,3 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 module = "rob_link_store"
 text = ["bypass_q <= hit_tail ?"]
 reason = "a link read is accepted only into a bank whose write queue is not full, so the queue slot behind the head is never valid when a read is taken and hit_tail is always 0 there"
-
-[[allow]]
-what = "unread_input"
-names = ["done_entry"]
-reason = "retire and rewind notices arrive in release order, so the slice takes each entry from its own release record; the port's entry index feeds only the assertion that checks that order"
