@@ -1,5 +1,6 @@
 # CLOCK
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The 1.1 GHz grade: core_clk at 909 ps.
+create_clock -name core_clk -period 909 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -26,8 +27,10 @@ set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports core_clk]
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
-# Both ends of every port are registered. The top keeps 600 ps of each 1000 ps cycle
-# for its flip-flop, the wire across the spine and the hold delay it adds there.
+# Both ends of every port are registered. The top keeps 600 ps of each 909 ps cycle
+# for its flip-flop, the wire across the spine and the hold delay it adds there; these do
+# not shrink with the period, so the slice's share is the 279 ps left after the 30 ps of
+# setup uncertainty.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set outside_ps 600
@@ -63,7 +66,9 @@ set_output_delay {*}$outside -max $outside_ps [get_ports reg_rdata[*]]
 set_output_delay {*}$outside -min 0 [get_ports reg_rdata[*]]
 
 # synchronized reset
-set_input_delay {*}$outside -max $outside_ps [get_ports core_rst_n]
+# The reset fans out from the pin to the synchronous reset of every unit, so it takes 339 ps
+# inside and leaves 540 ps to the top, whose synchronizer drives the four slices.
+set_input_delay {*}$outside -max 540 [get_ports core_rst_n]
 set_input_delay {*}$outside -min $hold_delay_ps [get_ports core_rst_n]
 
 # scan chains

@@ -40,7 +40,10 @@ set_output_delay {*}$outside -max $outside_ps [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
 # functional ports, which feed only the data pins that shift ignores
+# Their inputs come from spine registers through the same hold cells as in functional mode,
+# so they keep its 20 ps minimum. With 0 ps the slice's shift repair buffered them for hold
+# and took the time back from the functional setup of the 179 ps attribute bus.
 set_input_delay {*}$outside -max $outside_ps [get_ports {sreq_valid sreq_data[*] tag_* rel_credit done_* reg_valid reg_write reg_stream[*] reg_wdata[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {sreq_valid sreq_data[*] tag_* rel_credit done_* reg_valid reg_write reg_stream[*] reg_wdata[*]}]
+set_input_delay {*}$outside -min 20 [get_ports {sreq_valid sreq_data[*] tag_* rel_credit done_* reg_valid reg_write reg_stream[*] reg_wdata[*]}]
 set_output_delay {*}$outside -max $outside_ps [get_ports {sreq_credit rel_valid rel_marker rel_data[*] reg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {sreq_credit rel_valid rel_marker rel_data[*] reg_rdata[*]}]

@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The 1.1 GHz grade: core_clk at 909 ps.
+create_clock -name core_clk -period 909 [get_ports core_clk]
 create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [get_clocks {core_clk cfg_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk cfg_clk}]
@@ -34,16 +35,16 @@ set_max_transition 320 [all_outputs]
 # The control port crosses by a synchronized four-phase handshake, and its address, data and
 # read data stay stable while the handshake is in flight. One core cycle bounds the skew
 # between those buses and the synchronized request or acknowledge.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # The same bound holds for the acknowledge and read data going back to cfg_clk.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
 # ASYNCHRONOUS RESETS
 # Both resets assert asynchronously and are released through their synchronizers only.
 # The bound keeps the raw pin's path to those synchronizers within one core cycle.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 # PORT BUDGETS

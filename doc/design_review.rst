@@ -6,8 +6,9 @@ but the requirements and the plan, and who tried to break it with worked
 examples. Every fix listed here is in the plan. DR-1 to DR-18 are the findings
 on the first plan, and R2-1 to R2-6 those of a second review of the revised
 plan. R3-1 to R3-10 review the plan's section Clock tree as rewritten for
-release 1.1, R4-1 and R4-2 the counter freeze change of release 1.3, and
-R5-1 to R5-7, in the last section, the recovery plan of release 1.4.
+release 1.1, R4-1 and R4-2 the counter freeze change of release 1.3,
+R5-1 to R5-7 the recovery plan of release 1.4, and R6-1 to R6-8, in the last
+section, the 1.1 GHz grade of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -471,3 +472,96 @@ chain).
      - Corrected; the check compares the late arrival at SS and the early one
        at FF.
      - none needed
+
+
+The 1.1 GHz grade of release 1.5
+--------------------------------
+
+Before the RTL change and the layouts, one reviewer who had no part in the grade
+got the plan's sections Clocks, resets and modes (with The 1.1 GHz grade) and
+Slice port budgets, and the requirements. The reviewer found eight faults, three
+of them medium. Found sound: every budget sum (600 + 279, 700 + 179 and 750 + 129
+make 879 ps, and the shift split 10,000 ps), hold at FF in both modes with the
+minimum delays and the spine's hold delay, the pipeline (no stage or one-cycle
+loop changes), the 909 ps one-cycle bounds, and the counts and sums of the
+measured table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R6-1
+     - A scan output is driven by the chain's last flip-flop, which switches in
+       functional mode, so the slice would be held to 909 - 30 - 750 = 129 ps
+       from clock to pin, where a port-edge register took 170 to 215 ps.
+     - medium
+     - No change to the budget. The slice's and the top's functional
+       constraints already remove the setup checks to the scan outputs (and
+       from the scan inputs) with their written reason: nothing captures a scan
+       output while ``scan_en`` is low. The plan now says so.
+     - sign-off timing of the slice; flat timing, every boundary row
+   * - R6-2
+     - The plan said every slice port is registered at both ends, so a slice
+       leaves reset two cycles after the top, and also that ``core_rst_n`` fans
+       out from the pin to some 5,000 flip-flops, which needs 315 ps inside
+       against a share of 279 ps.
+     - medium
+     - The slices take the reset from a synchronizer of their own, which
+       releases with the top's, and the plan now says so; the top keeps its
+       ports closed for two cycles. ``core_rst_n`` gets its own split, 540 ps
+       outside and 339 ps inside, against 483 to 494 ps and 315 ps used in
+       release 1.4.
+     - bench ``core_reset``; flat timing, the ``core_rst_n`` rows
+   * - R6-3
+     - Without ``done_entry`` a notice that came out of release order would go
+       unseen: the slice would retire or rewind the wrong entry and the
+       remaining assertion would pass. The text also said the ports stay,
+       although every slice loses 10 pins.
+     - medium
+     - The removal stands: the entry index reached the slice for the assertion
+       alone. The top's issue stage sends the notices of a slice in the order
+       in which its releases arrived, and the bench checks the outcome of every
+       retire and rewind. No assertion now checks the order itself, which the
+       README lists. The text now says that the top's ports stay.
+     - bench (every run); listed as open in the README
+   * - R6-4
+     - "40 to 50 ps in hand" did not match the table: the top's paths had
+       +27.4 ps at 1.0 ns. The fixes for the output paths and the clock gate
+       enables gave no figure that shows they can close.
+     - low
+     - The text gives sign-off and flat slack at 1.0 ns, the output path's
+       delays and why a clock gate's enable is due early.
+     - flat timing at SS
+   * - R6-5
+     - The budget views' latency error was given as 9 to 19 ps on inputs and
+       18 to 29 ps on outputs, though one latency shift should move both alike.
+     - low
+     - No change: the figures were measured on release 1.4's layouts (R5-1 and
+       R5-2), and the section is not changed in this release.
+     - flat timing, every boundary row
+   * - R6-6
+     - A slice input can be driven by a hold cell (``HB3xp67``), while the
+       slice's constraints assume a ``BUFx4``.
+     - low
+     - No change: flat timing takes the real driver of every slice input, and
+       every boundary row is judged there.
+     - flat timing, every boundary row
+   * - R6-7
+     - "No minimum delay" in shift mode could be read as no -min at all.
+     - low
+     - The shift constraints now give the functional inputs the functional
+       minimum of 20 ps, since they pass the same spine hold cells in both
+       modes, and the scan ports 0 ps. The text says so. With 0 ps the slice's
+       shift repair had buffered the attribute bus for hold, which then missed
+       its 179 ps functional share.
+     - flat timing, the shift rows at SS and FF
+   * - R6-8
+     - The throughput target at 1.1 GHz was not given.
+     - low
+     - The plan gives 70.4 GB/s for the sustained workload.
+     - bench ``workload``

@@ -4,7 +4,7 @@ Sardonyx-ROB plan
 Sardonyx-ROB is the ordering buffer of the DMA read engine. Read requests wait
 in it, grouped by stream, until their address translation is known, and
 translated reads leave it in each stream's order at one 64-byte read per core
-clock cycle. We build it in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as two levels.
+clock cycle. We build it in ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) as two levels.
 The slice ``rob_slice`` is hardened once and instantiated four times. The
 top, ``rob_top``, contains the four slices, the translation table and the logic
 of the spine between them.
@@ -169,7 +169,7 @@ Clocks, resets and modes
      - Pin
      - Logic on it
    * - ``core_clk``
-     - 1.0 ns
+     - 909 ps (1.1 GHz)
      - north edge, at the spine
      - all logic outside the control port
    * - ``cfg_clk``
@@ -187,9 +187,11 @@ Both resets, ``core_rst_n`` and ``cfg_rst_n``, are low-active and take effect
 without a clock. A ``rob_reset_sync`` in the top times the release of each, and
 flip-flops are reset synchronously from its output because no ASAP7 scan
 flip-flop has a reset pin. The synchronized core reset reaches every slice on
-its ``core_rst_n`` port. Like every slice port it is registered on both sides,
-so a slice comes out of reset two cycles later than the top. The top holds its
-ready and open outputs low for those two cycles as well. What a reset of one
+its ``core_rst_n`` port from a synchronizer of its own in the top, which
+releases in the same cycle as the top's. Every slice register takes it as its
+synchronous reset, so the path runs from that synchronizer's last stage to
+some 5,000 flip-flops in each slice. The top holds its ready and open outputs
+low for two cycles after the release. What a reset of one
 domain alone does is given in the Sardonyx-ROB interface specification, section
 Resets.
 
@@ -207,6 +209,85 @@ whose test enable is tied to ``scan_en``. We gate registers that are written
 seldom and then hold, for example the stream attributes, the control registers
 and pipeline stages while idle. A single bit that changes clock goes through
 ``rob_sync``, a two-flip-flop synchronizer.
+
+The 1.1 GHz grade
+~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.4 ran ``core_clk`` at 1.0 ns. From release 1.5 it runs at 909 ps,
+the host interface's next speed bin. Function, the top's ports and both outlines stay as
+they were. The sustained workload must then issue 70.4 GB/s, one 64-byte read per cycle.
+What the constraints give in picoseconds stays in picoseconds, because the neighbours
+launch and capture on their own clocks:
+
+- the port delays of the top (requests 450 ps in and out, completions and
+  invalidations 550 ps in, re-requests and done 550 ps out, issue 500 ps out),
+- 30 ps of setup and 8 ps of hold uncertainty,
+- the control port at 200 MHz with 2.0 ns in and out, and scan shift at 100 MHz.
+
+The bounds that stand for one core cycle follow the period: the control port's
+crossing bound in both directions and the raw resets' bound to their synchronizers
+are 909 ps.
+
+Before any change, release 1.4's routed layouts were timed flat at 909 ps (release
+record of 1.5 in runs/). In functional mode at SS 1,277 endpoints missed setup, by
+63.6 ps at worst, and every slice boundary row was met in both modes at SS and FF.
+Hold does not depend on the period and was unchanged (+30.9 ps SS, +9.2 ps FF). By
+cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Endpoints
+     - Worst
+     - Fix
+   * - top outputs ``rrq_data`` and ``iss_data``, 4 cells from register to pin
+     - 162
+     - -63.6 ps
+     - drive: the path takes 376 ps, of which the ``SDFHx2`` register takes
+       110 ps and an ``INVx3`` and two ``BUFx2`` take 69 to 93 ps each into 12 to
+       24 fF. Buffers of four times the drive take about a third of that
+   * - top, logic of 15 to 23 cells (``u_waiters``, ``u_ingress``, ``u_regs``,
+       ``u_rerequest``, ``u_merge``, ``u_invalidate``, ``u_completion``, ``u_issue``)
+     - 780
+     - -56.7 ps
+     - Vt and sizing. 26 of them, on the clock gate enables of ``u_ingress`` and
+       ``u_invalidate``, also have their capture clock 31 to 43 ps early. A clock
+       gate stands one or two buffers above its registers in the tree, so its
+       enable is due that much earlier, and only the enable logic can give it
+   * - top, into the table macros
+     - 12
+     - -26.5 ps
+     - Vt and sizing
+   * - top inputs ``inv_data`` and ``cpl_data`` to their port registers
+     - 11
+     - -24.5 ps
+     - drive and placement of the port registers
+   * - slice, logic of 20 to 27 cells (``u_link_store``, ``u_free_map``,
+       ``u_release``)
+     - 156
+     - -50.2 ps
+     - Vt and sizing
+   * - slice, into and out of the SRAMs (``u_link_store``, ``u_stream_table``)
+     - 156
+     - -36.4 ps
+     - Vt and sizing
+
+The SLVT share was 7.59% in the slice and 1.12% in the top, against 28%. At 1.0 ns
+sign-off setup was +47.3 ps in the slice and +40.6 ps in the top with the slice views, and
++27.4 ps flat, where the top's own paths were the worst. Each of these paths loses 91 ps
+at 909 ps. No path in the table needs more than its cells' speed: the longest has 27 cells
+and 2% of its delay in wires. The pipeline, the floorplan and the macro placement therefore stay as in
+release 1.4, and both levels are laid out again at 909 ps with the same flow.
+
+Two pieces of logic that serve no function in silicon go at the same time:
+
+- ``done_entry[9:0]``, the entry index of each retire or rewind notice, which every
+  slice received only for an assertion. Notices arrive in release order, so the
+  slice takes the entry from its own release record. The assertion keeps its check
+  that a notice has a record to match.
+- Bits 63 to 50 of the translation word that the table returns to the issue stage,
+  which the issue stage never read. Their 14 read multiplexers drove nothing.
 
 Function
 --------
@@ -1057,8 +1138,9 @@ a register in the spine. We split each such path at the slice pin. The constrain
 slice give the outside share as its port delay, counted from the mean clock arrival at
 the slice's registers.
 
-The cycle is 1000 ps, and 30 ps of setup uncertainty leave 970 ps. We give 600 ps to the
-outside and 370 ps to the slice, because the outside holds the long part of the path:
+The cycle is 909 ps, and 30 ps of setup uncertainty leave 879 ps. We give 600 ps to the
+outside and 279 ps to the slice, because the outside holds the long part of the path,
+which does not shrink with the period:
 
 - the spine register's clock-to-output, about 65 ps at SS,
 - the planned hold delay of 20 to 30 ps on every boundary bit, which sits in the spine so
@@ -1066,6 +1148,14 @@ outside and 370 ps to the slice, because the outside holds the long part of the 
 - the wire across the spine and, for a broadcast such as ``sreq_data`` or ``tag_set_id``,
   to the far slice of the column, up to about 150 ps with its repeaters,
 - the on-chip variation of the H-tree legs that the two registers do not share.
+
+Release 1.4 gave the slice 370 ps of a 1000 ps cycle. Its routed layouts used at most
+522 ps outside (``sreq_data``) and, inside, about 130 ps for the data inputs and 215 ps
+for the outputs, so both sides keep room at 909 ps. The exception is ``core_rst_n``,
+which fans out from the pin to the synchronous reset of every slice register. In release
+1.4 it used 315 ps inside and 483 to 494 ps outside, 839 ps in all. It gets a split of its
+own, 540 ps outside and 339 ps inside, which leaves each side more than 20 ps over what it
+used.
 
 Inside the slice an input passes only its port buffer and the wire from the east edge to
 its register, and an output only its register and port buffer, because the ports face the
@@ -1080,14 +1170,14 @@ spine and their registers stand at the port edge.
      - Slice share
      - Measured at first placement
    * - Inputs
-     - 600 ps
+     - 600 ps (``core_rst_n`` 540 ps)
      - 20 ps
-     - 370 ps, pin to register setup
+     - 279 ps (``core_rst_n`` 339 ps), pin to register setup
      - 70 to 90 ps in the slice, 180 to 220 ps outside
    * - Outputs
      - 600 ps
      - 0 ps
-     - 370 ps, clock to pin
+     - 279 ps, clock to pin
      - 170 ps in the slice, about 110 ps outside
 
 The minimum input delay of 20 ps is the low end of the planned hold delay, so the slice
@@ -1130,15 +1220,21 @@ Two groups of ports differ from this:
 - The stream attribute bus (``reg_valid``, ``reg_write``, ``reg_stream``, ``reg_wdata``)
   is launched at the north end of the spine, next to the control port, and must cross a
   whole slice row to reach the south slices. It gets 700 ps outside. Each bit meets a
-  register at the slice pin, so 270 ps inside is ample.
+  register at the slice pin, so 179 ps inside is ample (release 1.4 used about 130 ps).
 - The scan ports see the top's scan pins through no spine register. In functional mode
   the top gives its scan pins 300 ps outside the die, and the wire from the south edge to
   the north slices took up to 396 ps in top run 14, since nothing in the top asks it to
-  be faster. The slice keeps 750 ps outside, with a minimum of 0 ps, and 220 ps inside
-  for the chain's first or last flip-flop.
+  be faster. The slice keeps 750 ps outside, with a minimum of 0 ps, and 129 ps inside
+  for the chain's first or last flip-flop. In functional mode the constraints of both
+  levels remove the setup checks from the scan inputs and to the scan outputs, with their
+  reasons, so these figures bind only as delays that keep the ports constrained. Hold stays
+  checked.
 
-In shift mode every port gets 60% of the 10 ns shift period outside, with no minimum
-delay.
+In shift mode every port gets 60% of the 10 ns shift period outside. The minimum delay is
+0 ps on the scan ports, which see the top's scan pins through no spine register, and
+20 ps on the functional inputs, which come through the same spine hold cells in both
+modes. At 0 ps the slice's shift repair put hold buffers on the attribute bus, which
+then missed its 179 ps functional share by up to 5 ps (slice trial at 909 ps).
 
 Hold and repair cells of the top
 --------------------------------
