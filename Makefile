@@ -78,7 +78,7 @@ SIGNOFF_SLICE_STEPS := \
 	"signoff run signoff/rob_slice.toml -j 8 $(SIGNOFF_RECORD)"
 SIGNOFF_TOP_STEPS := \
 	"$(MAKE) gds-top" \
-	"$(MAKE) -k flat-timing flat-timing-1ghz clock-report tap-estimate" \
+	"$(MAKE) -k flat-timing flat-timing-1ghz clock-report tap-estimate crosstalk-bound" \
 	"$(MAKE) -k CHECK_STAGE=6_final hold-share vt-share utilization spare-distance clock-cells inserted-cells" \
 	"$(MAKE) -k CHECK_STAGE=6_final scan-shift scan-enable" \
 	"$(MAKE) -k xcheck check-bad-inputs"

@@ -228,3 +228,21 @@ handoff-readback:
 			$(HANDOFF)/lef/$$level.lef) \
 	done; \
 	exit $$status
+
+# CROSSTALK BOUND
+# Flat timing in functional mode with the coupling doubled for setup at SS and removed for
+# hold at FF, against the parasitics as extracted. Failing paths and moved taps are findings
+# in the report, not failures. The bound must first refuse parasitics without coupling.
+.PHONY: crosstalk-bound
+CROSSTALK := $(FLAT)/crosstalk
+crosstalk-bound: $(TOP)/6_final.gds
+	rm -rf $(CROSSTALK)
+	mkdir -p $(CROSSTALK)/no_coupling
+	$(flat_env) OUT=$(CROSSTALK)/no_coupling TOP_NETLIST=$(TOP)/6_final.v RUN="$(PNR) -threads $(TOP_BACK_THREADS) -exit" \
+		bash tests/cases/crosstalk_bound_no_coupling.sh
+	for session in "ss 1" "ss 2" "ff 1" "ff 0"; do set -- $$session; \
+		$(flat_env) OUT=$(CROSSTALK) TOP_NETLIST=$(TOP)/6_final.v CORNER=$$1 COUPLING_FACTOR=$$2 \
+		$(PNR) -threads $(TOP_BACK_THREADS) -exit scripts/crosstalk_bound.tcl > $(CROSSTALK)/crosstalk_$$1_$$2.log 2>&1 \
+			|| { tail -5 $(CROSSTALK)/crosstalk_$$1_$$2.log; exit 1; }; \
+		grep -h "^crosstalk" $(CROSSTALK)/crosstalk_$$1_$$2.log; \
+	done
