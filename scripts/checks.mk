@@ -37,9 +37,12 @@ clock-cells:
 	$(call run_check,python3 scripts/clock_cells.py build/rob_slice/$(CHECK_STAGE).v core_clk rob_slice,clock_cells_rob_slice)
 	$(call run_check,python3 scripts/clock_cells.py build/rob_top/$(CHECK_STAGE).v core_clk rob_top,clock_cells_rob_top)
 
-# The cells that the top's layout adds to its synthesized netlist, by the step that inserted
-# them, and its hold cells by the repair record, spare cells aside.
+# The cells that each level's layout adds to its synthesized netlist, by the step that
+# inserted them, and its hold cells by the repair record, spare cells aside. The slice's
+# limits are half as much again as release 1.4's slice added (4,331 cells, 1,002 hold cells).
 inserted-cells:
+	$(call run_check,CHECK_DB=build/rob_slice/$(CHECK_STAGE).odb OUT=$(check_log)/inserted_cells_rob_slice.txt \
+		ADDED_LIMIT=6500 HOLD_LIMIT=1500 $(PNR) -no_init -exit scripts/inserted_cells.tcl,inserted_cells_rob_slice)
 	$(call run_check,CHECK_DB=build/rob_top/$(CHECK_STAGE).odb OUT=$(check_log)/inserted_cells_rob_top.txt \
 		ADDED_LIMIT=10800 HOLD_LIMIT=3000 $(PNR) -no_init -exit scripts/inserted_cells.tcl,inserted_cells_rob_top)
 

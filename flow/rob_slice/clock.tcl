@@ -17,12 +17,33 @@ foreach sram $srams {
     [$sram findITerm clk] disconnect
 }
 
+# CLOCK ROOT
+# The tree starts from a root buffer at the clock pin, which the SRAM clocks below also hang
+# on. Left to itself, the tree builder put four cells on the pin in slice run 23, and the
+# SRAMs then had no single root to join.
+set clock_net [[[block] findBTerm core_clk] getNet]
+set clock_root [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clock_root_buffer]
+set tree_root_net [odb::dbNet_create [block] clock_root]
+$tree_root_net setSigType CLOCK
+foreach pin [$clock_net getITerms] {
+    if {[$pin isInputSignal]} {
+        $pin disconnect
+        $pin connect $tree_root_net
+    }
+}
+[$clock_root findITerm A] connect $clock_net
+[$clock_root findITerm Y] connect $tree_root_net
+set pin_box [[lindex [[[block] findBTerm core_clk] getBPins] 0] getBBox]
+$clock_root setLocation [$pin_box xMin] [expr {[$pin_box yMin] - [dbu 2.0]}]
+$clock_root setPlacementStatus PLACED
+detailed_placement
+
 # REGISTER TREE
 # The tree builder balances the registers to within 12 ps. At 30 ps, the bound of release
 # 1.0, the registers spread over 33 ps at FF, and the earliest of them would set the skew
 # against the top's far registers. Every port register then stands well within 30 ps of
 # the mean. Clock gates' branches are built and balanced with the rest.
-clock_tree_synthesis {*}$::cts_skew_options(12)
+clock_tree_synthesis -clk_nets clock_root {*}$::cts_skew_options(12)
 estimate_parasitics -placement
 
 # SRAM CLOCKS
@@ -32,16 +53,6 @@ estimate_parasitics -placement
 # mean at SS. Hung on the clock pin itself, they came 15 to 38 ps ahead even with the
 # smallest buffers, and set the skew at FF.
 set sram_lead_ps 8
-set port_loads {}
-foreach pin [[[[block] findBTerm core_clk] getNet] getITerms] {
-    if {[$pin isInputSignal]} {
-        lappend port_loads $pin
-    }
-}
-if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
-    error "clock: the clock pin drives [llength $port_loads] cells, not one root buffer"
-}
-set tree_root_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
 set sram_roots [feed_sram_clocks $srams $tree_root_net BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L 25]
 detailed_placement
 estimate_parasitics -placement

@@ -1,5 +1,7 @@
 source flow/rob_slice/setup.tcl
 read_netlist $build/1_synth.v
+set synthesized [cell_names]
+record_entry "synthesis|netlist|[llength [lmap inst [[block] getInsts] {expr {[[$inst getMaster] isBlock] ? [continue] : $inst}}]]|0"
 read_constraints func
 
 # OUTLINE
