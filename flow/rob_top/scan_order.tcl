@@ -12,7 +12,7 @@ proc scan_flop {inst} {
 }
 
 proc repeater {inst} {
-    regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+    regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
 }
 
 # The clock drivers above a register, from the port down.
