@@ -57,6 +57,9 @@ set sram_roots [feed_sram_clocks $srams $tree_root_net BUFx12f_ASAP7_75t_L BUFx1
 detailed_placement
 estimate_parasitics -placement
 set sram_buffers [lmap root $sram_roots {[block] findInst [string map {_root_buffer _buffer} [$root getName]]}]
+# With the tree's own root buffer at the pin, the pair buffers alone left the entry banks
+# 16 ps ahead, so the root buffers are sized first.
+balance_macro_clocks $sram_roots $sram_lead_ps $::clock_buffer_sizes
 balance_macro_clocks $sram_buffers $sram_lead_ps $::clock_buffer_sizes
 report_sram_clocks $srams
 

@@ -153,9 +153,10 @@ set trunk_length [expr {[tcl::mathop::+ {*}$north_trunks] / [llength $north_trun
 set top_leg_x [expr {$root_x + [dbu 3.0]}]
 set top_leg_y [expr {$root_pin_y + $trunk_length - abs($top_leg_x - $root_x)}]
 # Its wire keeps one free track on each side in the route stage, which takes away the load
-# of the signal neighbours that its slice twins do not have; with a BUFx12f it then came
-# 8 ps early (top run 66). A BUFx10 puts it within 1 ps of the slice taps.
-set top_leg_cell BUFx10_ASAP7_75t_L
+# of the signal neighbours that its slice twins do not have. A slice's tap is the input of
+# its root buffer at the clock pin (release 1.5), and a BUFx12f, as on the slice legs,
+# brings the fifth tap nearest them; a BUFx10 left it 4.5 ps late at SS.
+set top_leg_cell BUFx12f_ASAP7_75t_L
 set top_leg [add_buffer htree_leg_top $top_leg_cell $top_leg_x $top_leg_y]
 [$top_leg findITerm A] connect $trunk
 set top_tap_net [odb::dbNet_create [block] htree_tap_top]
