@@ -42,7 +42,9 @@ proc pin_centre {iterm} {
 }
 
 # CELLS
-set root_cell BUFx16f_ASAP7_75t_L
+# The feed and the root buffer are BUFx24: under the crosstalk bound (coupling doubled at SS)
+# a BUFx16f on the trunk moved every tap later by 10.0 to 15.9 ps (top run 78).
+set root_cell BUFx24_ASAP7_75t_L
 set leg_cell BUFx12f_ASAP7_75t_L
 set site_width [dbu 0.054]
 set row_height [dbu 0.27]

@@ -46,9 +46,11 @@ foreach net [[block] getNets] {
 # quiet table column. The fifth leg took 13 fF of its 22 fF from neighbours, which moved
 # its tap and the north taps with every route, and the feed's coupling moved all five
 # taps together between the route stage's quick route and the final one (top runs 67 to
-# 69). One free track on each side makes their load the same in every route; the fifth
-# leg's own buffer makes up for the load that it loses.
-create_ndr -name htree_spacing -spacing {M6:M7 0.064}
+# 69). One free track on each side made their load the same in every route. Under the
+# crosstalk bound at 1.1 GHz, coupling doubled at SS, that one track still let the taps move
+# 10 to 16 ps (top run 78): two free tracks on each side, with the BUFx24 on the feed and the
+# trunk, bring the move down to the figures of the release's run record.
+create_ndr -name htree_spacing -spacing {M6:M7 0.160}
 foreach name {htree_feed htree_trunk htree_tap_top} {
     assign_ndr -ndr htree_spacing -net $name
 }
