@@ -20,6 +20,7 @@ module rob_ingress #(
   input  logic [6:0]   head_waiters,
   input  logic         decrement,
   input  logic [7:0]   decrement_tag,
+  input  logic         head_pending,
 
   output logic         bind_send,
   output logic         waiter_increment,
@@ -30,14 +31,6 @@ module rob_ingress #(
   output logic [63:0]  bind_word,
 
   input  logic         purge_active,
-  input  logic         replay_busy,
-  input  logic         completion_valid,
-  input  logic [7:0]   completion_tag,
-  output logic [1:0]   slot_valid,
-  output logic [1:0]   slot_bind,
-  output logic [15:0]  slot_tag,
-  output logic         slot_oldest,
-  output logic         slot_pop,
 
   output logic         drop_event
 );
@@ -83,6 +76,7 @@ module rob_ingress #(
   logic         credit_ok;
   logic         counted_ahead;
   logic         bound;
+  logic         translation_owed;
   logic         waiters_zero;
   logic         waiters_full;
   logic [6:0]   waiters_after;
@@ -194,31 +188,22 @@ module rob_ingress #(
       req_ready <= ports_open & ((fifo_count_next == 2'd0) | ((fifo_count_next == 2'd1) & !req_ready));
   end
 
-  // SLOTS SEEN BY THE COMPLETION PORT
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      slot_valid[i] = (fifo_count == 2'd2) | ((fifo_count == 2'd1) & (fifo_read_slot == 1'(i)));
-      slot_bind[i] = fifo_entry[i][86] & !fifo_entry[i][87];
-      slot_tag[8*i +: 8] = fifo_entry[i][78:71];
-    end
-  end
-
-  assign slot_oldest = fifo_read_slot;
-  assign slot_pop = fifo_pop;
-
   // STEERING AND HOLDS
   // The table and the waiter counts take the previous decision only at the
   // end of this cycle, so it is forwarded here. A decrement in this cycle is
   // left out, which can only hold a request one cycle longer.
   assign counted_ahead = waiter_increment & (event_tag == head_tag);
   assign bound = head_bound | (bind_valid & (event_tag == head_tag));
+  assign translation_owed = head_pending | (bind_valid & (event_tag == head_tag));
   assign credit_ok = credit_available[head_slice];
   assign waiters_zero = (head_waiters == 7'd0) & !counted_ahead;
   assign waiters_full = (head_waiters == 7'd127) | ((head_waiters == 7'd126) & counted_ahead);
 
-  // A bind also waits for a purge, which owns the clear broadcast this cycle,
-  // and for any completion that still has to reach the binding before it.
-  assign bind_blocked = !waiters_zero | purge_active | replay_busy | (completion_valid & (completion_tag == head_tag));
+  // A bind waits until the old binding has no waiters and no translation owed
+  // by the host, because the new binding's translation request leaves only
+  // once the bind has taken effect. It also waits for a purge, which owns the
+  // clear broadcast this cycle.
+  assign bind_blocked = !waiters_zero | translation_owed | purge_active;
   assign hold = !head_drop & ((head_bind & bind_blocked) | (!head_fault & waiters_full) | !credit_ok);
   assign take = head_valid & !hold;
   assign send = take & !head_drop;

@@ -21,6 +21,9 @@ module rob_invalidate (
   output logic [6:0]   live_lookup_index,
   input  logic [1:0]   live_lookup,
 
+  input  logic         bind_valid,
+  input  logic [7:0]   bind_tag,
+
   output logic         purge_valid,
   output logic [7:0]   purge_tag,
 
@@ -60,11 +63,15 @@ module rob_invalidate (
   logic [6:0]  compare_position;
   logic [3:0]  compare_active;
   logic [3:0]  compare_last;
+  logic [1:0]  compare_rebound;
   logic [1:0]  word_match;
+  logic [1:0]  word_rebound;
 
   logic [1:0]  result_match [2];
   logic [6:0]  result_position [2];
   logic [3:0]  result_last [2];
+  logic [1:0]  result_rebound [2];
+  logic        write_slot;
   logic [1:0]  result_count;
   logic        result_read;
   logic        result_write;
@@ -72,6 +79,8 @@ module rob_invalidate (
   logic [1:0]  head_match;
   logic        second_word;
   logic        result_pop;
+  logic        purge_first;
+  logic        purge_second;
 
   // PORT REGISTERS
   always_ff @(posedge clk) begin
@@ -203,10 +212,20 @@ module rob_invalidate (
     end
   end
 
+  // REBINDING
+  // A tag bound in the cycle of its address read or later was compared on
+  // its old binding, so its purge is dropped. The new binding's translation is
+  // requested after the bind, which no invalidation queued now covers.
+  function automatic logic [1:0] bound_at(logic bound, logic [7:0] tag, logic [6:0] position);
+    bound_at[0] = bound & (tag == {1'b0, position});
+    bound_at[1] = bound & (tag == {1'b1, position});
+  endfunction
+
   always_ff @(posedge clk) begin
     compare_position <= walk_position;
     compare_active <= active;
     compare_last <= last;
+    compare_rebound <= bound_at(bind_valid, bind_tag, walk_position);
   end
 
   // COMPARE
@@ -227,11 +246,16 @@ module rob_invalidate (
     end
   end
 
+  assign word_rebound = compare_rebound | bound_at(bind_valid, bind_tag, compare_position);
+
   // PURGE STAGE
   assign result_write = compare_valid;
+  assign write_slot = result_read ^ (result_count == 2'd1);
   assign result_valid = result_count != 2'd0;
-  assign head_match = result_match[result_read];
-  assign result_pop = result_valid & !(head_match[0] & head_match[1] & !second_word);
+  assign head_match = result_match[result_read] & ~result_rebound[result_read] & ~bound_at(bind_valid, bind_tag, result_position[result_read]);
+  assign purge_first = !second_word & head_match[0];
+  assign purge_second = head_match[1] & (second_word | !head_match[0]);
+  assign result_pop = result_valid & !(purge_first & head_match[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -248,16 +272,24 @@ module rob_invalidate (
 
   always_ff @(posedge clk) begin
     if (result_write) begin
-      result_match[result_read ^ (result_count == 2'd1)] <= word_match;
-      result_position[result_read ^ (result_count == 2'd1)] <= compare_position;
-      result_last[result_read ^ (result_count == 2'd1)] <= compare_last;
+      result_match[write_slot] <= word_match;
+      result_position[write_slot] <= compare_position;
+      result_last[write_slot] <= compare_last;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++)
+      if (result_write & (write_slot == 1'(i)))
+        result_rebound[i] <= word_rebound;
+      else
+        result_rebound[i] <= result_rebound[i] | bound_at(bind_valid, bind_tag, result_position[i]);
   end
 
   // When both words of a step match, word 0 is purged first and word 1 in the
   // following cycle.
-  assign purge_valid = result_valid & (|head_match);
-  assign purge_tag = {!head_match[0] | second_word, result_position[result_read]};
+  assign purge_valid = result_valid & (purge_first | purge_second);
+  assign purge_tag = {!purge_first, result_position[result_read]};
 
   // CHECKS
   queue_never_overflows: assert property (@(posedge clk) disable iff (!rst_n) !join_walk || (count != 3'd4));

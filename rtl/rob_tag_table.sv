@@ -9,6 +9,7 @@ module rob_tag_table (
   input  logic [63:0]  bind_word,
   input  logic [7:0]   bound_lookup_tag,
   output logic         bound_lookup,
+  output logic         pending_lookup,
 
   input  logic [1:0]   address_read_enable,
   input  logic [13:0]  address_read_index,
@@ -113,22 +114,23 @@ module rob_tag_table (
   end
 
   // NEXT STATE
-  // A bind was decided a cycle before the other events, so it acts first. A
-  // completion in the same cycle then belongs to the new binding, and a purge
-  // found on the old address does not reach it. Then, in order, a completion,
-  // a purge and a request act.
+  // A bind is taken only for a tag that is not pending, and its translation
+  // is requested after this cycle, so a completion in the cycle of the bind
+  // is a stray. The walker drops its purge of a tag bound since its read, so
+  // no purge meets a bind. Then, in order, a completion, a purge and a
+  // request act.
   assign valid_base = valid & ~bind_hit;
   assign pending_base = pending | bind_hit;
   assign purged_base = purged & ~bind_hit;
   assign flagged_base = flagged & ~bind_hit;
 
-  assign taken = completion_hit & pending_base & ~flagged_base;
-  assign tossed = completion_hit & pending_base & flagged_base;
+  assign taken = completion_hit & pending & ~flagged;
+  assign tossed = completion_hit & pending & flagged;
   assign valid_after = valid_base | taken;
   assign pending_after = pending_base & ~taken;
   assign flagged_after = flagged_base & ~tossed;
-  assign purge_of_valid = purge_hit & ~bind_hit & valid_after;
-  assign purge_of_pending = purge_hit & ~bind_hit & ~valid_after & pending_after;
+  assign purge_of_valid = purge_hit & valid_after;
+  assign purge_of_pending = purge_hit & ~valid_after & pending_after;
   assign waited_on = has_waiters | request_hit;
   assign reask = purge_of_valid & waited_on;
   assign late = request_hit & purged_base;
@@ -147,16 +149,22 @@ module rob_tag_table (
     end
   end
 
-  assign rerequest_set = tossed | reask | late;
+  // A new binding's translation request goes out like a re-request.
+  assign rerequest_set = bind_hit | tossed | reask | late;
   assign rerequest_late = late;
 
   // LOOKUPS
   // Once bound, a tag is always valid, pending or purged until reset.
   assign bound_lookup = valid[bound_lookup_tag] | pending[bound_lookup_tag] | purged[bound_lookup_tag];
-  assign completion_pending = pending[completion_tag] | (bind_valid & (event_tag == completion_tag));
-  assign completion_flagged = flagged[completion_tag] & !(bind_valid & (event_tag == completion_tag));
+  assign pending_lookup = pending[bound_lookup_tag];
+  assign completion_pending = pending[completion_tag];
+  assign completion_flagged = flagged[completion_tag];
   assign valid_lookup = valid[valid_lookup_tag];
   assign live_lookup[0] = valid[{1'b0, live_lookup_index}] | pending[{1'b0, live_lookup_index}];
   assign live_lookup[1] = valid[{1'b1, live_lookup_index}] | pending[{1'b1, live_lookup_index}];
+
+  // CHECKS
+  bind_only_when_settled: assert property (@(posedge clk) disable iff (!rst_n) !bind_valid || !pending[event_tag]);
+  purge_never_meets_bind: assert property (@(posedge clk) disable iff (!rst_n) !(bind_valid & purge_valid) || (purge_tag != event_tag));
 
 endmodule

@@ -73,6 +73,7 @@ module rob_top #(
   // INGRESS
   logic [7:0]   head_tag;
   logic         head_bound;
+  logic         head_pending;
   logic [6:0]   head_waiters;
   logic         bind_send;
   logic         waiter_increment;
@@ -81,17 +82,9 @@ module rob_top #(
   logic         bind_valid;
   logic         request_valid;
   logic [63:0]  bind_word;
-  logic [1:0]   slot_valid;
-  logic [1:0]   slot_bind;
-  logic [15:0]  slot_tag;
-  logic         slot_oldest;
-  logic         slot_pop;
   logic         drop_event;
 
   // COMPLETION
-  logic         replay_busy;
-  logic         port_completion;
-  logic [7:0]   port_tag;
   logic         completion_valid;
   logic [7:0]   completion_tag;
   logic         completion_pending;
@@ -203,6 +196,7 @@ module rob_top #(
     .head_waiters     (head_waiters),
     .decrement        (decrement),
     .decrement_tag    (decrement_tag),
+    .head_pending     (head_pending),
     .bind_send        (bind_send),
     .waiter_increment (waiter_increment),
     .waiter_value     (waiter_value),
@@ -211,14 +205,6 @@ module rob_top #(
     .event_tag        (event_tag),
     .bind_word        (bind_word),
     .purge_active     (purge_valid),
-    .replay_busy      (replay_busy),
-    .completion_valid (port_completion),
-    .completion_tag   (port_tag),
-    .slot_valid       (slot_valid),
-    .slot_bind        (slot_bind),
-    .slot_tag         (slot_tag),
-    .slot_oldest      (slot_oldest),
-    .slot_pop         (slot_pop),
     .drop_event       (drop_event)
   );
 
@@ -247,6 +233,7 @@ module rob_top #(
     .bind_word              (bind_word),
     .bound_lookup_tag       (head_tag),
     .bound_lookup           (head_bound),
+    .pending_lookup         (head_pending),
     .address_read_enable    (address_read_enable),
     .address_read_index     (address_read_index),
     .address_read_data      (address_read_data),
@@ -284,18 +271,8 @@ module rob_top #(
     .lookup_flagged    (completion_flagged),
     .translation_write (translation_write),
     .translation_word  (translation_write_word),
-    .slot_valid        (slot_valid),
-    .slot_bind         (slot_bind),
-    .slot_tag          (slot_tag),
-    .slot_oldest       (slot_oldest),
-    .slot_pop          (slot_pop),
-    .replay_busy       (replay_busy),
-    .port_completion   (port_completion),
-    .port_tag          (port_tag),
     .bind_valid        (bind_send),
     .bind_tag          (head_tag),
-    .bind_event        (bind_valid),
-    .bind_event_tag    (event_tag),
     .purge_valid       (purge_valid),
     .purge_tag         (purge_tag),
     .tag_set_valid     (tag_set_valid),
@@ -323,6 +300,8 @@ module rob_top #(
     .address_read_data   (address_read_data),
     .live_lookup_index   (live_lookup_index),
     .live_lookup         (live_lookup),
+    .bind_valid          (bind_valid),
+    .bind_tag            (event_tag),
     .purge_valid         (purge_valid),
     .purge_tag           (purge_tag),
     .epoch               (epoch),
@@ -459,7 +438,9 @@ module rob_top #(
   );
 
   // SLICES
-  rob_slice u_slice0 (
+  rob_slice #(
+    .STREAMS (STREAMS)
+  ) u_slice0 (
     .core_clk        (core_clk),
     .core_rst_n      (slice_reset_n),
     .scan_en         (scan_en),
@@ -485,7 +466,9 @@ module rob_top #(
     .reg_rdata       (reg_rdata[1:0])
   );
 
-  rob_slice u_slice1 (
+  rob_slice #(
+    .STREAMS (STREAMS)
+  ) u_slice1 (
     .core_clk        (core_clk),
     .core_rst_n      (slice_reset_n),
     .scan_en         (scan_en),
@@ -511,7 +494,9 @@ module rob_top #(
     .reg_rdata       (reg_rdata[3:2])
   );
 
-  rob_slice u_slice2 (
+  rob_slice #(
+    .STREAMS (STREAMS)
+  ) u_slice2 (
     .core_clk        (core_clk),
     .core_rst_n      (slice_reset_n),
     .scan_en         (scan_en),
@@ -537,7 +522,9 @@ module rob_top #(
     .reg_rdata       (reg_rdata[5:4])
   );
 
-  rob_slice u_slice3 (
+  rob_slice #(
+    .STREAMS (STREAMS)
+  ) u_slice3 (
     .core_clk        (core_clk),
     .core_rst_n      (slice_reset_n),
     .scan_en         (scan_en),
