@@ -32,14 +32,8 @@ set_load 10 [all_outputs]
 set_max_transition 320 [all_outputs]
 
 # CONTROL PORT CROSSING
-# The control port crosses by a synchronized four-phase handshake, and its address, data and
-# read data stay stable while the handshake is in flight. One core cycle bounds the skew
-# between those buses and the synchronized request or acknowledge.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-# The same bound holds for the acknowledge and read data going back to cfg_clk.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+# Both modes take the functional bound from one file.
+source constraints/rob_top.crossing.sdc
 
 # ASYNCHRONOUS RESETS
 # Both resets assert asynchronously and are released through their synchronizers only.

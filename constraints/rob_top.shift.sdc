@@ -33,13 +33,8 @@ set_load 10 [all_outputs]
 set_max_transition 320 [all_outputs]
 
 # CONTROL PORT CROSSING
-# Chains never mix the two clocks, and the trees of the two are not balanced against each
-# other, so the functional crossing bound stands in shift mode too.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-# The same bound holds for the acknowledge and read data going back to cfg_clk.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+# Both modes take the functional bound from one file.
+source constraints/rob_top.crossing.sdc
 
 # PORT BUDGETS
 # Every port gets half the shift period outside.

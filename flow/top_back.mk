@@ -147,7 +147,7 @@ TOP_VIEWS := $(TOP)/views
 HANDOFF := build/handoff
 
 views-top: $(TOP_VIEWS)/rob_top_ff.lib
-$(TOP_VIEWS)/rob_top_ff.lib: $(call sums,$(TOP)/6_final.gds $(TOP)/6_final.spef $(SLICE_VIEWS)/rob_slice_ff.lib constraints/rob_top.func.sdc \
+$(TOP_VIEWS)/rob_top_ff.lib: $(call sums,$(TOP)/6_final.gds $(TOP)/6_final.spef $(SLICE_VIEWS)/rob_slice_ff.lib constraints/rob_top.func.sdc constraints/rob_top.crossing.sdc \
 		flow/rob_top/views.tcl)
 	$(foreach corner,ss tt ff,$(call top_view,$(corner))$(newline))
 
@@ -178,8 +178,11 @@ define handoff_copy
 	cp $(SLICE)/6_final.v $(HANDOFF)/netlist/rob_slice.v
 	cp $(1)/6_final.spef $(HANDOFF)/spef/rob_top.spef
 	cp $(SLICE)/6_final.spef $(HANDOFF)/spef/rob_slice.spef
-	cp constraints/rob_top.func.sdc constraints/rob_top.shift.sdc constraints/rob_slice.func.sdc \
-		constraints/rob_slice.shift.sdc $(HANDOFF)/sdc/
+	for mode in func shift; do \
+		sed -e '/^source constraints\/rob_top.crossing.sdc$$/{r constraints/rob_top.crossing.sdc' -e 'd' -e '}' \
+			constraints/rob_top.$$mode.sdc > $(HANDOFF)/sdc/rob_top.$$mode.sdc; \
+	done
+	cp constraints/rob_slice.func.sdc constraints/rob_slice.shift.sdc $(HANDOFF)/sdc/
 	cp flow/rob_top/htree.tcl $(HANDOFF)/scripts/
 	cp doc/handoff.rst doc/integration.rst doc/pins.rst doc/slice_budgets.rst doc/scan_chains.rst doc/clock_arrival.rst doc/handoff_figures.rst \
 		$(HANDOFF)/doc/
