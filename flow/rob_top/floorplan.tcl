@@ -9,7 +9,8 @@ read_constraints func
 # OUTLINE
 # The four slices stand 2x2 around a vertical spine, with one channel between the rows.
 # The spine holds all top logic and the table macros at 60%, so its width follows the
-# synthesized area, with each flip-flop counted as its scan twin.
+# synthesized area, with each flip-flop counted as its scan twin. The outline was released
+# with the pins at a spine of 41.472 um, so a smaller netlist keeps that width.
 set slices [insts_of_master rob_slice]
 set tables [insts_of_master fakeregfile_128x64]
 if {[llength $slices] != 4 || [llength $tables] != 4} {
@@ -31,7 +32,7 @@ foreach inst [[block] getInsts] {
     set spine_area [expr {$spine_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set spine_utilization 0.60
-set spine [expr {max(34.56, ceil($spine_area / $spine_utilization / $height / 1.728) * 1.728)}]
+set spine [expr {max(41.472, ceil($spine_area / $spine_utilization / $height / 1.728) * 1.728)}]
 set width [format %.3f [expr {2 * $slice_width + $spine}]]
 set height [format %.3f $height]
 set spine_west $slice_width
