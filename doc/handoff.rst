@@ -25,7 +25,10 @@ What the chip provides
   chip's own registers by the block's ``core_clk`` insertion delay above, so
   that the port registers see the clock with the chip's. ``cfg_clk`` at
   200 MHz likewise, by its own insertion delay.
-- Resets that may be asserted at any time, without a clock. After
+- Resets that may be asserted at any time, with their own clock running,
+  since each takes effect at the first rising edge of that clock after the
+  pin falls. ``cfg_rst_n`` is low at a rising edge of ``cfg_clk`` before
+  ``core_rst_n`` is first released. After
   ``core_rst_n`` rises, ``req_ready``, ``inv_ready``, ``iss_open`` and
   ``rrq_open`` rise at the fifth rising edge of ``core_clk``. After
   ``cfg_rst_n`` rises, ``csr_req`` is first sampled at the third rising edge

@@ -394,7 +394,8 @@ Output data
 
 ``iss_data`` and ``rrq_data`` change only in cycles where their valid output
 is high, and hold their value otherwise. ``csr_rdata`` changes only in the
-cycle where ``csr_ack`` rises, and is 0 for a write.
+cycle where ``csr_ack`` rises, and is 0 for a write. A reset of their own
+domain may also change all three.
 
 Streams
 -------
@@ -408,7 +409,8 @@ Normal operation
 ----------------
 
 A request is accepted in a cycle where ``req_valid`` and ``req_ready`` are both
-high. ``req_ready`` comes from a register, and the two-entry input buffer
+high. Before then the sender may lower ``req_valid`` or change ``req_data``.
+``req_ready`` comes from a register, and the two-entry input buffer
 behind it lets a sender that keeps ``req_valid`` high transfer one request per
 cycle.
 
@@ -432,12 +434,23 @@ descriptor engine sends the translation request for a binding only after the
 bind request has been accepted, and binds a tag again only after the old
 binding's completion has arrived. A completion that arrives while its bind
 request is accepted but still held is kept and applied once the bind takes
-effect. A bind request whose tag still has waiters
-is held at the request port, with ``req_ready`` low, until the tag's waiter
-count is zero. A request that would raise a tag's waiter count above 127 is
-held the same way. A request without ``bind`` on a tag that has not been bound since reset is a
-request fault. A bind held behind waiters on a paused stream holds the request
-port until software enables that stream again.
+effect.
+
+The request at the head of the input buffer waits, and every request behind it
+waits with it, in these cases:
+
+- a bind request, while its tag has waiters or is pending (its translation
+  requested or about to be, a flagged tag and a tag with its re-request bit
+  set included), and in every cycle in which the invalidation walker purges a
+  tag
+- a request that is neither a bind nor a request fault, while its tag's waiter
+  count is 127
+- any request, until its slice has an entry credit
+
+A dropped request waits for none of these. ``req_ready`` falls once the buffer
+is full, so the sender then waits behind the held request. A bind held behind
+waiters on a paused stream holds the request port until software enables that
+stream again.
 
 A completion for a pending tag writes the tag's translation and makes it
 valid. Every request waiting on it becomes eligible, with the translation's
@@ -445,9 +458,10 @@ fault or permission status if it has one. A completion for a tag that is not
 pending is dropped and counted in STRAY_COUNT.
 
 Ordered streams issue in acceptance order. A relaxed stream may issue either
-of its two oldest unissued requests once translated. At every issue of a read
-from a relaxed stream, at most one older request of that stream is still
-unissued. A paused stream (enable 0) releases nothing and keeps queuing.
+of its two oldest unissued requests once translated, and when the oldest is
+not translated it issues the second oldest once that one is. At every issue of
+a read from a relaxed stream, at most one older request of that stream is
+still unissued. A paused stream (enable 0) releases nothing and keeps queuing.
 
 The block issues a read in a cycle where it holds an issue credit. Each issued
 read carries the request's fields, the physical address and a status, and
@@ -471,17 +485,20 @@ counters are zero after reset. ``iss_open`` and ``rrq_open`` are registered
 outputs that are low in reset and rise once their counter counts. The receiver
 returns its slots only after the matching output has risen, and from then on in
 any cycle, the first one included. A credit returned while the output is low is
-lost.
+lost. A receiver holds at most 255 slots of each port.
 
 Invalidation
 ~~~~~~~~~~~~
 
 An invalidation is accepted in a cycle where ``inv_valid`` and ``inv_ready``
-are both high (two-entry input buffer, registered ready) into a queue of four,
-and advances the epoch by one. One walker reads the tag table circularly, two
-tags per cycle, and compares each valid or pending tag with every queued
-invalidation. A new invalidation joins at the walker's current position and is
-finished when the walker returns there.
+are both high, and advances the epoch by one. Before then the sender may lower
+``inv_valid`` or change ``inv_data``. At most four invalidations are
+outstanding (accepted and not done), and ``inv_ready`` is low while four are.
+
+One walker reads the tag table circularly, two tags per cycle, and compares
+each valid or pending tag with every queued invalidation. A new invalidation
+joins at the walker's current position and is finished when the walker returns
+there.
 
 - A matching valid tag is purged. It stops being translated in the top and in
   every slice. If it has waiters, it is re-requested. Otherwise it is marked
@@ -494,8 +511,11 @@ finished when the walker returns there.
 ``inv_done`` is high for one cycle for each finished invalidation, in
 acceptance order. Consecutive high cycles are separate completions. When no
 other invalidation queues behind it, an invalidation is done at most 300
-cycles after acceptance. After its ``inv_done`` no read that uses a
-translation it covers is issued.
+cycles after acceptance. An invalidation covers every translation of a page
+and PASID that it matches and that was requested (its ``rrq_valid`` beat left
+the block) before the invalidation was accepted, whenever its completion
+arrives. After its ``inv_done`` no read that uses a translation it covers is
+issued.
 
 The re-request port drains at up to one re-request per cycle as credits allow
 and never holds up the walk.
@@ -510,12 +530,14 @@ with the models.
 - At most one translation of a tag is outstanding at the host. The re-request
   of a flagged pending tag leaves when its discarded completion arrives, not at
   the walk.
-- A completion that arrives in the cycle in which the walker matches its
-  pending tag is discarded and the tag re-requested.
+- The walker compares a tag in the cycle after it reads the tag's address
+  word, and flags or purges it one or more cycles later, at its purge stage.
+  A completion for a matching pending tag that arrives up to the purge cycle
+  is taken, with the outcome given in Events that meet.
 - An invalidation takes part in the walker's compares from the cycle after its
   acceptance and is finished once it has taken part at every position.
 - A purge clears the tag's valid state for the issue check at the end of the
-  compare cycle. ``inv_done`` follows at least one cycle later. The slices'
+  purge cycle. ``inv_done`` follows at least one cycle later. The slices'
   tag copies need not be cleared by then, because the issue check does not
   trust them.
 - The issue check runs in every cycle. A release whose tag is not valid is
@@ -541,8 +563,8 @@ Events that meet
      - Outcome
    * - Completion and request on one tag in one cycle
      - The request sees the tag as translated. No request waits for a completion that has arrived.
-   * - Completion and purge on one tag in one cycle
-     - The completion takes effect first and is then purged. The tag is re-requested if it has waiters.
+   * - Completion on a matching pending tag, up to the cycle in which the walker purges the tag
+     - The completion is taken and the tag then purged, unless a bind of the tag takes effect first. The tag is re-requested if it has waiters and marked purged otherwise. The completion is not counted in STRAY_COUNT.
    * - Completion on a pending tag flagged by an invalidation
      - The completion is discarded and the tag re-requested. The order between the invalidation and the completion at the ports is free.
    * - Bind and completion on one tag
@@ -558,7 +580,7 @@ Events that meet
    * - Two invalidations finishing at one walker position
      - Two ``inv_done`` cycles, in acceptance order.
    * - Attribute write to a stream with queued requests
-     - Takes effect at the stream's next choice. Reads already issued stay issued. Every stream takes an attribute write the same number of core cycles after the transfer reaches the core, so two streams with the same traffic in step with both clocks stop or change after the same read.
+     - A write taken at core edge W reaches the stream's choice in the cycle after edge W + 3. Releases granted before then still issue. Every stream takes an attribute write the same number of core cycles after the transfer reaches the core, so two streams with the same traffic in step with both clocks stop or change after the same read.
    * - Stream number without a slot
      - Dropped and counted. Attribute registers of such streams read 0 and ignore writes.
 
@@ -606,9 +628,10 @@ Counters count up, wrap at 2^32 and clear when written with any value.
      - CONTROL
      - RW
      - 0x0
-     - Bit 0 issue pause, no read or fault is issued while set. Bit 1 counter
-       freeze, no event is counted while set, see Counter freeze (from release
-       1.3; in release 1.2 bit 1 reads 0 and writes to it are ignored)
+     - Bit 0 issue pause, no read or fault is issued while set, from the
+       edges given in Counter freeze. Bit 1 counter freeze, no event is
+       counted while set, see Counter freeze (from release 1.3; in release 1.2
+       bit 1 reads 0 and writes to it are ignored)
    * - 0x183
      - STATUS
      - RO
@@ -688,6 +711,12 @@ edge E ends:
   when the request synchronizer resolves late. A simulation without
   metastability gives the third. A write that waits for the core in reset is
   taken at edge 5 after ``core_rst_n`` rises.
+- A read of a register at 0x180 or above that is taken at W returns the value
+  that the register holds in the cycle that ends at W.
+- Bit 0 stops reads from leaving for the issue stage from W on. After a write
+  that sets it, a read that left in the cycle ending at W still has its
+  ``iss_valid`` beat at edge W + 2. After a write that clears it, the first
+  beat can come at edge W + 3.
 - Each event reaches the counters in one core cycle, its count cycle, which
   ends at a core edge C. The event is counted if the bit is 0 during that
   cycle: after a write that sets the bit, the events with C up to W are
@@ -734,7 +763,7 @@ Rewind count
 
 REWIND_COUNT counts the releases that the issue check rewinds. The releases of
 the same slice that are dropped behind a rewind until its flush marker are not
-counted. Without an invalidation the count stays 0.
+counted. Without an invalidation or a stray completion, the count stays 0.
 
 The count is fixed in one case. The issue pause has been set for 64 cycles or
 more, with no request accepted and no completion arrived in that time, and
@@ -758,10 +787,20 @@ outcome is correct, and the count is not fixed.
 Resets
 ------
 
-Both resets are asserted asynchronously and released through two-stage
+Both resets may be asserted at any time and are released through two-stage
 synchronizers. No port accepts a transfer while the logic behind it is in
-reset. Edges below are counted from the pin's rise, so edge 1 is the first
-rising edge of the port's clock after it.
+reset. Each reset takes effect at the first rising edge of its own clock after
+the pin falls. From that edge the ready and open outputs of the core, or
+``csr_ack`` of the control port, are low, so a transfer at that edge is lost
+with the queued ones.
+
+``cfg_rst_n`` must be low at a rising edge of ``cfg_clk`` before ``core_rst_n``
+is first released. Otherwise the power-up state of the control side can reach
+the core and perform a register access once the ports open (a write to
+CONTROL, to a STREAM_ATTR or to a counter), which no status shows.
+
+Edges below are counted from the pin's rise, so edge 1 is the first rising
+edge of the port's clock after it.
 
 .. list-table::
    :header-rows: 1
@@ -776,10 +815,11 @@ rising edge of the port's clock after it.
        taken at edge 6.
    * - ``core_rst_n``
      - control port
-     - A transfer that waits for the core is started at ``core_clk`` edge 5.
-       A global register access then completes in the core at edge 6, and
-       ``csr_ack`` rises at the third ``cfg_clk`` edge after that, or at the
-       fourth when the acknowledge synchronizer resolves late.
+     - A transfer is started no earlier than ``core_clk`` edge 5, whenever its
+       request reached the core, and one that waits for the core is started
+       at that edge. A global register access then completes in the core at
+       edge 6, and ``csr_ack`` rises at the third ``cfg_clk`` edge after that,
+       or at the fourth when the acknowledge synchronizer resolves late.
    * - ``cfg_rst_n``
      - control port
      - ``csr_req`` is first sampled at ``cfg_clk`` edge 3. A request raised
@@ -798,8 +838,10 @@ edges later.
    invalidations and credits are taken again once their ready or open output
    rises, and completions once ``iss_open`` rises. The control port keeps
    working. A control transfer already acknowledged completes with stable
-   data. A transfer whose request arrives while the core is in reset is
-   performed and acknowledged after the core leaves reset.
+   data. A transfer in flight when ``core_rst_n`` falls is still acknowledged,
+   and a write in it may or may not take effect. A transfer whose request
+   arrives while the core is in reset is performed and acknowledged after the
+   core leaves reset.
 
 ``cfg_rst_n`` alone
    The control port returns to idle with ``csr_ack`` low. A transfer in flight

@@ -184,16 +184,17 @@ slice's clock port is named ``core_clk``, and so is the core clock in the
 constraints of both levels.
 
 Both resets, ``core_rst_n`` and ``cfg_rst_n``, are low-active and take effect
-without a clock. A ``rob_reset_sync`` in the top times the release of each, and
-flip-flops are reset synchronously from its output because no ASAP7 scan
-flip-flop has a reset pin. The synchronized core reset reaches every slice on
+at the first rising edge of their own clock after the pin falls. A
+``rob_reset_sync`` in the top times the release of each, and flip-flops are
+reset synchronously from its output because no ASAP7 scan flip-flop has a
+reset pin. The synchronized core reset reaches every slice on
 its ``core_rst_n`` port from a synchronizer of its own in the top, which
 releases in the same cycle as the top's. Every slice register takes it as its
 synchronous reset, so the path runs from that synchronizer's last stage to
 some 5,000 flip-flops in each slice. The top holds its ready and open outputs
-low for two cycles after the release. What a reset of one
-domain alone does is given in the Sardonyx-ROB interface specification, section
-Resets.
+low for two cycles after the release. What a reset of one domain alone does,
+and the order of the two resets at power-up, are given in the Sardonyx-ROB
+interface specification, section Resets.
 
 Every flip-flop is on one of 20 scan chains: four in each slice, three in the
 top on ``core_clk`` and one in the top on ``cfg_clk``. Top scan bits ``4k`` to
