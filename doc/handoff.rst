@@ -36,6 +36,9 @@ What the chip provides
 - Issue and re-request credits only from the cycle in which ``iss_open`` or
   ``rrq_open`` is high, and completions only once ``iss_open`` has risen. A
   credit returned earlier is lost.
+- A host that answers every ``rrq_valid`` beat with one completion, and a
+  descriptor engine that sends no translation requests of its own (the
+  Sardonyx-ROB interface specification, section Normal operation).
 - ``VDD`` and ``VSS`` on every M9 strap of the block. The block's own grid
   runs on M8 and M9 over the whole die, and the chip's bumps or grid connect
   from above. The drop in the chip's grid comes on top of the figures above.

@@ -221,9 +221,9 @@ specification named after it.
 
 - Requests use valid and ready, and a sender may keep ``req_valid`` high for
   one request per cycle (section Normal operation).
-- The translation request for a binding is sent only after its bind request is
-  accepted, and a tag is bound again only after the old binding's completion
-  (section Normal operation).
+- The block sends the translation request of every new binding itself, on the
+  re-request port, so the descriptor engine sends none. The host answers every
+  ``rrq_valid`` beat with one completion (section Normal operation).
 - Completions are always accepted once ``iss_open`` is high (section Resets).
 - Invalidations use valid and ready, and ``inv_done`` pulses once for each, in
   acceptance order (section Invalidation).

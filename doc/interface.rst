@@ -92,12 +92,12 @@ Top ports
      - out
      - 1
      - east
-     - Re-request valid, one cycle per re-request
+     - Translation request valid, one cycle per request
    * - ``rrq_data``
      - out
      - 96
      - east
-     - Re-request, see Re-request layout
+     - Translation request, see Re-request layout
    * - ``rrq_credit``
      - in
      - 1
@@ -332,7 +332,7 @@ Re-request layout
      - Description
    * - 7:0
      - ``tag``
-     - Translation tag to translate again
+     - Translation tag, for the first translation of a new binding or a re-request
    * - 51:8
      - ``page``
      - Virtual page, address bits 55:12, as bound
@@ -341,13 +341,13 @@ Re-request layout
      - PASID, as bound
    * - 87:72
      - ``epoch``
-     - Epoch when the re-request left the block
+     - Epoch when the beat left the block
    * - 94:88
      - ``waiters``
-     - Waiter count of the tag when the re-request left the block
+     - Waiter count of the tag when the beat left the block
    * - 95
      - ``late``
-     - 1 when a request on a purged tag raised it, 0 when the invalidation walker or a discarded completion raised it
+     - 1 when a request on a purged tag raised it, 0 when a bind, the invalidation walker or a discarded completion raised it
 
 Issue layout
 ------------
@@ -427,14 +427,13 @@ Each accepted request is handled in acceptance order as follows.
 - Any other request is queued in its stream as a waiter on its tag. It becomes
   eligible once its tag is translated, good or faulted.
 
-A request with ``bind`` set starts a new binding of its tag. The block clears
-the tag's translation and state, records the request's virtual page
-(``va[55:12]``) and PASID as the tag's address, and marks the tag pending. The
-descriptor engine sends the translation request for a binding only after the
-bind request has been accepted, and binds a tag again only after the old
-binding's completion has arrived. A completion that arrives while its bind
-request is accepted but still held is kept and applied once the bind takes
-effect.
+A request with ``bind`` set starts a new binding of its tag. The bind takes
+effect once the request leaves the head of the input buffer. The block then
+clears the tag's translation and state, records the request's virtual page
+(``va[55:12]``) and PASID as the tag's address, marks the tag pending and
+requests the translation itself, with one beat on the re-request port
+(``late`` 0). The descriptor engine sends no translation requests, and the
+host answers every ``rrq_valid`` beat with one completion.
 
 The request at the head of the input buffer waits, and every request behind it
 waits with it, in these cases:
@@ -448,14 +447,20 @@ waits with it, in these cases:
 - any request, until its slice has an entry credit
 
 A dropped request waits for none of these. ``req_ready`` falls once the buffer
-is full, so the sender then waits behind the held request. A bind held behind
-waiters on a paused stream holds the request port until software enables that
-stream again.
+is full, so the sender then waits behind the held request.
 
-A completion for a pending tag writes the tag's translation and makes it
-valid. Every request waiting on it becomes eligible, with the translation's
-fault or permission status if it has one. A completion for a tag that is not
-pending is dropped and counted in STRAY_COUNT.
+The engine may send a bind for a tag at any time. A bind on a tag that is
+still in use holds the request port until the tag is free, and a bind held
+behind waiters on a paused stream holds it until software enables that stream
+again. For throughput the engine should therefore bind a tag again only once
+the tag's earlier requests have issued.
+
+A completion for a pending tag that is not flagged writes the tag's
+translation and makes it valid. Every request waiting on it becomes eligible,
+with the translation's fault or permission status if it has one. A completion
+for a flagged tag is discarded (see Invalidation). Any other completion, for a
+tag that is not pending, is a stray. It is dropped and counted in STRAY_COUNT.
+No completion is kept for a later binding.
 
 Ordered streams issue in acceptance order. A relaxed stream may issue either
 of its two oldest unissued requests once translated, and when the oldest is
@@ -517,8 +522,8 @@ the block) before the invalidation was accepted, whenever its completion
 arrives. After its ``inv_done`` no read that uses a translation it covers is
 issued.
 
-The re-request port drains at up to one re-request per cycle as credits allow
-and never holds up the walk.
+The re-request port drains at up to one beat per cycle as credits allow and
+does not hold up the walk.
 
 Rules settled by the protocol models
 ------------------------------------
@@ -527,9 +532,10 @@ The Murphi models of the messages and of the slice and issue pipeline settled
 these rules. The bench cases that show each one failing without it are listed
 with the models.
 
-- At most one translation of a tag is outstanding at the host. The re-request
-  of a flagged pending tag leaves when its discarded completion arrives, not at
-  the walk.
+- At most one translation of a tag is outstanding at the host. To keep it so,
+  a bind waits while its tag is pending, and the block requests the new
+  binding's translation itself (Normal operation). The re-request of a flagged
+  pending tag leaves when its discarded completion arrives, not at the walk.
 - The walker compares a tag in the cycle after it reads the tag's address
   word, and flags or purges it one or more cycles later, at its purge stage.
   A completion for a matching pending tag that arrives up to the purge cycle
@@ -567,10 +573,14 @@ Events that meet
      - The completion is taken and the tag then purged, unless a bind of the tag takes effect first. The tag is re-requested if it has waiters and marked purged otherwise. The completion is not counted in STRAY_COUNT.
    * - Completion on a pending tag flagged by an invalidation
      - The completion is discarded and the tag re-requested. The order between the invalidation and the completion at the ports is free.
-   * - Bind and completion on one tag
-     - A completion is taken for the tag's current binding. The engine never binds again before the old binding's completion.
-   * - Bind on a tag with waiters
-     - The bind waits at the request port until the waiters have issued.
+   * - Completion for a tag whose bind waits in the input buffer
+     - Handled under the old binding, as if no bind waited. A completion that makes the tag valid lets the bind go ahead once the tag has no waiters.
+   * - Completion in the cycle in which a bind of its tag takes effect
+     - A stray. The completion sees the tag as it was before the bind, when it was not pending, and the new binding's translation has not been requested yet.
+   * - Bind on a tag with waiters or a pending translation
+     - The bind waits at the head of the input buffer, with every request behind it (Normal operation).
+   * - Bind that takes effect from the walker's read of the tag's address word up to and including the purge cycle
+     - The walker drops its purge of that tag. The compare was made on the old binding, and the new binding's translation is requested after the bind, so the invalidation does not cover it. No completion of the new binding is discarded and nothing is re-requested because of that walk.
    * - Request on a purged tag
      - The request is queued and the tag re-requested with ``late`` set.
    * - Append and release on one stream in one cycle
@@ -661,7 +671,7 @@ Counters count up, wrap at 2^32 and clear when written with any value.
      - RRQ_COUNT
      - RW
      - 0x0
-     - Re-requests sent
+     - Beats sent on the re-request port
    * - 0x189
      - INV_COUNT
      - RW
@@ -749,14 +759,14 @@ The count cycle of each event, against the ports:
      - A release rewound at issue
      - No port shows it (see Rewind count)
    * - RRQ_COUNT
-     - A re-request, its ``rrq_valid`` beat at edge E
+     - An ``rrq_valid`` beat at edge E
      - E - 1
    * - INV_COUNT
      - An invalidation done, ``inv_done`` high in the cycle that ends at E
      - E
    * - STRAY_COUNT
      - A completion dropped or discarded, its ``cpl_valid`` beat at edge E
-     - E + 1 when it is looked up at once; later when it waits for a replay
+     - E + 1
 
 Rewind count
 ~~~~~~~~~~~~

@@ -377,14 +377,16 @@ Top units
      - Job
    * - ``rob_ingress``
      - Registers the request port, routes each request to its slice, counts
-       entry credits for every slice, handles bind requests, writes the
-       address side of the table and raises the waiter count
+       entry credits for every slice, holds a bind request until its tag is
+       free, writes the address side of the table for it and raises the
+       waiter count
    * - ``rob_tag_table``
      - Wraps the four 128x64 macros (one read and one write port each) and keeps
        the state of every tag: valid, pending, purged, flagged and fault
    * - ``rob_completion``
-     - Registers the completion port, writes the translation side of the table,
-       sends the tag to the slices and discards the completion of a flagged tag
+     - Registers the completion port, writes the translation side of the table
+       for a pending tag, sends the tag to the slices, discards the completion
+       of a flagged tag and drops any other as a stray
    * - ``rob_merge``
      - Buffers each slice's releases in a FIFO as deep as its credit loop,
        merges the four in round-robin order and reads the physical page
@@ -396,8 +398,9 @@ Top units
      - Queues up to four invalidations, counts the epoch, walks the table in a
        circle, broadcasts purges and drives ``inv_done``
    * - ``rob_rerequest``
-     - Keeps one pending bit per tag, builds re-requests and drives the ``rrq``
-       port with its credits and ``rrq_open``
+     - Keeps one pending bit per tag, builds the translation request of every
+       new binding and every re-request, and drives the ``rrq`` port with its
+       credits and ``rrq_open``
    * - ``rob_waiters``
      - Counts, in 7 bits per tag, the accepted requests that wait on the tag,
        and takes one off when such a read issues, whatever its status
@@ -410,11 +413,11 @@ Top units
 
 The table is split into two halves of 128 tags. In each half one macro holds the
 address side, the 44-bit virtual page and the 20-bit PASID. It is written when a
-bind request is accepted and read by the walker and the re-request builder. The
-other macro holds the translation side, the physical page with its permissions
-and status. Completions write it and the merge reads it. The walker hands the
-address-side read port to the re-request builder for at least one cycle in
-every four.
+bind takes effect, as the bind request leaves the head of the input buffer, and
+read by the walker and the re-request builder. The other macro holds the
+translation side, the physical page with its permissions and status.
+Completions write it and the merge reads it. The walker hands the address-side
+read port to the re-request builder for at least one cycle in every four.
 
 Each release FIFO holds ``MERGE_DEPTH`` = 8 releases. In the planned pipeline
 the loop from a slice's choice to the returned ``rel_credit`` is about six
@@ -423,13 +426,18 @@ cycles, so one slice alone can release every cycle with two slots to spare.
 The descriptor engine decides which page a tag stands for. It sets the bind
 flag on the first request after it has given the tag a new page, and the flag
 wipes the tag's state in the top and in the slices' copies before that request
-is appended. While earlier requests still wait on the tag, the bind request is
-not accepted, and the request port stays blocked until their count has fallen
-to zero. Otherwise an older request could be issued with the new page. The
-count saturates at 127, one short of the 128 reads of 64 bytes in two 4 KB
-pages, and a request that would exceed it is also held at the port. The rules
-that the descriptor engine must keep stand in the Sardonyx-ROB interface
-specification, section Normal operation.
+is appended. The bind request waits at the head of the input buffer while
+earlier requests still wait on the tag, so that no older request is issued
+with the new page. It also waits while the tag's translation is outstanding,
+so that a tag has at most one translation at the host and no completion of the
+old binding can be taken for the new one, and in a cycle in which the walker
+purges a tag, because the purge owns the tag-clear broadcast to the slices.
+Once the bind has taken effect, the top asks for the new translation itself,
+on the re-request port. The waiter count saturates at 127, one short of the
+128 reads of 64 bytes in two 4 KB pages, and a request that would exceed it is
+also held at the port. The holds, and the rules that the descriptor engine and
+the host must keep, stand in the Sardonyx-ROB interface specification, section
+Normal operation.
 
 Latency
 -------

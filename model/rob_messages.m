@@ -379,7 +379,7 @@ begin
       tag.page := request.page;
       undefine tag.translation;
 
-      -- the engine asks for the translation once the bind is accepted
+      -- the top asks for the translation when it takes the bind
       request_translation(request.tag);
       tag_copy[request.tag] := false;
     else
