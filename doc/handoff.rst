@@ -26,9 +26,9 @@ What the chip provides
   that the port registers see the clock with the chip's. ``cfg_clk`` at
   200 MHz likewise, by its own insertion delay.
 - Resets that may be asserted at any time, with their own clock running,
-  since each takes effect at the first rising edge of that clock after the
-  pin falls. ``cfg_rst_n`` is low at a rising edge of ``cfg_clk`` before
-  ``core_rst_n`` is first released. After
+  since each takes effect at a rising edge of that clock (the Sardonyx-ROB
+  interface specification, section Resets). ``cfg_rst_n`` is low at a rising
+  edge of ``cfg_clk`` before ``core_rst_n`` is first released. After
   ``core_rst_n`` rises, ``req_ready``, ``inv_ready``, ``iss_open`` and
   ``rrq_open`` rise at the fifth rising edge of ``core_clk``. After
   ``cfg_rst_n`` rises, ``csr_req`` is first sampled at the third rising edge
@@ -36,9 +36,10 @@ What the chip provides
 - Issue and re-request credits only from the cycle in which ``iss_open`` or
   ``rrq_open`` is high, and completions only once ``iss_open`` has risen. A
   credit returned earlier is lost.
-- A host that answers every ``rrq_valid`` beat with one completion, and a
-  descriptor engine that sends no translation requests of its own (the
-  Sardonyx-ROB interface specification, section Normal operation).
+- A host that answers every ``rrq_valid`` beat with one completion and drops
+  every beat sent before a core reset, and a descriptor engine that sends no
+  translation requests of its own (the Sardonyx-ROB interface specification,
+  sections Normal operation and Resets).
 - ``VDD`` and ``VSS`` on every M9 strap of the block. The block's own grid
   runs on M8 and M9 over the whole die, and the chip's bumps or grid connect
   from above. The drop in the chip's grid comes on top of the figures above.

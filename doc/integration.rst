@@ -157,12 +157,11 @@ Clocks and resets
 
 .. include:: clock_arrival.rst
 
-- Both reset pins are low-active and may be asserted at any time. Each takes
-  effect at the first rising edge of its own clock after the pin falls, and
-  from that edge the ready and open outputs are low, so a transfer at that
-  edge is lost with the queued ones. Each is released through a two-stage
-  synchronizer in the top. ``cfg_rst_n`` must be low at a rising edge of
-  ``cfg_clk`` before ``core_rst_n`` is first released.
+- Both reset pins are low-active and may be asserted at any time. The edge at
+  which each takes effect, and the transfers lost with it, are given in the
+  Sardonyx-ROB interface specification, section Resets. Each is released
+  through a two-stage synchronizer in the top. ``cfg_rst_n`` must be low at a
+  rising edge of ``cfg_clk`` before ``core_rst_n`` is first released.
 - After ``core_rst_n`` rises, the core logic leaves reset at the second
   rising edge of ``core_clk``, and ``req_ready``, ``inv_ready``, ``iss_open``
   and ``rrq_open`` rise together at the fifth, so that the first transfer is
@@ -198,17 +197,17 @@ Modes and resets
        functional outputs.
    * - ``core_rst_n`` low
      - any mode
-     - At the first rising edge of ``core_clk``, every queued request, tag
-       binding, translation, invalidation, counter and core register returns
-       to its reset value, and the ready and open outputs are low. The
-       control port keeps working, and a control request that arrives
-       meanwhile is acknowledged after the core leaves reset.
+     - Every queued request, tag binding, translation, invalidation, counter
+       and core register returns to its reset value, and the ready and open
+       outputs are low. The control port keeps working, and a control
+       request that arrives meanwhile is acknowledged after the core leaves
+       reset.
    * - ``cfg_rst_n`` low
      - any mode
-     - At the first rising edge of ``cfg_clk``, the control port returns to
-       idle with ``csr_ack`` low. A write in flight may or may not take
-       effect. Core traffic and the register values are unaffected (but see
-       the order at power-up under Clocks and resets).
+     - The control port returns to idle with ``csr_ack`` low. A write in
+       flight may or may not take effect. Core traffic and the register values
+       are unaffected (but see the order at power-up under Clocks and
+       resets).
 
 The full rules are in the Sardonyx-ROB interface specification, section
 Resets.
@@ -223,7 +222,8 @@ specification named after it.
   one request per cycle (section Normal operation).
 - The block sends the translation request of every new binding itself, on the
   re-request port, so the descriptor engine sends none. The host answers every
-  ``rrq_valid`` beat with one completion (section Normal operation).
+  ``rrq_valid`` beat with one completion (section Normal operation), except a
+  beat sent before a core reset, which it drops (section Resets).
 - Completions are always accepted once ``iss_open`` is high (section Resets).
 - Invalidations use valid and ready, and ``inv_done`` pulses once for each, in
   acceptance order (section Invalidation).

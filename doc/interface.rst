@@ -347,7 +347,7 @@ Re-request layout
      - Waiter count of the tag when the beat left the block
    * - 95
      - ``late``
-     - 1 when a request on a purged tag raised it, 0 when a bind, the invalidation walker or a discarded completion raised it
+     - 1 when a request without bind on a purged tag raised it, 0 when a bind, the invalidation walker or a discarded completion raised it
 
 Issue layout
 ------------
@@ -433,7 +433,8 @@ clears the tag's translation and state, records the request's virtual page
 (``va[55:12]``) and PASID as the tag's address, marks the tag pending and
 requests the translation itself, with one beat on the re-request port
 (``late`` 0). The descriptor engine sends no translation requests, and the
-host answers every ``rrq_valid`` beat with one completion.
+host answers every ``rrq_valid`` beat with one completion, except a beat sent
+before a core reset (see Resets).
 
 The request at the head of the input buffer waits, and every request behind it
 waits with it, in these cases:
@@ -450,10 +451,11 @@ A dropped request waits for none of these. ``req_ready`` falls once the buffer
 is full, so the sender then waits behind the held request.
 
 The engine may send a bind for a tag at any time. A bind on a tag that is
-still in use holds the request port until the tag is free, and a bind held
-behind waiters on a paused stream holds it until software enables that stream
-again. For throughput the engine should therefore bind a tag again only once
-the tag's earlier requests have issued.
+still in use holds the request port until the tag is free. A bind held behind
+waiters on a paused stream, or while the issue pause (CONTROL bit 0) is set,
+holds it until software enables that stream or clears the pause. For
+throughput the engine should therefore bind a tag again only once the tag's
+earlier requests have issued.
 
 A completion for a pending tag that is not flagged writes the tag's
 translation and makes it valid. Every request waiting on it becomes eligible,
@@ -478,8 +480,9 @@ Latency
 
 A request on an empty stream whose tag is already valid reaches ``iss_valid``
 at most 16 cycles after the cycle in which it was accepted, when issue credits
-are available and no other release is queued in the merge. Under load the
-round-robin choice among busy streams can take longer.
+are available, no earlier request waits at the request port and no other
+release is queued in the merge. Under load the round-robin choice among busy
+streams can take longer.
 
 Credits
 ~~~~~~~
@@ -507,7 +510,8 @@ there.
 
 - A matching valid tag is purged. It stops being translated in the top and in
   every slice. If it has waiters, it is re-requested. Otherwise it is marked
-  purged, and the next request on it re-requests it.
+  purged, and the next request without bind on it re-requests it (``late``
+  1). A bind clears the mark and sends only its own request (``late`` 0).
 - A matching pending tag is flagged. Its next completion is discarded and
   counted in STRAY_COUNT, and the tag is then re-requested.
 - Releases already on their way to issue that use a purged tag, or that were
@@ -538,8 +542,8 @@ with the models.
   pending tag leaves when its discarded completion arrives, not at the walk.
 - The walker compares a tag in the cycle after it reads the tag's address
   word, and flags or purges it one or more cycles later, at its purge stage.
-  A completion for a matching pending tag that arrives up to the purge cycle
-  is taken, with the outcome given in Events that meet.
+  A completion for a matching pending tag that is not flagged and arrives up
+  to the purge cycle is taken, with the outcome given in Events that meet.
 - An invalidation takes part in the walker's compares from the cycle after its
   acceptance and is finished once it has taken part at every position.
 - A purge clears the tag's valid state for the issue check at the end of the
@@ -567,22 +571,28 @@ Events that meet
 
    * - Events
      - Outcome
-   * - Completion and request on one tag in one cycle
+   * - Completion and request without bind on one tag in one cycle
      - The request sees the tag as translated. No request waits for a completion that has arrived.
-   * - Completion on a matching pending tag, up to the cycle in which the walker purges the tag
+   * - Completion on a matching pending tag that is not flagged, up to the cycle in which the walker purges the tag
      - The completion is taken and the tag then purged, unless a bind of the tag takes effect first. The tag is re-requested if it has waiters and marked purged otherwise. The completion is not counted in STRAY_COUNT.
    * - Completion on a pending tag flagged by an invalidation
-     - The completion is discarded and the tag re-requested. The order between the invalidation and the completion at the ports is free.
+     - The completion is discarded and the tag re-requested, whatever the walker does in that cycle. A purge of the tag then finds it pending and flags it again. The order between the invalidation and the completion at the ports is free.
    * - Completion for a tag whose bind waits in the input buffer
-     - Handled under the old binding, as if no bind waited. A completion that makes the tag valid lets the bind go ahead once the tag has no waiters.
+     - Handled under the old binding, as if no bind waited. The bind's hold sees the tag as it stood before any completion of the same cycle, so a pending tag holds the bind in the cycle of its completion. A completion that makes the tag valid lets the bind take effect one cycle later at the earliest, once the tag has no waiters.
    * - Completion in the cycle in which a bind of its tag takes effect
      - A stray. The completion sees the tag as it was before the bind, when it was not pending, and the new binding's translation has not been requested yet.
    * - Bind on a tag with waiters or a pending translation
      - The bind waits at the head of the input buffer, with every request behind it (Normal operation).
-   * - Bind that takes effect from the walker's read of the tag's address word up to and including the purge cycle
-     - The walker drops its purge of that tag. The compare was made on the old binding, and the new binding's translation is requested after the bind, so the invalidation does not cover it. No completion of the new binding is discarded and nothing is re-requested because of that walk.
-   * - Request on a purged tag
+   * - Bind that takes effect while a walk is under way
+     - No port shows the walker's position, so either outcome may occur, and both are correct. If the walk compares the new binding and it matches, the tag is flagged, its first completion is discarded and counted in STRAY_COUNT, and the tag is requested again. Otherwise the walk leaves the tag alone, because it compared the old binding and the new binding's translation is requested after the invalidation was accepted.
+   * - Invalidation matching a pending tag whose translation request has not left yet (for want of an ``rrq`` credit, for example)
+     - The tag is flagged. The request leaves once a credit returns, its completion is discarded and counted in STRAY_COUNT, and the tag is requested again.
+   * - Request without bind on a purged tag
      - The request is queued and the tag re-requested with ``late`` set.
+   * - Request without bind on a valid tag with no waiters, leaving the head of the input buffer in the cycle in which the walker purges the tag or the cycle before
+     - One translation request either way. It has ``late`` 1 when the purge comes first and the request finds the tag purged, and ``late`` 0 when the purge counts the request as a waiter.
+   * - Translation requests of several tags due in one cycle
+     - They leave one per cycle as credits allow, in an order that is free.
    * - Append and release on one stream in one cycle
      - Both happen. Appends keep acceptance order.
    * - Rewind and retire notices
@@ -646,7 +656,7 @@ Counters count up, wrap at 2^32 and clear when written with any value.
      - STATUS
      - RO
      - 0x0
-     - Bit 0 walker busy, bits 3:1 queued invalidations, bit 4 re-requests pending
+     - Bit 0 walker busy, bits 3:1 queued invalidations, bit 4 translation request waiting to leave (a new binding's first request included)
    * - 0x184
      - EPOCH
      - RO
@@ -799,10 +809,10 @@ Resets
 
 Both resets may be asserted at any time and are released through two-stage
 synchronizers. No port accepts a transfer while the logic behind it is in
-reset. Each reset takes effect at the first rising edge of its own clock after
-the pin falls. From that edge the ready and open outputs of the core, or
-``csr_ack`` of the control port, are low, so a transfer at that edge is lost
-with the queued ones.
+reset. Each reset takes effect at the first or the second rising edge of its
+own clock after the pin falls. From that edge the ready and open outputs of the
+core, or ``csr_ack`` of the control port, are low, and a transfer at either
+edge may be lost with the queued ones.
 
 ``cfg_rst_n`` must be low at a rising edge of ``cfg_clk`` before ``core_rst_n``
 is first released. Otherwise the power-up state of the control side can reach
@@ -846,12 +856,20 @@ edges later.
    ``req_ready``, ``inv_ready``, ``iss_open`` and ``rrq_open`` are low, and
    ``iss_valid``, ``rrq_valid`` and ``inv_done`` stay low. Requests,
    invalidations and credits are taken again once their ready or open output
-   rises, and completions once ``iss_open`` rises. The control port keeps
-   working. A control transfer already acknowledged completes with stable
-   data. A transfer in flight when ``core_rst_n`` falls is still acknowledged,
-   and a write in it may or may not take effect. A transfer whose request
-   arrives while the core is in reset is performed and acknowledged after the
-   core leaves reset.
+   rises, and completions once ``iss_open`` rises.
+
+   The reset also ends every translation request sent before it. The host must
+   drop, not answer, every ``rrq_valid`` beat sent before ``core_rst_n`` fell
+   (for example by resetting its translation path with the core), so that no
+   completion for such a beat reaches ``cpl_valid`` once ``iss_open`` has
+   risen again. The block cannot tell such a completion from a current one,
+   because a completion carries only the tag.
+
+   The control port keeps working. A control transfer already acknowledged
+   completes with stable data. A transfer in flight when ``core_rst_n`` falls
+   is still acknowledged, and a write in it may or may not take effect. A
+   transfer whose request arrives while the core is in reset is performed and
+   acknowledged after the core leaves reset.
 
 ``cfg_rst_n`` alone
    The control port returns to idle with ``csr_ack`` low. A transfer in flight

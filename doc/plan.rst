@@ -183,18 +183,18 @@ and keeps their names, ``scan_en`` is high and neither reset is asserted. The
 slice's clock port is named ``core_clk``, and so is the core clock in the
 constraints of both levels.
 
-Both resets, ``core_rst_n`` and ``cfg_rst_n``, are low-active and take effect
-at the first rising edge of their own clock after the pin falls. A
-``rob_reset_sync`` in the top times the release of each, and flip-flops are
-reset synchronously from its output because no ASAP7 scan flip-flop has a
-reset pin. The synchronized core reset reaches every slice on
-its ``core_rst_n`` port from a synchronizer of its own in the top, which
+Both resets, ``core_rst_n`` and ``cfg_rst_n``, are low-active. A
+``rob_reset_sync`` in the top clears with the pin and times the release of
+each, and every other flip-flop is reset synchronously from its output because
+no ASAP7 scan flip-flop has a reset pin. The synchronized core reset reaches
+every slice on its ``core_rst_n`` port from a synchronizer of its own in the top, which
 releases in the same cycle as the top's. Every slice register takes it as its
 synchronous reset, so the path runs from that synchronizer's last stage to
 some 5,000 flip-flops in each slice. The top holds its ready and open outputs
-low for two cycles after the release. What a reset of one domain alone does,
-and the order of the two resets at power-up, are given in the Sardonyx-ROB
-interface specification, section Resets.
+low for two cycles after the release. The edge at which each reset takes
+effect, what a reset of one domain alone does, and the order of the two resets
+at power-up are given in the Sardonyx-ROB interface specification, section
+Resets.
 
 Every flip-flop is on one of 20 scan chains: four in each slice, three in the
 top on ``core_clk`` and one in the top on ``cfg_clk``. Top scan bits ``4k`` to
@@ -444,9 +444,10 @@ Latency
 
 When a request's tag is translated already and its stream is empty, the read
 appears on ``iss_valid`` no more than 16 cycles after the request was accepted.
-This assumes free issue credits and an empty merge. Under load the round-robin
-choice alone can take longer than that among 64 streams, so we measure the
-bound in a dedicated run. The planned path below takes 10 cycles and leaves 6
+This assumes free issue credits, an empty merge and no earlier request held
+at the request port (the Sardonyx-ROB interface specification, section
+Latency). Under load the round-robin choice alone can take longer than that
+among 64 streams, so we measure the bound in a dedicated run. The planned path below takes 10 cycles and leaves 6
 for stages that timing closure may add.
 
 .. list-table::
@@ -501,7 +502,8 @@ has gone all the way round to that tag again, however many others are queued.
   per cycle. When both tags of a step match, the walker stops for one cycle.
   If requests still wait on the tag, its re-request bit is set at once.
   If none do, the tag only records the purge, and the bit is set by the
-  next request that arrives for it.
+  next request without bind that arrives for it. A bind clears the record
+  and asks for its own translation.
 - A pending tag that matches is flagged, because its translation may already
   be on the way and would otherwise be used after ``inv_done``. The next
   completion for a flagged tag is thrown away and the tag is asked for again.
