@@ -3,12 +3,14 @@ Design review
 
 Before design work, the Sardonyx-ROB plan went to reviewers who saw nothing
 but the requirements and the plan, and who tried to break it with worked
-examples. Every fix listed here is in the plan. DR-1 to DR-18 are the findings
-on the first plan, and R2-1 to R2-6 those of a second review of the revised
-plan. R3-1 to R3-10 review the plan's section Clock tree as rewritten for
-release 1.1, R4-1 and R4-2 the counter freeze change of release 1.3,
-R5-1 to R5-7 the recovery plan of release 1.4, and R6-1 to R6-8, in the last
-section, the 1.1 GHz grade of release 1.5.
+examples. Every fix listed here is in the plan, or in the interface
+specification where it concerns the ports. DR-1 to DR-18 are the findings on
+the first plan, and R2-1 to R2-6 those of a second review of the revised plan.
+R3-1 to R3-10 review the plan's section Clock tree as rewritten for release
+1.1, R4-1 and R4-2 the counter freeze change of release 1.3, R5-1 to R5-7 the
+recovery plan of release 1.4, and R6-1 to R6-8 the 1.1 GHz grade of release
+1.5. R7-1 to R7-10, in the last section, review the rules of binds,
+completions and invalidations as changed for release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +37,10 @@ section, the 1.1 GHz grade of release 1.5.
        The re-request output is built the same way.
      - serious
      - Both outputs work with credits and never hold a beat at the pin.
-       ``req_ready`` and ``inv_ready`` come from flip-flops, each with a
-       two-entry buffer behind it.
+       ``req_ready`` and ``inv_ready`` come from flip-flops. A two-entry
+       buffer stands behind ``req_ready``, and ``inv_ready`` is high only
+       while the invalidation queue has a slot for every invalidation that may
+       still arrive.
      - ``credits``
    * - DR-3
      - A read sits at the issue port while an invalidation covering it is
@@ -74,9 +78,10 @@ section, the 1.1 GHz grade of release 1.5.
        the tag, so the request waits for a translation nobody asks for.
      - serious
      - A bind flag on the first request for a new page wipes the tag in the top
-       and in all slices before the request is queued. The engine asks for the
-       translation only after the bind is accepted. A tag purged with no
-       waiters remembers the purge, and the next request on it triggers a
+       and in all slices before the request is queued. The translation is
+       requested only after the bind has taken effect, and from release 1.5
+       the block requests it itself. A tag purged with no waiters remembers
+       the purge, and the next request without bind on it triggers a
        re-request.
      - ``bind``, ``races``, message model
    * - DR-7
@@ -565,3 +570,150 @@ measured table.
      - low
      - The plan gives 70.4 GB/s for the sustained workload.
      - bench ``workload``
+
+
+Binds, completions and invalidations of release 1.5
+---------------------------------------------------
+
+In release 1.5 the block requests the translation of every new binding itself
+on the re-request port, a bind waits while its tag has waiters or is pending,
+no completion is kept for a later binding, an invalidation covers the
+translations requested before its acceptance, and a walk that read a tag's old
+binding does not purge the tag once it is bound again. The review of these
+rules saw only the requirements, the plan and the interface specification, and
+worked cases through them. Ten faults were found, two of them serious. Where a rule changed, the interface specification states it and the
+other documents refer to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R7-1
+     - A bind waits at the head of the input buffer because its tag is
+       pending and the translation comes some 800 cycles later. A request
+       accepted behind it, translated and on an empty stream, issues long
+       after 16 cycles. A bind held through a walk that purges all 256 tags
+       (about 256 cycles) or a head waiting for its slice's entry credit does
+       the same.
+     - serious
+     - No change to the design. A park that later requests could pass would
+       be a new feature, and the request port has held every request behind
+       a waiting one since the first plan (waiter cap, bind behind waiters,
+       entry credits). The new holds only make those waits longer. The
+       interface specification, section Latency, now states the condition
+       that was implicit, that no earlier request waits at the request port.
+     - bench ``latency`` (nothing waits ahead), bench ``bind`` (the holds)
+   * - R7-2
+     - Tag 5's translation request has left on ``rrq`` when ``core_rst_n``
+       falls. After the reset a bind of tag 5 takes effect and sends its own
+       request. The host then answers the request from before the reset, and
+       its completion is taken for the new binding, with the wrong page and
+       two translations of tag 5 outstanding.
+     - serious
+     - The interface specification, section Resets, now has a rule for the
+       host. A core reset ends every translation request sent before it, and
+       the host must drop every ``rrq`` beat sent before ``core_rst_n`` fell,
+       so that no completion for one reaches ``cpl_valid`` once ``iss_open``
+       has risen again. The design cannot tell such a completion from a
+       current one, because a completion carries only the tag.
+     - bench ``core_reset`` (its host drops every request queued before the
+       reset)
+   * - R7-3
+     - A bind takes effect during a walk. Whether the walk compares the new
+       binding depends on the walker's position, which no port shows. If the
+       bind comes before the walker reads the tag, a matching new binding is
+       flagged, its first completion discarded and counted in STRAY_COUNT,
+       and the tag requested again. If it comes between that read and the
+       purge, the walk leaves the tag alone.
+     - minor
+     - The interface specification, section Events that meet, gives both
+       outcomes as correct and the order as free, without the cycles. In the
+       design a bind never meets a purge of its tag, because a bind is held
+       out of a purge cycle and the walker drops its purge of a tag bound
+       since its read.
+     - bench, the case of a bind during a walk
+   * - R7-4
+     - Tag 9 is pending and flagged by an earlier invalidation, and its
+       completion arrives in the cycle in which a later walk matches it. One
+       rule said the completion is taken and the tag then purged, another
+       that a completion for a flagged tag is discarded.
+     - minor
+     - A completion for a flagged pending tag is always discarded and the tag
+       requested again, whatever the walker does, and the purge then finds
+       the tag pending and flags it again. The rule for a completion that
+       meets the walker now applies only to a tag that is not flagged
+       (section Events that meet).
+     - not covered by a test
+   * - R7-5
+     - A completion for pending tag 3 arrives in a cycle in which a bind of
+       tag 3 is at the head of the input buffer. The row for a completion and
+       a request on one tag in one cycle would have the bind see the tag as
+       translated and take effect at once.
+     - minor
+     - The bind's hold reads the tag as it stood before that cycle's
+       completion, so the bind waits, the completion is taken for the old
+       binding and the bind takes effect a cycle later at the earliest.
+       Section Events that meet says so, and its row for a completion and a
+       request now names requests without bind.
+     - not covered by a test
+   * - R7-6
+     - A bind arrives for a purged tag. "The next request on it re-requests
+       it" also applied to the bind, which would send a re-request with
+       ``late`` 1 beside the bind's own request.
+     - minor
+     - Only a request without bind raises a re-request with ``late`` 1. A
+       bind clears the purged mark and its own request leaves with ``late``
+       0, one beat in all. The interface specification (sections Invalidation
+       and Events that meet, and the Re-request layout) and the plan's
+       section Invalidation, purge and rewind say so.
+     - not covered by a test
+   * - R7-7
+     - A bind of tag 7 takes effect while no ``rrq`` credit is free, and an
+       invalidation matches the pending tag before its translation request
+       has left. The text did not say whether the request still leaves, or
+       whether the tag waits for good.
+     - minor
+     - The request leaves once a credit returns, its completion is discarded
+       and counted in STRAY_COUNT, and the tag is requested again. There is
+       no deadlock. A row in section Events that meet says so.
+     - not covered by a test
+   * - R7-8
+     - A request without bind on idle valid tag 12 leaves the head of the
+       input buffer in the cycle of the walker's purge of tag 12 or the cycle
+       before. No outcome was given.
+     - minor
+     - One translation request results either way, with ``late`` 1 when the
+       purge comes first and the request finds the tag purged, and ``late`` 0
+       when the purge counts the request as a waiter. A row in section Events that
+       meet gives both.
+     - not covered by a test
+   * - R7-9
+     - ``core_rst_n`` falls just before a rising edge of ``core_clk``. Every
+       flip-flop but the synchronizers takes the synchronizer's output as a
+       synchronous reset, so it cannot be reset at that edge, as "the first
+       rising edge after the pin falls" said.
+     - minor
+     - The synchronizers clear with the pin, and the constraints bound the
+       pin's path to them within one core cycle, so a domain is reset at the
+       first or the second rising edge after the pin falls. Section Resets
+       now says so, with the ready and open outputs low from that edge and a
+       transfer at either edge possibly lost. The plan, the integration notes
+       and the hand-off note refer to it.
+     - not covered by a test
+   * - R7-10
+     - The ``rrq`` texts left open the order of translation requests that
+       fall due in the same cycle, whether STATUS bit 4 includes a new
+       binding's first request, and whether the issue pause holds a bind that
+       waits behind waiters.
+     - editorial
+     - The order is free (the design sends the lowest tag first, which is not
+       promised). Bit 4 is set while any translation request waits to leave,
+       a binding's first request included. The issue pause (CONTROL bit 0)
+       holds such a bind as a paused stream does. Sections Normal operation
+       and Events that meet and the STATUS row say so.
+     - not covered by a test
