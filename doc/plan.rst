@@ -183,16 +183,17 @@ and keeps their names, ``scan_en`` is high and neither reset is asserted. The
 slice's clock port is named ``core_clk``, and so is the core clock in the
 constraints of both levels.
 
-Both resets, ``core_rst_n`` and ``cfg_rst_n``, are low-active and take effect
-without a clock. A ``rob_reset_sync`` in the top times the release of each, and
-flip-flops are reset synchronously from its output because no ASAP7 scan
-flip-flop has a reset pin. The synchronized core reset reaches every slice on
-its ``core_rst_n`` port from a synchronizer of its own in the top, which
+Both resets, ``core_rst_n`` and ``cfg_rst_n``, are low-active. A
+``rob_reset_sync`` in the top clears with the pin and times the release of
+each, and every other flip-flop is reset synchronously from its output because
+no ASAP7 scan flip-flop has a reset pin. The synchronized core reset reaches
+every slice on its ``core_rst_n`` port from a synchronizer of its own in the top, which
 releases in the same cycle as the top's. Every slice register takes it as its
 synchronous reset, so the path runs from that synchronizer's last stage to
 some 5,000 flip-flops in each slice. The top holds its ready and open outputs
-low for two cycles after the release. What a reset of one
-domain alone does is given in the Sardonyx-ROB interface specification, section
+low for two cycles after the release. The edge at which each reset takes
+effect, what a reset of one domain alone does, and the order of the two resets
+at power-up are given in the Sardonyx-ROB interface specification, section
 Resets.
 
 Every flip-flop is on one of 20 scan chains: four in each slice, three in the
@@ -376,14 +377,16 @@ Top units
      - Job
    * - ``rob_ingress``
      - Registers the request port, routes each request to its slice, counts
-       entry credits for every slice, handles bind requests, writes the
-       address side of the table and raises the waiter count
+       entry credits for every slice, holds a bind request until its tag is
+       free, writes the address side of the table for it and raises the
+       waiter count
    * - ``rob_tag_table``
      - Wraps the four 128x64 macros (one read and one write port each) and keeps
        the state of every tag: valid, pending, purged, flagged and fault
    * - ``rob_completion``
-     - Registers the completion port, writes the translation side of the table,
-       sends the tag to the slices and discards the completion of a flagged tag
+     - Registers the completion port, writes the translation side of the table
+       for a pending tag, sends the tag to the slices, discards the completion
+       of a flagged tag and drops any other as a stray
    * - ``rob_merge``
      - Buffers each slice's releases in a FIFO as deep as its credit loop,
        merges the four in round-robin order and reads the physical page
@@ -395,8 +398,9 @@ Top units
      - Queues up to four invalidations, counts the epoch, walks the table in a
        circle, broadcasts purges and drives ``inv_done``
    * - ``rob_rerequest``
-     - Keeps one pending bit per tag, builds re-requests and drives the ``rrq``
-       port with its credits and ``rrq_open``
+     - Keeps one pending bit per tag, builds the translation request of every
+       new binding and every re-request, and drives the ``rrq`` port with its
+       credits and ``rrq_open``
    * - ``rob_waiters``
      - Counts, in 7 bits per tag, the accepted requests that wait on the tag,
        and takes one off when such a read issues, whatever its status
@@ -409,11 +413,11 @@ Top units
 
 The table is split into two halves of 128 tags. In each half one macro holds the
 address side, the 44-bit virtual page and the 20-bit PASID. It is written when a
-bind request is accepted and read by the walker and the re-request builder. The
-other macro holds the translation side, the physical page with its permissions
-and status. Completions write it and the merge reads it. The walker hands the
-address-side read port to the re-request builder for at least one cycle in
-every four.
+bind takes effect, as the bind request leaves the head of the input buffer, and
+read by the walker and the re-request builder. The other macro holds the
+translation side, the physical page with its permissions and status.
+Completions write it and the merge reads it. The walker hands the address-side
+read port to the re-request builder for at least one cycle in every four.
 
 Each release FIFO holds ``MERGE_DEPTH`` = 8 releases. In the planned pipeline
 the loop from a slice's choice to the returned ``rel_credit`` is about six
@@ -422,22 +426,28 @@ cycles, so one slice alone can release every cycle with two slots to spare.
 The descriptor engine decides which page a tag stands for. It sets the bind
 flag on the first request after it has given the tag a new page, and the flag
 wipes the tag's state in the top and in the slices' copies before that request
-is appended. While earlier requests still wait on the tag, the bind request is
-not accepted, and the request port stays blocked until their count has fallen
-to zero. Otherwise an older request could be issued with the new page. The
-count saturates at 127, one short of the 128 reads of 64 bytes in two 4 KB
-pages, and a request that would exceed it is also held at the port. The rules
-that the descriptor engine must keep stand in the Sardonyx-ROB interface
-specification, section Normal operation.
+is appended. The bind request waits at the head of the input buffer while
+earlier requests still wait on the tag, so that no older request is issued
+with the new page. It also waits while the tag's translation is outstanding,
+so that a tag has at most one translation at the host and no completion of the
+old binding can be taken for the new one, and in a cycle in which the walker
+purges a tag, because the purge owns the tag-clear broadcast to the slices.
+Once the bind has taken effect, the top asks for the new translation itself,
+on the re-request port. The waiter count saturates at 127, one short of the
+128 reads of 64 bytes in two 4 KB pages, and a request that would exceed it is
+also held at the port. The holds, and the rules that the descriptor engine and
+the host must keep, stand in the Sardonyx-ROB interface specification, section
+Normal operation.
 
 Latency
 -------
 
 When a request's tag is translated already and its stream is empty, the read
 appears on ``iss_valid`` no more than 16 cycles after the request was accepted.
-This assumes free issue credits and an empty merge. Under load the round-robin
-choice alone can take longer than that among 64 streams, so we measure the
-bound in a dedicated run. The planned path below takes 10 cycles and leaves 6
+This assumes free issue credits, an empty merge and no earlier request held
+at the request port (the Sardonyx-ROB interface specification, section
+Latency). Under load the round-robin choice alone can take longer than that
+among 64 streams, so we measure the bound in a dedicated run. The planned path below takes 10 cycles and leaves 6
 for stages that timing closure may add.
 
 .. list-table::
@@ -492,7 +502,8 @@ has gone all the way round to that tag again, however many others are queued.
   per cycle. When both tags of a step match, the walker stops for one cycle.
   If requests still wait on the tag, its re-request bit is set at once.
   If none do, the tag only records the purge, and the bit is set by the
-  next request that arrives for it.
+  next request without bind that arrives for it. A bind clears the record
+  and asks for its own translation.
 - A pending tag that matches is flagged, because its translation may already
   be on the way and would otherwise be used after ``inv_done``. The next
   completion for a flagged tag is thrown away and the tag is asked for again.
