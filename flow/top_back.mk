@@ -36,18 +36,18 @@ $(TOP)/4_1_htree.odb: $(call sums,$(TOP)/3_place.odb flow/rob_top/htree.tcl)
 	$(call place_and_route,rob_top,htree,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
 
 cts-top: $(TOP)/4_cts.odb
-$(TOP)/4_cts.odb: $(call sums,$(TOP)/4_1_htree.odb flow/rob_top/clock.tcl flow/rob_top/top_tree.tcl flow/rob_top/scan_order.tcl flow/common/clock_tools.tcl flow/common/two_corners.tcl \
+$(TOP)/4_cts.odb: $(call sums,$(TOP)/4_1_htree.odb flow/rob_top/clock.tcl flow/rob_top/top_tree.tcl flow/rob_top/scan_enable.tcl flow/rob_top/scan_order.tcl flow/common/clock_tools.tcl flow/common/two_corners.tcl \
 		flow/common/timing_report.tcl)
 	$(call place_and_route,rob_top,clock,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
 
 route-top: $(TOP)/5_route.odb
-$(TOP)/5_route.odb: $(call sums,$(TOP)/4_cts.odb flow/rob_top/route.tcl flow/common/two_corners.tcl \
+$(TOP)/5_route.odb: $(call sums,$(TOP)/4_cts.odb flow/rob_top/route.tcl flow/rob_top/scan_enable.tcl flow/common/two_corners.tcl \
 		flow/common/clock_tools.tcl flow/common/fill.tcl $(BUDGET_VIEW) flow/rob_top/budget_libraries.tcl $(TOP_HOOKS))
 	$(call place_and_route,rob_top,route,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
 
 # The ECO repairs what extraction shows on the routed top and routes the changes.
 eco-top: $(TOP)/5_eco.odb
-$(TOP)/5_eco.odb: $(call sums,$(TOP)/5_route.odb flow/rob_top/eco.tcl flow/common/eco_tools.tcl \
+$(TOP)/5_eco.odb: $(call sums,$(TOP)/5_route.odb flow/rob_top/eco.tcl flow/rob_top/scan_enable.tcl flow/common/eco_tools.tcl \
 		$(BUDGET_VIEW) flow/rob_top/budget_libraries.tcl flow/common/clock_tools.tcl flow/common/fill.tcl)
 	$(call place_and_route,rob_top,eco,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
 

@@ -53,6 +53,15 @@ source flow/rob_top/top_tree.tcl
 detailed_placement
 source flow/rob_top/scan_order.tcl
 
+# SCAN ENABLE TREE
+# The clones of the clock gates take their SE from the nets of their originals.
+source flow/rob_top/scan_enable.tcl
+free_scan_enable
+estimate_parasitics -placement
+repair_design
+hold_scan_enable clock
+detailed_placement
+
 # CFG_CLK TREE
 # cfg_clk gets an ordinary tree from its port. Gated branches get trees only when they are
 # named, so every clock gate's output is followed.

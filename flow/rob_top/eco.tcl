@@ -3,6 +3,7 @@ source flow/rob_top/setup.tcl
 source flow/common/clock_tools.tcl
 source flow/common/eco_tools.tcl
 source flow/common/fill.tcl
+source flow/rob_top/scan_enable.tcl
 read_stage 5_route
 source flow/rob_top/budget_libraries.tcl
 set clock_tree_built 1
@@ -51,9 +52,13 @@ set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_
 set setup_now $setup_before
 set hold_now $hold_before
 # Slew and load limits are repaired here as well on the extracted wires: the route stage's
-# estimate left 11 pins over the 320 ps slew limit at SS in top run 70.
+# estimate left 11 pins over the 320 ps slew limit at SS in top run 70. They are counted
+# with scan_en free, so that its tree counts too.
 proc limits_broken {} {
-    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+    free_scan_enable
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    hold_scan_enable eco
+    return $count
 }
 set limits_now [limits_broken]
 puts "eco: $limits_now slew and capacitance violations"
@@ -65,7 +70,9 @@ for {set round 1} {$round <= 2 && ($limits_now || $setup_now < $setup_margin_ps 
     remove_fillers
     global_route -start_incremental
     if {$limits_now} {
+        free_scan_enable
         repair_design
+        hold_scan_enable eco
     }
     if {$setup_now < $setup_margin_ps} {
         repair_timing -setup -setup_margin $setup_margin_ps -skip_size_down

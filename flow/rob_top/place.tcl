@@ -17,7 +17,8 @@ source flow/common/scan_stitch.tcl
 global_placement -density $density -timing_driven
 
 # REPAIR
-# scan_en is held by case analysis in functional mode, so its tree is built on request.
+source flow/rob_top/scan_enable.tcl
+free_scan_enable
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
@@ -63,28 +64,9 @@ foreach port [[block] getBTerms] {
     }
 }
 puts "placement: $moved port buffers moved to the spine's edges"
-repair_design -case_ports
+repair_design
+hold_scan_enable placement
 run_hook place_repair
-
-# SCAN ENABLE TREE
-# Later repairs time scan_en as the constant of functional mode and see no slew on its tree:
-# at 909 ps the route stage sized one of its inverters down to INVx1 with 29 scan enable
-# pins, 467 ps of slew at SS (top run 78). The tree keeps its cells from here on; its nets
-# stay open, since the clock stage joins cloned clock gates to them.
-set scan_nets [list [[[block] findBTerm scan_en] getNet]]
-set scan_tree 0
-while {[llength $scan_nets]} {
-    set net [lindex $scan_nets 0]
-    set scan_nets [lrange $scan_nets 1 end]
-    foreach pin [$net getITerms] {
-        set inst [$pin getInst]
-        if {![$pin isInputSignal] || [$inst isDoNotTouch] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-        $inst setDoNotTouch 1
-        incr scan_tree
-        lappend scan_nets [[$inst findITerm Y] getNet]
-    }
-}
-puts "placement: scan enable tree of $scan_tree buffers and inverters held"
 
 # LEGALIZATION
 detailed_placement

@@ -1,6 +1,7 @@
 source flow/common/two_corners.tcl
 source flow/rob_top/setup.tcl
 source flow/common/clock_tools.tcl
+source flow/rob_top/scan_enable.tcl
 read_stage 4_cts
 source flow/rob_top/budget_libraries.tcl
 set hold_at_start [llength [hold_buffers]]
@@ -190,8 +191,12 @@ set setup_margin_ps 15
 set hold_margin_ps 8
 global_route -start_incremental
 # A tenth of each slew limit is kept in hand for the detailed route, whose wires came out
-# slower than the estimate on 11 pins of top run 70.
+# slower than the estimate on 11 pins of top run 70. The scan enable tree is repaired in
+# the same call, on its own global routes.
+free_scan_enable
+estimate_on_routes
 repair_design -slew_margin 10
+hold_scan_enable route
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin_ps
 if {[worst_slack -max] < $setup_margin_ps} {
     allow_slvt
