@@ -241,10 +241,13 @@ module rob_tb;
   end
 
   // Each cfg_clk edge also keeps the third core edge after it, which places
-  // the core edge of a CONTROL write. The two clocks never share an edge.
+  // the core edge of a CONTROL write. It is counted from the rising core edges
+  // alone, because at some core periods (0.909 ns) a cfg_clk edge falls at the
+  // same time as a falling core edge, where the cycle count moves. Rising
+  // edges of the two clocks never meet.
   always @(posedge cfg_clk) begin
     cfg_edges++;
-    cfg_third_core_edge[cfg_edges % 64] = core_clk ? cycle + 3 : cycle + 2;
+    cfg_third_core_edge[cfg_edges % 64] = core_edges + 2;
   end
 
   always @(posedge core_rst_n)
