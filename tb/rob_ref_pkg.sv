@@ -9,6 +9,7 @@ package rob_ref_pkg;
   localparam int WAITER_CAP = 127;
   localparam int INVAL_BOUND = 300;
   localparam int HIT_BOUND = 16;
+  localparam int REQUEST_BOUND = 2000;   // a binding's translation request, while re-request credits are held
   localparam int CORE_OPEN_EDGE = 5;      // ready and open outputs after core_rst_n rises
   localparam int CORE_ACCESS_EDGE = 6;    // core acknowledge of a held global register access
   localparam int CFG_SAMPLE_EDGE = 3;     // first csr_req sample after cfg_rst_n rises
@@ -26,6 +27,11 @@ package rob_ref_pkg;
   localparam bit [1:0] TAG_PENDING = 2'd1;
   localparam bit [1:0] TAG_VALID = 2'd2;
   localparam bit [1:0] TAG_PURGED = 2'd3;
+
+  // a tag's translation, over the ways it can stand
+  localparam int SETTLED = 0;
+  localparam int MAYBE_PENDING = 1;
+  localparam int ALL_PENDING = 2;
 
   localparam bit [11:0] REG_ATTR_LAST = 12'h17F;
   localparam bit [11:0] REG_ID = 12'h180;
@@ -162,6 +168,7 @@ package rob_ref_pkg;
     bit         poisoned = 0;
     bit [19:0]  pasid = 0;
     rob_binding binding = null;
+    bit         requested = 0;       // answers a translation request of the block
     longint     request_cycle = 0;
     longint     arrive_cycle = 0;
 
@@ -212,13 +219,10 @@ package rob_ref_pkg;
     longint    effect_cycle = 0;
     int        waiters = 0;
     int        requests = 0;
-    int        outstanding = 0;
+    int        asks = 0;
     longint    last_arrival = 0;
-    bit        effective = 0;
-    bit        asked = 0;
     longint    accepts[$];
     longint    issues[$];
-    rob_translation parked[$];
 
     function new();
       last_arrival = -1000000;
@@ -279,6 +283,7 @@ package rob_ref_pkg;
   class rob_tag;
     int         index = 0;
     rob_binding binding = null;
+    int         outstanding = 0;     // translations requested and not yet answered
     rob_path    paths[$];
     longint     stray_min = 0;
     longint     stray_max = 0;
@@ -328,6 +333,8 @@ package rob_ref_pkg;
       if (binding != null)
         text = {text, $sformatf(" binding %0d page %011h pasid %05h waiters %0d", binding.serial, binding.page,
                                 binding.pasid, binding.waiters)};
+      if (outstanding > 0)
+        text = {text, $sformatf(" outstanding %0d", outstanding)};
       foreach (paths[i])
         text = {text, $sformatf(" [state %0d flag %0d owed %0d late %0d translation %0d]", paths[i].state,
                                 paths[i].flagged, paths[i].owed, paths[i].owed_late, paths[i].translation)};
@@ -496,8 +503,7 @@ package rob_ref_pkg;
     bit [7:0]   tag = 0;
     rob_binding binding = null;
     longint     cycle = 0;
-    bit         rerequest = 0;
-    bit         held = 0;
+    bit         rerequest = 0;       // not the binding's first translation
   endclass
 
   // CONTROL PORT TRANSFER
@@ -524,7 +530,6 @@ package rob_ref_pkg;
     longint errors = 0;
     int     error_limit = 0;
     int     trace_tag = 0;
-    bit     early_translations = 0;
 
     int serial_requests = 0;
     int serial_bindings = 0;
@@ -537,6 +542,7 @@ package rob_ref_pkg;
     rob_tag          tags[TAGS];
     rob_translation  translations[int];
     rob_invalidation invalidations[$];
+    rob_invalidation finished[$];
     rob_host_request host_requests[$];
 
     rob_freeze  freeze;
@@ -609,11 +615,13 @@ package rob_ref_pkg;
         streams[i].reset();
       foreach (tags[i]) begin
         tags[i].binding = null;
+        tags[i].outstanding = 0;
         tags[i].paths.delete();
         tags[i].stray_min = 0;
         tags[i].stray_max = 0;
       end
       invalidations.delete();
+      finished.delete();
       host_requests.delete();
       drops.reset();
       faults.reset();
@@ -649,30 +657,88 @@ package rob_ref_pkg;
         request.starts.page = request.va[55:12];
         request.starts.pasid = request.pasid;
         request.starts.accept_cycle = cycle;
-        if (early_translations)
-          ask_host(request.starts, cycle, 1'b0, 1'b0);
       end
       ingress.push_back(request);
       drain_ingress(cycle);
     endfunction
 
-    // A bind waits at the port while its tag has waiters, and a request waits
-    // while its tag's count is at the cap; everything behind them waits too.
+    // How many of the tag's paths hold a translation owed by the host or
+    // about to be requested.
+    function int tag_pending(rob_tag tag);
+      int count;
+      if (tag.outstanding > 0)
+        return ALL_PENDING;
+      count = 0;
+      foreach (tag.paths[i])
+        if (tag.paths[i].state == TAG_PENDING)
+          count++;
+      if (count == 0)
+        return SETTLED;
+      return count == tag.paths.size() ? ALL_PENDING : MAYBE_PENDING;
+    endfunction
+
+    // A bind waits at the port while its tag has waiters or is pending, and a
+    // request waits while its tag's count is at the cap; everything behind
+    // them waits too. Where the walk may or may not have made the tag pending
+    // the bind waits here until a port shows which (see take_held).
+    function bit held(rob_request request, longint cycle);
+      rob_tag tag;
+      tag = tags[request.tag];
+      if (request.dropped || tag.binding == null)
+        return 0;
+      if (request.bind_flag) begin
+        if (tag.binding.waiters > 0)
+          return 1;
+        close_tag(tag, cycle);
+        return tag_pending(tag) != SETTLED;
+      end
+      return !request.faulted && tag.binding.waiters >= WAITER_CAP;
+    endfunction
+
     function void drain_ingress(longint cycle);
       rob_request request;
-      rob_tag tag;
       while (ingress.size() > 0) begin
         request = ingress[0];
-        tag = tags[request.tag];
-        if (!request.dropped && tag.binding != null) begin
-          if (request.bind_flag && tag.binding.waiters > 0)
-            break;
-          if (!request.bind_flag && !request.faulted && tag.binding.waiters >= WAITER_CAP)
-            break;
-        end
+        if (held(request, cycle))
+          break;
         void'(ingress.pop_front());
         apply_request(request, cycle);
       end
+    endfunction
+
+    function bit queued(rob_request request);
+      foreach (ingress[i])
+        if (ingress[i] == request)
+          return 1;
+      return 0;
+    endfunction
+
+    // A port showed that the block has taken the given request, so every bind
+    // ahead of it that waits only on a walk outcome found its tag settled.
+    function bit take_held(rob_request target, longint cycle, string evidence);
+      rob_request request;
+      rob_tag tag;
+      rob_path kept[$];
+      drain_ingress(cycle);
+      while (queued(target)) begin
+        request = ingress[0];
+        tag = tags[request.tag];
+        if (!request.bind_flag || tag.binding.waiters > 0 || tag_pending(tag) != MAYBE_PENDING) begin
+          fail($sformatf("cycle %0d: %s, but %s still has to wait at the request port: %s", cycle, evidence,
+                         request.describe(), tag.describe()));
+          return 0;
+        end
+        kept.delete();
+        foreach (tag.paths[i])
+          if (tag.paths[i].state != TAG_PENDING)
+            kept.push_back(tag.paths[i]);
+        tag.paths = kept;
+        trace(request.tag, cycle, {"tag settled, as ", evidence});
+        void'(ingress.pop_front());
+        apply_request(request, cycle);
+        drain_ingress(cycle);
+      end
+      return 1;
     endfunction
 
     function void apply_request(rob_request request, longint cycle);
@@ -712,21 +778,24 @@ package rob_ref_pkg;
       trace(request.tag, cycle, {"accept ", request.describe()});
     endfunction
 
+    // The new binding is pending, and the block owes its translation request
+    // (late 0) on the re-request port.
     function void bind_tag(rob_tag tag, rob_request request, longint cycle);
       rob_binding binding;
       rob_path path;
       int count;
-      if (tag.binding != null)
-        if (tag.binding.outstanding > 0)
-          fail($sformatf("bench bound tag %0d again before the old binding's completion", tag.index));
+      if (tag.outstanding > 0)
+        fail($sformatf("cycle %0d: tag %0d bound again while a translation of its old binding is outstanding at the host",
+                       cycle, tag.index));
       binding = request.starts;
       binding.effect_cycle = cycle;
-      binding.effective = 1'b1;
       tag.fold_strays();
       tag.binding = binding;
       tag.paths.delete();
       path = '0;
       path.state = TAG_PENDING;
+      path.owed = 1'b1;
+      path.owed_late = 1'b0;
       tag.paths.push_back(path);
 
       // The walk of a queued invalidation may already have passed the tag.
@@ -739,26 +808,19 @@ package rob_ref_pkg;
             tag.add(path);
           end
         end
-
-      if (!binding.asked)
-        ask_host(binding, cycle, 1'b0, cycle > request.accept_cycle + 2);
-
-      // A completion that came while the bind waited at the port belongs to it.
-      while (binding.parked.size() > 0)
-        completion(binding.parked.pop_front(), cycle);
+      trace(tag.index, cycle, "bind takes effect");
     endfunction
 
-    function void ask_host(rob_binding binding, longint cycle, bit rerequest, bit held);
+    function void ask_host(rob_binding binding, longint cycle);
       rob_host_request ask;
       ask = new();
       ask.tag = binding.tag;
       ask.binding = binding;
       ask.cycle = cycle;
-      ask.rerequest = rerequest;
-      ask.held = held;
+      ask.rerequest = binding.asks > 0;
       host_requests.push_back(ask);
-      binding.outstanding++;
-      binding.asked = 1'b1;
+      binding.asks++;
+      tags[binding.tag].outstanding++;
     endfunction
 
     // TAG PATHS
@@ -874,6 +936,9 @@ package rob_ref_pkg;
       rob_tag tag;
       rob_path kept[$];
       rob_translation translation;
+      rob_invalidation inv;
+      rob_invalidation covered;
+      rob_translation used;
       bit [1:0] expected_status;
       bit [58:0] expected_address;
       string text;
@@ -888,6 +953,12 @@ package rob_ref_pkg;
       tph = data[125:115];
       status = data[127:126];
 
+      if (!outstanding.exists(int'(read_id)))
+        foreach (ingress[i])
+          if (ingress[i].read_id == read_id) begin
+            void'(take_held(ingress[i], cycle, $sformatf("read_id %05h issued", read_id)));
+            break;
+          end
       if (!outstanding.exists(int'(read_id))) begin
         fail($sformatf("cycle %0d: read_id %05h issued but no such request is outstanding (never accepted, dropped or issued before)",
                        cycle, read_id));
@@ -920,6 +991,7 @@ package rob_ref_pkg;
         if (tag.binding != request.binding)
           fail($sformatf("cycle %0d: %s issued after its tag was bound again", cycle, request.describe()));
         close_tag(tag, cycle);
+        covered = null;
         foreach (tag.paths[i])
           if (tag.paths[i].state == TAG_VALID && translations.exists(int'(tag.paths[i].translation))) begin
             translation = translations[int'(tag.paths[i].translation)];
@@ -927,10 +999,21 @@ package rob_ref_pkg;
             expected_address = expected_status == STATUS_GOOD ? {translation.page[46:0], request.va[11:0]} : 59'd0;
             if (status == expected_status && address == expected_address &&
                 (attr[0] == (request.attr[0] | translation.no_snoop) ||
-                 (expected_status != STATUS_GOOD && attr[0] == request.attr[0])))
-              kept.push_back(tag.paths[i]);
+                 (expected_status != STATUS_GOOD && attr[0] == request.attr[0]))) begin
+              inv = covering(translation, cycle);
+              if (inv == null)
+                kept.push_back(tag.paths[i]);
+              else begin
+                covered = inv;
+                used = translation;
+              end
+            end
           end
-        if (kept.size() == 0) begin
+        if (kept.size() == 0 && covered != null)
+          fail($sformatf("cycle %0d: %s issued with %s, requested at cycle %0d, which invalidation %0d (page %011h pasid %05h mask %08h) accepted at cycle %0d covers and finished at cycle %0d",
+                         cycle, request.describe(), used.describe(), used.request_cycle, covered.serial, covered.page,
+                         covered.pasid, covered.mask, covered.accept_cycle, covered.done_cycle));
+        else if (kept.size() == 0) begin
           text = $sformatf("cycle %0d: %s issued with status %0d address %015h attr %0d, which no valid translation of its tag gives;",
                            cycle, request.describe(), status, address, attr);
           foreach (tag.paths[i])
@@ -954,6 +1037,23 @@ package rob_ref_pkg;
       issued_total++;
       drain_ingress(cycle);
       return request;
+    endfunction
+
+    // An invalidation covers every translation of a page that it matches and
+    // that was requested before it was accepted, whenever the answer came.
+    // Once it is done, no read may use such a translation.
+    function rob_invalidation covering(rob_translation translation, longint cycle);
+      rob_binding binding;
+      binding = translation.binding;
+      if (binding == null)
+        return null;
+      for (int k = finished.size() - 1; k >= 0; k--) begin
+        if (finished[k].accept_cycle <= translation.request_cycle)
+          break;
+        if (finished[k].done_cycle <= cycle && finished[k].covers(binding.page, binding.pasid))
+          return finished[k];
+      end
+      return null;
     endfunction
 
     function void check_order(rob_request request, longint cycle);
@@ -1008,6 +1108,16 @@ package rob_ref_pkg;
       if (late)
         late_total++;
       tag = tags[tag_index];
+
+      // A request for a binding still at the port shows that the bind took effect.
+      if (tag.binding == null || page != tag.binding.page || pasid != tag.binding.pasid)
+        foreach (ingress[i])
+          if (ingress[i].tag == tag_index && ingress[i].starts != null)
+            if (ingress[i].starts.page == page && ingress[i].starts.pasid == pasid) begin
+              void'(take_held(ingress[i], cycle, $sformatf("tag %0d's translation request for page %011h left", tag_index,
+                                                          page)));
+              break;
+            end
       binding = tag.binding;
       if (binding == null) begin
         fail($sformatf("cycle %0d: re-request for tag %0d, which is not bound", cycle, tag_index));
@@ -1018,9 +1128,9 @@ package rob_ref_pkg;
                        tag_index, page, pasid, binding.page, binding.pasid));
 
       // At most one translation of a tag is outstanding at the host.
-      if (binding.outstanding > 0)
-        fail($sformatf("cycle %0d: re-request for tag %0d while its translation is still outstanding at the host", cycle,
-                       tag_index));
+      if (tag.outstanding > 0)
+        fail($sformatf("cycle %0d: re-request for tag %0d (late %0d) while %0d translation of the tag is outstanding at the host",
+                       cycle, tag_index, late, tag.outstanding));
 
       epoch_low = done.total();
       epoch_high = inval_accepts.total();
@@ -1052,7 +1162,7 @@ package rob_ref_pkg;
       end
 
       trace(tag_index, cycle, $sformatf("re-request late %0d waiters %0d epoch %0d", late, waiters, epoch));
-      ask_host(binding, cycle, 1'b1, 1'b0);
+      ask_host(binding, cycle);
     endfunction
 
     // COMPLETIONS
@@ -1063,15 +1173,8 @@ package rob_ref_pkg;
       translation.arrive_cycle = cycle;
       translations[translation.serial] = translation;
       tag = tags[translation.tag];
-      if (translation.binding != null)
-        if (!translation.binding.effective) begin
-          translation.binding.parked.push_back(translation);
-          trace(translation.tag, cycle, {"completion kept for a bind still at the port ", translation.describe()});
-          return;
-        end
-      if (translation.binding != null)
-        if (translation.binding.outstanding > 0)
-          translation.binding.outstanding--;
+      if (translation.requested && tag.outstanding > 0)
+        tag.outstanding--;
       arrivals.add(cycle);
       if (tag.binding == null) begin
         tag.stray_min++;
@@ -1102,6 +1205,7 @@ package rob_ref_pkg;
       if (stray)
         strays.add(cycle);
       trace(translation.tag, cycle, {"completion ", translation.describe()});
+      drain_ingress(cycle);
     endfunction
 
     // INVALIDATIONS
@@ -1221,6 +1325,7 @@ package rob_ref_pkg;
       end
       void'(invalidations.pop_front());
       inv.done_cycle = cycle;
+      finished.push_back(inv);
       if (trace_tag >= 0)
         if (tags[trace_tag].binding != null)
           if (inv.covers(tags[trace_tag].binding.page, tags[trace_tag].binding.pasid))
@@ -1235,6 +1340,7 @@ package rob_ref_pkg;
       if (!inv.behind && took > INVAL_BOUND)
         fail($sformatf("cycle %0d: invalidation %0d done %0d cycles after acceptance with none behind it, bound %0d",
                        cycle, inv.serial, took, INVAL_BOUND));
+      drain_ingress(cycle);
     endfunction
 
     // ATTRIBUTES AND CONTROL
@@ -1430,14 +1536,14 @@ package rob_ref_pkg;
     endfunction
 
     // ENGINE QUERIES
-    // The engine binds a tag again only when nothing of the old binding is
-    // left in flight, which keeps every outcome inside the specification.
+    // For throughput the engine binds a tag again only when nothing of the
+    // old binding is left in flight, so that the bind does not hold the port.
     function bit tag_free(int index);
       rob_tag tag;
       tag = tags[index];
       if (tag.binding == null)
         return 1;
-      if (tag.binding.waiters > 0 || tag.binding.outstanding > 0)
+      if (tag.binding.waiters > 0 || tag.outstanding > 0)
         return 0;
       foreach (ingress[i])
         if (ingress[i].tag == index && !ingress[i].dropped)
@@ -1449,6 +1555,15 @@ package rob_ref_pkg;
         if (tag.paths[i].state == TAG_PENDING || tag.paths[i].flagged || tag.paths[i].owed)
           return 0;
       return 1;
+    endfunction
+
+    // A tag whose binding took effect before the given cycle and has not had
+    // its translation requested yet, or -1.
+    function int unrequested(longint cutoff);
+      foreach (tags[t])
+        if (tags[t].binding != null && tags[t].binding.asks == 0 && tags[t].binding.effect_cycle < cutoff)
+          return t;
+      return -1;
     endfunction
 
     function bit tag_translated(int index);
@@ -1496,7 +1611,10 @@ package rob_ref_pkg;
         foreach (tags[t].paths[i])
           if (!tags[t].paths[i].owed)
             kept.push_back(tags[t].paths[i]);
-        if (tags[t].paths.size() > 0 && kept.size() == 0)
+        if (tags[t].paths.size() > 0 && kept.size() == 0 && tags[t].binding.asks == 0)
+          fail($sformatf("the translation of tag %0d's binding, taken at cycle %0d, was never requested: %s", t,
+                         tags[t].binding.effect_cycle, tags[t].describe()));
+        else if (tags[t].paths.size() > 0 && kept.size() == 0)
           fail($sformatf("tag %0d was never re-requested although it had to be: %s", t, tags[t].describe()));
         else
           tags[t].paths = kept;

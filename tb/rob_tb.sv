@@ -103,6 +103,7 @@ module rob_tb;
   int     traffic_active = 0;
   int     traffic_fault_percent = 0;
   int     traffic_drop_percent = 0;
+  int     traffic_rebind_percent = 0;    // binds of tags still in use
   int     traffic_stream_first = 0;
   int     traffic_stream_count = 0;
   longint traffic_sent = 0;
@@ -116,11 +117,10 @@ module rob_tb;
   // HOST
   rob_translation completion_queue[$];
   longint         completion_due[$];
-  int             completion_delay_min = 0;
+  int             completion_delay_min = 0;     // a binding's first translation
   int             completion_delay_max = 0;
-  int             rerequest_delay_min = 0;
+  int             rerequest_delay_min = 0;      // its later ones
   int             rerequest_delay_max = 0;
-  int             held_bind_delay = 0;
   bit             hold_completions = 0;
   bit             hold_tag[TAGS] = '{default: 0};
   int             next_fault[TAGS] = '{default: 0};
@@ -146,6 +146,8 @@ module rob_tb;
   bit  rrq_starve = 0;
   bit  rrq_force_credit = 0;
   int  rrq_credits_held = 0;
+  longint rrq_dry_cycle = 0;
+  bit  unrequested_seen = 0;
 
   // CORE RESET TRACKING
   bit     core_in_reset = 0;
@@ -409,6 +411,14 @@ module rob_tb;
       return null;
     position = rng.below(active_tags.size());
     tag = active_tags[position];
+    // A quarter of the binds of tags in use have a request fault, so that
+    // they leave the tag pending without a waiter.
+    if (rng.chance(traffic_rebind_percent)) begin
+      request = bind_request(stream, tag, fresh_page(), engine_pasid_pick());
+      if (rng.chance(25))
+        make_request_fault(request);
+      return request;
+    end
     request = page_request(stream, tag);
     if (engine_uses[tag] >= 64)
       retire_active(position);
@@ -495,6 +505,7 @@ module rob_tb;
 
   function automatic void host_step(longint now, bit open);
     rob_host_request ask;
+    rob_translation translation;
     int delay;
     while (model.host_requests.size() > 0) begin
       ask = model.host_requests.pop_front();
@@ -502,9 +513,9 @@ module rob_tb;
         delay = rng.range(rerequest_delay_min, rerequest_delay_max);
       else
         delay = rng.range(completion_delay_min, completion_delay_max);
-      if (ask.held)
-        delay += held_bind_delay;
-      schedule_completion(make_translation(ask), now + delay - 1);
+      translation = make_translation(ask);
+      translation.requested = 1'b1;
+      schedule_completion(translation, now + delay - 1);
     end
     cpl_valid = 1'b0;
     if (early_completion && !open && core_rst_n) begin
@@ -608,6 +619,7 @@ module rob_tb;
     rob_request issued;
     rob_invalidation inv;
     longint since_release;
+    int unrequested;
 
     now = cycle;
     ready = req_ready === 1'b1;
@@ -732,6 +744,22 @@ module rob_tb;
     end
     if (hit_request != null && iss_credits_held < 1)
       hit_request = null;
+
+    // TRANSLATION REQUESTS
+    // The block requests every new binding's translation once the bind has
+    // taken effect. One still missing after REQUEST_BOUND cycles with
+    // re-request credits held is taken as never sent.
+    if (rrq_credits_held <= 0 || !rrq_open_seen || core_in_reset)
+      rrq_dry_cycle = now;
+    if (now % 64 == 0 && now - rrq_dry_cycle > REQUEST_BOUND && !unrequested_seen) begin
+      unrequested = model.unrequested(now - REQUEST_BOUND);
+      if (unrequested >= 0) begin
+        error($sformatf("cycle %0d: the binding of tag %0d took effect at cycle %0d and its translation has not been requested since, with re-request credits held: %s",
+                        now, unrequested, model.tags[unrequested].binding.effect_cycle,
+                        model.tags[unrequested].describe()));
+        unrequested_seen = 1'b1;
+      end
+    end
 
     background_step();
 
@@ -1204,7 +1232,6 @@ module rob_tb;
     completion_delay_max = 40;
     rerequest_delay_min = 4;
     rerequest_delay_max = 40;
-    held_bind_delay = 40;
     iss_slots = 16;
     iss_return_percent = 100;
     iss_recycle = 1'b1;
@@ -1644,6 +1671,10 @@ module rob_tb;
     drain();
 
     // exactly two re-request credits
+    // The bindings' translation requests take credits too, so every credit is
+    // returned until the walk, which then finds the two of the first open cycle.
+    rrq_recycle = 1'b1;
+    rrq_owed += 1;
     prepare_tags(61, 4, 7);
     hold_tag[60] = 1'b1;
     send(bind_request(1, 60, fresh_page(), 20'h00010));
@@ -1651,6 +1682,9 @@ module rob_tb;
       send(page_request(1, tag));
     wait_sent();
     run_cycles(20);
+    while (rrq_owed > 0)
+      @(posedge core_clk);
+    rrq_recycle = 1'b0;
     base_rerequests = rerequests_seen;
     for (int tag = 61; tag < 65; tag++)
       invalidate_tag(tag);
@@ -1909,7 +1943,7 @@ module rob_tb;
           drain();
       end
 
-    // completions in the first cycles after the bind is accepted
+    // completions in the first cycles after the binding's translation request
     for (int delay = 1; delay <= 4; delay++) begin
       completion_delay_min = delay;
       completion_delay_max = delay;
@@ -1945,26 +1979,34 @@ module rob_tb;
     hold_tag[110] = 1'b0;
     drain();
 
-    // the same with the new binding's translation sent as soon as the bind is
-    // accepted, so that its completion arrives while the bind waits
+    // the same while the old binding's re-request is owed by the host; its
+    // completion comes while the bind waits and is taken for the old binding,
+    // and a completion after it is a stray
     prepare_tags(117, 1, 31);
-    model.early_translations = 1'b1;
     hold_tag[116] = 1'b1;
     send(bind_request(30, 116, fresh_page(), 20'h00010));
     waiter = page_request(30, 117);
     send(waiter);
     wait_sent();
     run_cycles(20);
+    hold_tag[117] = 1'b1;
+    invalidate_tag(117);
+    wait_invalidations();
     request = bind_request(32, 117, fresh_page(), 20'h00012);
     send(request);
     for (int i = 0; i < 3; i++)
       send(page_request(33 + i, 117));
     while (request.accept_cycle == 0)
       @(posedge core_clk);
-    model.early_translations = 1'b0;
-    run_cycles(150);
+    run_cycles(40);
+    hold_tag[117] = 1'b0;
+    run_cycles(80);
+    schedule_completion(make_stray(117), cycle);
+    run_cycles(80);
     if (waiter.issued)
       error("waiter issued before its ordered stream's untranslated head");
+    if (!model.queued(request))
+      error($sformatf("%s took effect while its tag has a waiter", request.describe()));
     hold_tag[116] = 1'b0;
     drain();
 
@@ -2025,6 +2067,7 @@ module rob_tb;
       end
       drain();
     end
+
     end_checks();
   endtask
 
@@ -3060,10 +3103,10 @@ module rob_tb;
     traffic_active = 40;
     traffic_fault_percent = 3;
     traffic_drop_percent = 2;
+    traffic_rebind_percent = 3;
     traffic_limit = 3000;
     inval_every = 70;
     inval_match_percent = 60;
-    model.early_translations = 1'b1;
     traffic_on = 1'b1;
     for (int round = 0; round < 6; round++) begin
       run_cycles(400);
