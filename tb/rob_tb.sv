@@ -40,7 +40,13 @@ module rob_tb;
   logic [19:0]  scan_in = '0;
   wire  [19:0]  scan_out;
 
+`ifdef BENCH_STREAMS
+  rob_top #(
+    .STREAMS (`BENCH_STREAMS)
+  ) dut (
+`else
   rob_top dut (
+`endif
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .cfg_clk    (cfg_clk),
@@ -1404,10 +1410,56 @@ module rob_tb;
     drain();
   endtask
 
+  // Sixty-four valid tags on pages whose bits 43:32 are one value are bound
+  // again, a bind every one to three cycles, while an invalidation of those
+  // pages walks the table. The walker reads two tags a cycle and the even
+  // tags are bound in its order, so the binds keep pace with it and land at
+  // every distance from a tag's address read, compare and purge. The walk
+  // starts at position 0 after reset and each walk returns there, and the
+  // rounds start the binds at different cycles. Where the new pages differ in
+  // bit 43 nothing may be discarded or re-requested, so only the bindings' own
+  // translation requests leave. Where they match, the walk may flag them.
+  task automatic rebind_during_walk();
+    bit [11:0] high;
+    bit [11:0] next_high;
+    bit [31:0] strays_before;
+    bit [31:0] strays_after;
+    longint rerequests_before;
+    longint late_before;
+    high = 12'h2C5;
+    for (int k = 0; k < 64; k++)
+      send(bind_request(2 * k % model.stream_count(), 2 * k, {high, 32'(k)}, 20'h0001A));
+    drain();
+    for (int round = 0; round < 8; round++) begin
+      next_high = round < 6 ? high ^ 12'h800 : high;
+      csr_read(REG_STRAY_COUNT, strays_before, 1'b1);
+      rerequests_before = rerequests_seen;
+      late_before = model.late_total;
+      invalidate({high, 32'd0}, 20'h0001A, 32'hFFFF_FFFF);
+      wait_sent();
+      run_cycles(round % 6);
+      for (int k = 0; k < 64; k++) begin
+        send(bind_request(2 * k % model.stream_count(), 2 * k, {next_high, 32'(k + round)}, 20'h0001A));
+        run_cycles(rng.range(1, 3));
+      end
+      wait_invalidations();
+      drain();
+      csr_read(REG_STRAY_COUNT, strays_after, 1'b1);
+      if (round < 6 && strays_after != strays_before)
+        error($sformatf("rebinding during a walk to pages it does not match: STRAY_COUNT went from %0d to %0d",
+                        strays_before, strays_after));
+      if (round < 6 && (rerequests_seen - rerequests_before != 64 || model.late_total != late_before))
+        error($sformatf("rebinding 64 tags during a walk to pages it does not match gave %0d translation requests (%0d late), expected the 64 of the new bindings",
+                        rerequests_seen - rerequests_before, model.late_total - late_before));
+      high = next_high;
+    end
+  endtask
+
   task automatic test_inval();
     bit [31:0] status;
     longint done_before;
     start_block();
+    rebind_during_walk();
     for (int tag = 0; tag < TAGS; tag++)
       send(bind_request(tag % model.stream_count(), tag, {12'h000, 32'h0010_0000 + 32'(tag)}, 20'h00010));
     drain();
@@ -2068,7 +2120,198 @@ module rob_tb;
       drain();
     end
 
+    bind_held_over_invalidation(160);
+    rebind_while_translation_owed(170);
     end_checks();
+  endtask
+
+  // BINDS HELD OVER AN INVALIDATION
+  // A tag valid on one page is bound again to a new page, behind a waiter of
+  // the old binding on a paused stream or with nothing to wait for, and an
+  // invalidation of the new page is accepted a given number of cycles after
+  // the bind and finished before the host answers. A held bind takes effect
+  // only once the waiter has issued, and its translation is requested after
+  // that, so the invalidation covers none of it. One that takes effect at
+  // once has its translation requested before the invalidation, which then
+  // covers it, so its answer is discarded and the tag translated again.
+  task automatic rebind_invalidated(int tag, int offset, bit behind_waiter, int answer_delay);
+    bit [43:0] new_page;
+    rob_request waiter;
+    rob_request rebind;
+    int delay_min;
+    int delay_max;
+    send(bind_request(168, tag, fresh_page(), 20'h0001B));
+    drain();
+    if (behind_waiter) begin
+      csr_store(12'd106, 32'h0);
+      waiter = page_request(106, tag);
+      send(waiter);
+      wait_sent();
+      run_cycles(40);
+    end
+    delay_min = completion_delay_min;
+    delay_max = completion_delay_max;
+    if (answer_delay > 0) begin
+      completion_delay_min = answer_delay;
+      completion_delay_max = answer_delay;
+    end
+    new_page = fresh_page();
+    rebind = bind_request(168, tag, new_page, 20'h0001B);
+    send(rebind);
+    while (rebind.accept_cycle == 0)
+      @(posedge core_clk);
+    run_cycles(offset);
+    invalidate(new_page, 20'h0001B, 32'd0);
+    wait_invalidations();
+    if (behind_waiter) begin
+      run_cycles(40);
+      if (!model.queued(rebind))
+        error($sformatf("%s took effect while its tag has a waiter on a paused stream", rebind.describe()));
+      csr_store(12'd106, 32'h1);
+    end
+    wait_issued(rebind, answer_delay + 3000);
+    completion_delay_min = delay_min;
+    completion_delay_max = delay_max;
+    drain();
+  endtask
+
+  task automatic bind_held_over_invalidation(int first_tag);
+    int offsets[6] = '{0, 1, 2, 3, 5, 30};
+    int answer_delays[2] = '{300, 2000};
+    foreach (offsets[k])
+      rebind_invalidated(first_tag + k, offsets[k], 1'b1, 0);
+    foreach (answer_delays[d])
+      for (int offset = 28; offset <= 32; offset += 2) begin
+        rebind_invalidated(first_tag + 6, offset, 1'b1, answer_delays[d]);
+        rebind_invalidated(first_tag + 7, offset, 1'b0, answer_delays[d]);
+      end
+  endtask
+
+  // REBINDS WHILE THE OLD TRANSLATION IS OWED
+  // The old binding's translation is re-requested, and the host holds the
+  // answer, when the rebind arrives: by a request on the purged tag some
+  // cycles ahead of the bind (A), or by a walk over three waiters on a paused
+  // stream some cycles after it (B). The bind waits for the waiters and for
+  // the answer, the waiters issue with the old binding's page and the bind's
+  // own read with the new one, and the new binding's translation request
+  // leaves only once the old one is answered.
+  task automatic rebind_while_translation_owed(int first_tag);
+    int gaps[6] = '{0, 1, 2, 3, 5, 7};
+    int offsets[5] = '{0, 1, 2, 60, 120};
+    int tag;
+    bit [43:0] old_page;
+    rob_request waiter;
+    rob_request faulted;
+    rob_request rebind;
+
+    // A: late re-request
+    foreach (gaps[k]) begin
+      tag = first_tag + k;
+      old_page = fresh_page();
+      send(bind_request(61, tag, old_page, 20'h0001C));
+      drain();
+      invalidate(old_page, 20'h0001C, 32'd0);
+      wait_invalidations();
+      hold_tag[tag] = 1'b1;
+      waiter = page_request(61, tag);
+      send(waiter);
+      run_cycles(gaps[k]);
+      rebind = bind_request(61, tag, fresh_page(), 20'h0001C);
+      send(rebind);
+      wait_sent();
+      run_cycles(80);
+      if (waiter.issued)
+        error($sformatf("%s issued before its late re-request was answered", waiter.describe()));
+      if (!model.queued(rebind))
+        error($sformatf("%s took effect while its tag has a waiter", rebind.describe()));
+      hold_tag[tag] = 1'b0;
+      drain();
+    end
+
+    // B: re-request from the walk
+    foreach (offsets[k]) begin
+      tag = first_tag + 8 + k;
+      old_page = fresh_page();
+      send(bind_request(154, tag, old_page, 20'h0001C));
+      drain();
+      csr_store(12'd16, 32'h0);
+      for (int i = 0; i < 3; i++)
+        send(page_request(16, tag));
+      wait_sent();
+      run_cycles(40);
+      rebind = bind_request(154, tag, fresh_page(), 20'h0001C);
+      send(rebind);
+      while (rebind.accept_cycle == 0)
+        @(posedge core_clk);
+      hold_tag[tag] = 1'b1;
+      run_cycles(offsets[k]);
+      invalidate(old_page, 20'h0001C, 32'd0);
+      wait_invalidations();
+      run_cycles(100);
+      if (!model.queued(rebind))
+        error($sformatf("%s took effect while its tag has waiters", rebind.describe()));
+      if (k % 2 == 0) begin
+        hold_tag[tag] = 1'b0;
+        run_cycles(30);
+        csr_store(12'd16, 32'h1);
+      end else begin
+        csr_store(12'd16, 32'h1);
+        run_cycles(30);
+        hold_tag[tag] = 1'b0;
+      end
+      drain();
+    end
+
+    // C: a bind with a request fault is no waiter, so only its pending tag
+    // holds the rebind behind it, with the translation owed by the host,
+    // flagged by a walk, or not yet requested for want of re-request credits
+    for (int k = 0; k < 3; k++) begin
+      tag = first_tag + 16 + k;
+      if (k == 2)
+        exhaust_rerequest_credits(first_tag + 20);
+      old_page = fresh_page();
+      faulted = bind_request(62, tag, old_page, 20'h0001C);
+      faulted.length = 7'd0;
+      hold_tag[tag] = 1'b1;
+      send(faulted);
+      wait_sent();
+      run_cycles(20);
+      if (k == 1) begin
+        invalidate(old_page, 20'h0001C, 32'd0);
+        wait_invalidations();
+      end
+      rebind = bind_request(62, tag, fresh_page(), 20'h0001C);
+      send(rebind);
+      wait_sent();
+      run_cycles(60);
+      if (!model.queued(rebind))
+        error($sformatf("%s took effect while its tag is pending", rebind.describe()));
+      if (k == 2) begin
+        rrq_starve = 1'b0;
+        run_cycles(60);
+      end
+      hold_tag[tag] = 1'b0;
+      drain();
+    end
+  endtask
+
+  // Stops the re-request credit return and binds spare tags until the block
+  // holds no re-request credit.
+  task automatic exhaust_rerequest_credits(int first_spare);
+    longint begin_cycle;
+    int spare;
+    rrq_starve = 1'b1;
+    rrq_grant = 0;
+    spare = first_spare;
+    begin_cycle = cycle;
+    while (rrq_credits_held > 0 && cycle - begin_cycle < 2000) begin
+      send(bind_request(63, spare, fresh_page(), 20'h0001C));
+      spare++;
+      wait_sent();
+      run_cycles(20);
+    end
+    if (rrq_credits_held > 0)
+      error("could not use up the re-request credits");
   endtask
 
   // Stops the issue credit return and uses up the credits that the block
@@ -3129,6 +3372,66 @@ module rob_tb;
     end_checks();
   endtask
 
+  // TEST: 96 STREAMS PER SLICE
+  // Built with rob_top's STREAMS at 96 (BENCH_STREAMS), so that every slice
+  // has the upper 48 local streams. Their attribute registers reset to
+  // enabled and take writes, and requests on them issue and wait on a pause.
+  task automatic test_streams96();
+    int upper[8] = '{192, 193, 194, 195, 288, 380, 382, 383};
+    rob_request request;
+    bit [31:0] values[3] = '{32'h3, 32'h0, 32'h1};
+    start_block();
+    if (model.streams_per_slice != 96) begin
+      error($sformatf("this run needs the block built with 96 streams per slice, CONFIG gives %0d",
+                      model.streams_per_slice));
+      end_run();
+    end
+    csr_expect(REG_CONFIG, 32'h0000_0460, "CONFIG with 96 streams per slice");
+
+    // attribute registers of the upper local streams
+    foreach (upper[i]) begin
+      csr_expect(12'(upper[i]), 32'h1, $sformatf("STREAM_ATTR[%0d] after reset", upper[i]));
+      foreach (values[v]) begin
+        csr_store(12'(upper[i]), values[v]);
+        csr_expect(12'(upper[i]), values[v], $sformatf("STREAM_ATTR[%0d] after a write", upper[i]));
+      end
+    end
+
+    // requests on the upper streams
+    foreach (upper[i]) begin
+      send(bind_request(upper[i], 40 + i, fresh_page(), 20'h00010));
+      for (int j = 0; j < 3; j++)
+        send(page_request(upper[i], 40 + i));
+    end
+    drain();
+
+    // a paused upper stream keeps its requests until it is enabled
+    csr_store(12'd380, 32'h0);
+    request = page_request(380, 45);
+    send(request);
+    for (int j = 0; j < 2; j++)
+      send(page_request(380, 45));
+    run_cycles(300);
+    if (request.issued)
+      error("paused stream 380 issued a read");
+    csr_store(12'd380, 32'h1);
+    drain();
+
+    // random traffic over all 384 streams, with invalidations and drops
+    traffic_active = 32;
+    traffic_limit = 1500;
+    traffic_drop_percent = 3;
+    inval_every = 60;
+    inval_match_percent = 60;
+    traffic_on = 1'b1;
+    while (traffic_sent < traffic_limit)
+      @(posedge core_clk);
+    inval_every = 0;
+    traffic_on = 1'b0;
+    drain(40000);
+    end_checks();
+  endtask
+
   // MAIN
   initial begin
     req_valid = 1'b0;
@@ -3174,6 +3477,16 @@ module rob_tb;
         test_freeze();
       end
       "stress": test_stress();
+      "streams96": test_streams96();
+      "bind_held_over_invalidation", "rebind_while_translation_owed", "rebind_during_walk": begin
+        start_block();
+        case (test_name)
+          "bind_held_over_invalidation": bind_held_over_invalidation(160);
+          "rebind_while_translation_owed": rebind_while_translation_owed(170);
+          default: rebind_during_walk();
+        endcase
+        end_checks();
+      end
       default: error($sformatf("unknown test %s", test_name));
     endcase
     end_run();
