@@ -1515,6 +1515,23 @@ module rob_tb;
     hold_tag[0] = 1'b0;
     drain();
 
+    // one while the tags with an even count of ones in their number have a
+    // waiter on a paused stream, so that any two tags one bit apart differ:
+    // each purge has to take its own tag's waiter count
+    revalidate_all();
+    csr_store(12'd2, 32'h0);
+    for (int tag = 0; tag < TAGS; tag++)
+      if ($countones(tag) % 2 == 0)
+        send(page_request(2, tag));
+    wait_sent();
+    run_cycles(20);
+    invalidate(44'd0, 20'h00010, 32'hFFFF_FFFF);
+    wait_invalidations();
+    run_cycles(100);
+    csr_store(12'd2, 32'h1);
+    drain();
+    revalidate_all();
+
     $display("longest invalidation %0d cycles, longest with none behind %0d cycles", model.inval_longest,
              model.inval_longest_alone);
     $display("FIGURE inval_done_cycles %0d", model.inval_longest);
