@@ -40,7 +40,13 @@ module rob_tb;
   logic [19:0]  scan_in = '0;
   wire  [19:0]  scan_out;
 
+`ifdef BENCH_STREAMS
+  rob_top #(
+    .STREAMS (`BENCH_STREAMS)
+  ) dut (
+`else
   rob_top dut (
+`endif
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .cfg_clk    (cfg_clk),
@@ -103,6 +109,7 @@ module rob_tb;
   int     traffic_active = 0;
   int     traffic_fault_percent = 0;
   int     traffic_drop_percent = 0;
+  int     traffic_rebind_percent = 0;    // binds of tags still in use
   int     traffic_stream_first = 0;
   int     traffic_stream_count = 0;
   longint traffic_sent = 0;
@@ -116,11 +123,10 @@ module rob_tb;
   // HOST
   rob_translation completion_queue[$];
   longint         completion_due[$];
-  int             completion_delay_min = 0;
+  int             completion_delay_min = 0;     // a binding's first translation
   int             completion_delay_max = 0;
-  int             rerequest_delay_min = 0;
+  int             rerequest_delay_min = 0;      // its later ones
   int             rerequest_delay_max = 0;
-  int             held_bind_delay = 0;
   bit             hold_completions = 0;
   bit             hold_tag[TAGS] = '{default: 0};
   int             next_fault[TAGS] = '{default: 0};
@@ -146,6 +152,8 @@ module rob_tb;
   bit  rrq_starve = 0;
   bit  rrq_force_credit = 0;
   int  rrq_credits_held = 0;
+  longint rrq_dry_cycle = 0;
+  bit  unrequested_seen = 0;
 
   // CORE RESET TRACKING
   bit     core_in_reset = 0;
@@ -241,10 +249,13 @@ module rob_tb;
   end
 
   // Each cfg_clk edge also keeps the third core edge after it, which places
-  // the core edge of a CONTROL write. The two clocks never share an edge.
+  // the core edge of a CONTROL write. It is counted from the rising core edges
+  // alone, because at some core periods (0.909 ns) a cfg_clk edge falls at the
+  // same time as a falling core edge, where the cycle count moves. Rising
+  // edges of the two clocks never meet.
   always @(posedge cfg_clk) begin
     cfg_edges++;
-    cfg_third_core_edge[cfg_edges % 64] = core_clk ? cycle + 3 : cycle + 2;
+    cfg_third_core_edge[cfg_edges % 64] = core_edges + 2;
   end
 
   always @(posedge core_rst_n)
@@ -406,6 +417,14 @@ module rob_tb;
       return null;
     position = rng.below(active_tags.size());
     tag = active_tags[position];
+    // A quarter of the binds of tags in use have a request fault, so that
+    // they leave the tag pending without a waiter.
+    if (rng.chance(traffic_rebind_percent)) begin
+      request = bind_request(stream, tag, fresh_page(), engine_pasid_pick());
+      if (rng.chance(25))
+        make_request_fault(request);
+      return request;
+    end
     request = page_request(stream, tag);
     if (engine_uses[tag] >= 64)
       retire_active(position);
@@ -492,6 +511,7 @@ module rob_tb;
 
   function automatic void host_step(longint now, bit open);
     rob_host_request ask;
+    rob_translation translation;
     int delay;
     while (model.host_requests.size() > 0) begin
       ask = model.host_requests.pop_front();
@@ -499,9 +519,9 @@ module rob_tb;
         delay = rng.range(rerequest_delay_min, rerequest_delay_max);
       else
         delay = rng.range(completion_delay_min, completion_delay_max);
-      if (ask.held)
-        delay += held_bind_delay;
-      schedule_completion(make_translation(ask), now + delay - 1);
+      translation = make_translation(ask);
+      translation.requested = 1'b1;
+      schedule_completion(translation, now + delay - 1);
     end
     cpl_valid = 1'b0;
     if (early_completion && !open && core_rst_n) begin
@@ -605,6 +625,7 @@ module rob_tb;
     rob_request issued;
     rob_invalidation inv;
     longint since_release;
+    int unrequested;
 
     now = cycle;
     ready = req_ready === 1'b1;
@@ -729,6 +750,22 @@ module rob_tb;
     end
     if (hit_request != null && iss_credits_held < 1)
       hit_request = null;
+
+    // TRANSLATION REQUESTS
+    // The block requests every new binding's translation once the bind has
+    // taken effect. One still missing after REQUEST_BOUND cycles with
+    // re-request credits held is taken as never sent.
+    if (rrq_credits_held <= 0 || !rrq_open_seen || core_in_reset)
+      rrq_dry_cycle = now;
+    if (now % 64 == 0 && now - rrq_dry_cycle > REQUEST_BOUND && !unrequested_seen) begin
+      unrequested = model.unrequested(now - REQUEST_BOUND);
+      if (unrequested >= 0) begin
+        error($sformatf("cycle %0d: the binding of tag %0d took effect at cycle %0d and its translation has not been requested since, with re-request credits held: %s",
+                        now, unrequested, model.tags[unrequested].binding.effect_cycle,
+                        model.tags[unrequested].describe()));
+        unrequested_seen = 1'b1;
+      end
+    end
 
     background_step();
 
@@ -1201,7 +1238,6 @@ module rob_tb;
     completion_delay_max = 40;
     rerequest_delay_min = 4;
     rerequest_delay_max = 40;
-    held_bind_delay = 40;
     iss_slots = 16;
     iss_return_percent = 100;
     iss_recycle = 1'b1;
@@ -1374,10 +1410,56 @@ module rob_tb;
     drain();
   endtask
 
+  // Sixty-four valid tags on pages whose bits 43:32 are one value are bound
+  // again, a bind every one to three cycles, while an invalidation of those
+  // pages walks the table. The walker reads two tags a cycle and the even
+  // tags are bound in its order, so the binds keep pace with it and land at
+  // every distance from a tag's address read, compare and purge. The walk
+  // starts at position 0 after reset and each walk returns there, and the
+  // rounds start the binds at different cycles. Where the new pages differ in
+  // bit 43 nothing may be discarded or re-requested, so only the bindings' own
+  // translation requests leave. Where they match, the walk may flag them.
+  task automatic rebind_during_walk();
+    bit [11:0] high;
+    bit [11:0] next_high;
+    bit [31:0] strays_before;
+    bit [31:0] strays_after;
+    longint rerequests_before;
+    longint late_before;
+    high = 12'h2C5;
+    for (int k = 0; k < 64; k++)
+      send(bind_request(2 * k % model.stream_count(), 2 * k, {high, 32'(k)}, 20'h0001A));
+    drain();
+    for (int round = 0; round < 8; round++) begin
+      next_high = round < 6 ? high ^ 12'h800 : high;
+      csr_read(REG_STRAY_COUNT, strays_before, 1'b1);
+      rerequests_before = rerequests_seen;
+      late_before = model.late_total;
+      invalidate({high, 32'd0}, 20'h0001A, 32'hFFFF_FFFF);
+      wait_sent();
+      run_cycles(round % 6);
+      for (int k = 0; k < 64; k++) begin
+        send(bind_request(2 * k % model.stream_count(), 2 * k, {next_high, 32'(k + round)}, 20'h0001A));
+        run_cycles(rng.range(1, 3));
+      end
+      wait_invalidations();
+      drain();
+      csr_read(REG_STRAY_COUNT, strays_after, 1'b1);
+      if (round < 6 && strays_after != strays_before)
+        error($sformatf("rebinding during a walk to pages it does not match: STRAY_COUNT went from %0d to %0d",
+                        strays_before, strays_after));
+      if (round < 6 && (rerequests_seen - rerequests_before != 64 || model.late_total != late_before))
+        error($sformatf("rebinding 64 tags during a walk to pages it does not match gave %0d translation requests (%0d late), expected the 64 of the new bindings",
+                        rerequests_seen - rerequests_before, model.late_total - late_before));
+      high = next_high;
+    end
+  endtask
+
   task automatic test_inval();
     bit [31:0] status;
     longint done_before;
     start_block();
+    rebind_during_walk();
     for (int tag = 0; tag < TAGS; tag++)
       send(bind_request(tag % model.stream_count(), tag, {12'h000, 32'h0010_0000 + 32'(tag)}, 20'h00010));
     drain();
@@ -1432,6 +1514,23 @@ module rob_tb;
     wait_invalidations();
     hold_tag[0] = 1'b0;
     drain();
+
+    // one while the tags with an even count of ones in their number have a
+    // waiter on a paused stream, so that any two tags one bit apart differ:
+    // each purge has to take its own tag's waiter count
+    revalidate_all();
+    csr_store(12'd2, 32'h0);
+    for (int tag = 0; tag < TAGS; tag++)
+      if ($countones(tag) % 2 == 0)
+        send(page_request(2, tag));
+    wait_sent();
+    run_cycles(20);
+    invalidate(44'd0, 20'h00010, 32'hFFFF_FFFF);
+    wait_invalidations();
+    run_cycles(100);
+    csr_store(12'd2, 32'h1);
+    drain();
+    revalidate_all();
 
     $display("longest invalidation %0d cycles, longest with none behind %0d cycles", model.inval_longest,
              model.inval_longest_alone);
@@ -1641,6 +1740,10 @@ module rob_tb;
     drain();
 
     // exactly two re-request credits
+    // The bindings' translation requests take credits too, so every credit is
+    // returned until the walk, which then finds the two of the first open cycle.
+    rrq_recycle = 1'b1;
+    rrq_owed += 1;
     prepare_tags(61, 4, 7);
     hold_tag[60] = 1'b1;
     send(bind_request(1, 60, fresh_page(), 20'h00010));
@@ -1648,6 +1751,9 @@ module rob_tb;
       send(page_request(1, tag));
     wait_sent();
     run_cycles(20);
+    while (rrq_owed > 0)
+      @(posedge core_clk);
+    rrq_recycle = 1'b0;
     base_rerequests = rerequests_seen;
     for (int tag = 61; tag < 65; tag++)
       invalidate_tag(tag);
@@ -1906,7 +2012,7 @@ module rob_tb;
           drain();
       end
 
-    // completions in the first cycles after the bind is accepted
+    // completions in the first cycles after the binding's translation request
     for (int delay = 1; delay <= 4; delay++) begin
       completion_delay_min = delay;
       completion_delay_max = delay;
@@ -1942,26 +2048,34 @@ module rob_tb;
     hold_tag[110] = 1'b0;
     drain();
 
-    // the same with the new binding's translation sent as soon as the bind is
-    // accepted, so that its completion arrives while the bind waits
+    // the same while the old binding's re-request is owed by the host; its
+    // completion comes while the bind waits and is taken for the old binding,
+    // and a completion after it is a stray
     prepare_tags(117, 1, 31);
-    model.early_translations = 1'b1;
     hold_tag[116] = 1'b1;
     send(bind_request(30, 116, fresh_page(), 20'h00010));
     waiter = page_request(30, 117);
     send(waiter);
     wait_sent();
     run_cycles(20);
+    hold_tag[117] = 1'b1;
+    invalidate_tag(117);
+    wait_invalidations();
     request = bind_request(32, 117, fresh_page(), 20'h00012);
     send(request);
     for (int i = 0; i < 3; i++)
       send(page_request(33 + i, 117));
     while (request.accept_cycle == 0)
       @(posedge core_clk);
-    model.early_translations = 1'b0;
-    run_cycles(150);
+    run_cycles(40);
+    hold_tag[117] = 1'b0;
+    run_cycles(80);
+    schedule_completion(make_stray(117), cycle);
+    run_cycles(80);
     if (waiter.issued)
       error("waiter issued before its ordered stream's untranslated head");
+    if (!model.queued(request))
+      error($sformatf("%s took effect while its tag has a waiter", request.describe()));
     hold_tag[116] = 1'b0;
     drain();
 
@@ -2022,7 +2136,199 @@ module rob_tb;
       end
       drain();
     end
+
+    bind_held_over_invalidation(160);
+    rebind_while_translation_owed(170);
     end_checks();
+  endtask
+
+  // BINDS HELD OVER AN INVALIDATION
+  // A tag valid on one page is bound again to a new page, behind a waiter of
+  // the old binding on a paused stream or with nothing to wait for, and an
+  // invalidation of the new page is accepted a given number of cycles after
+  // the bind and finished before the host answers. A held bind takes effect
+  // only once the waiter has issued, and its translation is requested after
+  // that, so the invalidation covers none of it. One that takes effect at
+  // once has its translation requested before the invalidation, which then
+  // covers it, so its answer is discarded and the tag translated again.
+  task automatic rebind_invalidated(int tag, int offset, bit behind_waiter, int answer_delay);
+    bit [43:0] new_page;
+    rob_request waiter;
+    rob_request rebind;
+    int delay_min;
+    int delay_max;
+    send(bind_request(168, tag, fresh_page(), 20'h0001B));
+    drain();
+    if (behind_waiter) begin
+      csr_store(12'd106, 32'h0);
+      waiter = page_request(106, tag);
+      send(waiter);
+      wait_sent();
+      run_cycles(40);
+    end
+    delay_min = completion_delay_min;
+    delay_max = completion_delay_max;
+    if (answer_delay > 0) begin
+      completion_delay_min = answer_delay;
+      completion_delay_max = answer_delay;
+    end
+    new_page = fresh_page();
+    rebind = bind_request(168, tag, new_page, 20'h0001B);
+    send(rebind);
+    while (rebind.accept_cycle == 0)
+      @(posedge core_clk);
+    run_cycles(offset);
+    invalidate(new_page, 20'h0001B, 32'd0);
+    wait_invalidations();
+    if (behind_waiter) begin
+      run_cycles(40);
+      if (!model.queued(rebind))
+        error($sformatf("%s took effect while its tag has a waiter on a paused stream", rebind.describe()));
+      csr_store(12'd106, 32'h1);
+    end
+    wait_issued(rebind, answer_delay + 3000);
+    completion_delay_min = delay_min;
+    completion_delay_max = delay_max;
+    drain();
+  endtask
+
+  task automatic bind_held_over_invalidation(int first_tag);
+    int offsets[6] = '{0, 1, 2, 3, 5, 30};
+    int answer_delays[2] = '{300, 2000};
+    foreach (offsets[k])
+      rebind_invalidated(first_tag + k, offsets[k], 1'b1, 0);
+    foreach (answer_delays[d])
+      for (int offset = 28; offset <= 32; offset += 2) begin
+        rebind_invalidated(first_tag + 6, offset, 1'b1, answer_delays[d]);
+        rebind_invalidated(first_tag + 7, offset, 1'b0, answer_delays[d]);
+      end
+  endtask
+
+  // REBINDS WHILE THE OLD TRANSLATION IS OWED
+  // The old binding's translation is re-requested, and the host holds the
+  // answer, when the rebind arrives: by a request on the purged tag some
+  // cycles ahead of the bind (A), or by a walk over three waiters on a paused
+  // stream some cycles after it (B). The bind waits for the waiters and for
+  // the answer, the waiters issue with the old binding's page and the bind's
+  // own read with the new one, and the new binding's translation request
+  // leaves only once the old one is answered.
+  task automatic rebind_while_translation_owed(int first_tag);
+    int gaps[6] = '{0, 1, 2, 3, 5, 7};
+    int offsets[5] = '{0, 1, 2, 60, 120};
+    int tag;
+    bit [43:0] old_page;
+    rob_request waiter;
+    rob_request faulted;
+    rob_request rebind;
+
+    // A: late re-request
+    foreach (gaps[k]) begin
+      tag = first_tag + k;
+      old_page = fresh_page();
+      send(bind_request(61, tag, old_page, 20'h0001C));
+      drain();
+      invalidate(old_page, 20'h0001C, 32'd0);
+      wait_invalidations();
+      hold_tag[tag] = 1'b1;
+      waiter = page_request(61, tag);
+      send(waiter);
+      run_cycles(gaps[k]);
+      rebind = bind_request(61, tag, fresh_page(), 20'h0001C);
+      send(rebind);
+      wait_sent();
+      run_cycles(80);
+      if (waiter.issued)
+        error($sformatf("%s issued before its late re-request was answered", waiter.describe()));
+      if (!model.queued(rebind))
+        error($sformatf("%s took effect while its tag has a waiter", rebind.describe()));
+      hold_tag[tag] = 1'b0;
+      drain();
+    end
+
+    // B: re-request from the walk
+    foreach (offsets[k]) begin
+      tag = first_tag + 8 + k;
+      old_page = fresh_page();
+      send(bind_request(154, tag, old_page, 20'h0001C));
+      drain();
+      csr_store(12'd16, 32'h0);
+      for (int i = 0; i < 3; i++)
+        send(page_request(16, tag));
+      wait_sent();
+      run_cycles(40);
+      rebind = bind_request(154, tag, fresh_page(), 20'h0001C);
+      send(rebind);
+      while (rebind.accept_cycle == 0)
+        @(posedge core_clk);
+      hold_tag[tag] = 1'b1;
+      run_cycles(offsets[k]);
+      invalidate(old_page, 20'h0001C, 32'd0);
+      wait_invalidations();
+      run_cycles(100);
+      if (!model.queued(rebind))
+        error($sformatf("%s took effect while its tag has waiters", rebind.describe()));
+      if (k % 2 == 0) begin
+        hold_tag[tag] = 1'b0;
+        run_cycles(30);
+        csr_store(12'd16, 32'h1);
+      end else begin
+        csr_store(12'd16, 32'h1);
+        run_cycles(30);
+        hold_tag[tag] = 1'b0;
+      end
+      drain();
+    end
+
+    // C: a bind with a request fault is no waiter, so only its pending tag
+    // holds the rebind behind it, with the translation owed by the host,
+    // flagged by a walk, or not yet requested for want of re-request credits
+    for (int k = 0; k < 3; k++) begin
+      tag = first_tag + 16 + k;
+      if (k == 2)
+        exhaust_rerequest_credits(first_tag + 20);
+      old_page = fresh_page();
+      faulted = bind_request(62, tag, old_page, 20'h0001C);
+      faulted.length = 7'd0;
+      hold_tag[tag] = 1'b1;
+      send(faulted);
+      wait_sent();
+      run_cycles(20);
+      if (k == 1) begin
+        invalidate(old_page, 20'h0001C, 32'd0);
+        wait_invalidations();
+      end
+      rebind = bind_request(62, tag, fresh_page(), 20'h0001C);
+      send(rebind);
+      wait_sent();
+      run_cycles(60);
+      if (!model.queued(rebind))
+        error($sformatf("%s took effect while its tag is pending", rebind.describe()));
+      if (k == 2) begin
+        rrq_starve = 1'b0;
+        run_cycles(60);
+      end
+      hold_tag[tag] = 1'b0;
+      drain();
+    end
+  endtask
+
+  // Stops the re-request credit return and binds spare tags until the block
+  // holds no re-request credit.
+  task automatic exhaust_rerequest_credits(int first_spare);
+    longint begin_cycle;
+    int spare;
+    rrq_starve = 1'b1;
+    rrq_grant = 0;
+    spare = first_spare;
+    begin_cycle = cycle;
+    while (rrq_credits_held > 0 && cycle - begin_cycle < 2000) begin
+      send(bind_request(63, spare, fresh_page(), 20'h0001C));
+      spare++;
+      wait_sent();
+      run_cycles(20);
+    end
+    if (rrq_credits_held > 0)
+      error("could not use up the re-request credits");
   endtask
 
   // Stops the issue credit return and uses up the credits that the block
@@ -3057,10 +3363,10 @@ module rob_tb;
     traffic_active = 40;
     traffic_fault_percent = 3;
     traffic_drop_percent = 2;
+    traffic_rebind_percent = 3;
     traffic_limit = 3000;
     inval_every = 70;
     inval_match_percent = 60;
-    model.early_translations = 1'b1;
     traffic_on = 1'b1;
     for (int round = 0; round < 6; round++) begin
       run_cycles(400);
@@ -3075,6 +3381,66 @@ module rob_tb;
         if (!model.streams[stream].enabled)
           csr_store(12'(stream), rng.chance(50) ? 32'h3 : 32'h1);
     end
+    while (traffic_sent < traffic_limit)
+      @(posedge core_clk);
+    inval_every = 0;
+    traffic_on = 1'b0;
+    drain(40000);
+    end_checks();
+  endtask
+
+  // TEST: 96 STREAMS PER SLICE
+  // Built with rob_top's STREAMS at 96 (BENCH_STREAMS), so that every slice
+  // has the upper 48 local streams. Their attribute registers reset to
+  // enabled and take writes, and requests on them issue and wait on a pause.
+  task automatic test_streams96();
+    int upper[8] = '{192, 193, 194, 195, 288, 380, 382, 383};
+    rob_request request;
+    bit [31:0] values[3] = '{32'h3, 32'h0, 32'h1};
+    start_block();
+    if (model.streams_per_slice != 96) begin
+      error($sformatf("this run needs the block built with 96 streams per slice, CONFIG gives %0d",
+                      model.streams_per_slice));
+      end_run();
+    end
+    csr_expect(REG_CONFIG, 32'h0000_0460, "CONFIG with 96 streams per slice");
+
+    // attribute registers of the upper local streams
+    foreach (upper[i]) begin
+      csr_expect(12'(upper[i]), 32'h1, $sformatf("STREAM_ATTR[%0d] after reset", upper[i]));
+      foreach (values[v]) begin
+        csr_store(12'(upper[i]), values[v]);
+        csr_expect(12'(upper[i]), values[v], $sformatf("STREAM_ATTR[%0d] after a write", upper[i]));
+      end
+    end
+
+    // requests on the upper streams
+    foreach (upper[i]) begin
+      send(bind_request(upper[i], 40 + i, fresh_page(), 20'h00010));
+      for (int j = 0; j < 3; j++)
+        send(page_request(upper[i], 40 + i));
+    end
+    drain();
+
+    // a paused upper stream keeps its requests until it is enabled
+    csr_store(12'd380, 32'h0);
+    request = page_request(380, 45);
+    send(request);
+    for (int j = 0; j < 2; j++)
+      send(page_request(380, 45));
+    run_cycles(300);
+    if (request.issued)
+      error("paused stream 380 issued a read");
+    csr_store(12'd380, 32'h1);
+    drain();
+
+    // random traffic over all 384 streams, with invalidations and drops
+    traffic_active = 32;
+    traffic_limit = 1500;
+    traffic_drop_percent = 3;
+    inval_every = 60;
+    inval_match_percent = 60;
+    traffic_on = 1'b1;
     while (traffic_sent < traffic_limit)
       @(posedge core_clk);
     inval_every = 0;
@@ -3128,6 +3494,16 @@ module rob_tb;
         test_freeze();
       end
       "stress": test_stress();
+      "streams96": test_streams96();
+      "bind_held_over_invalidation", "rebind_while_translation_owed", "rebind_during_walk": begin
+        start_block();
+        case (test_name)
+          "bind_held_over_invalidation": bind_held_over_invalidation(160);
+          "rebind_while_translation_owed": rebind_while_translation_owed(170);
+          default: rebind_during_walk();
+        endcase
+        end_checks();
+      end
       default: error($sformatf("unknown test %s", test_name));
     endcase
     end_run();
