@@ -438,9 +438,7 @@ module rob_top #(
   );
 
   // SLICES
-  rob_slice #(
-    .STREAMS (STREAMS)
-  ) u_slice0 (
+  rob_slice u_slice0 (
     .core_clk        (core_clk),
     .core_rst_n      (slice_reset_n),
     .scan_en         (scan_en),
@@ -466,9 +464,7 @@ module rob_top #(
     .reg_rdata       (reg_rdata[1:0])
   );
 
-  rob_slice #(
-    .STREAMS (STREAMS)
-  ) u_slice1 (
+  rob_slice u_slice1 (
     .core_clk        (core_clk),
     .core_rst_n      (slice_reset_n),
     .scan_en         (scan_en),
@@ -494,9 +490,7 @@ module rob_top #(
     .reg_rdata       (reg_rdata[3:2])
   );
 
-  rob_slice #(
-    .STREAMS (STREAMS)
-  ) u_slice2 (
+  rob_slice u_slice2 (
     .core_clk        (core_clk),
     .core_rst_n      (slice_reset_n),
     .scan_en         (scan_en),
@@ -522,9 +516,7 @@ module rob_top #(
     .reg_rdata       (reg_rdata[5:4])
   );
 
-  rob_slice #(
-    .STREAMS (STREAMS)
-  ) u_slice3 (
+  rob_slice u_slice3 (
     .core_clk        (core_clk),
     .core_rst_n      (slice_reset_n),
     .scan_en         (scan_en),
