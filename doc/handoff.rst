@@ -1,11 +1,12 @@
 Sardonyx-ROB hand-off note
 ==========================
 
-Sardonyx-ROB is handed over as the routed ``rob_top`` of release 1.4 with its
-four ``rob_slice`` instances. The top is laid out again from the RTL, which now
-holds release 1.3's counter freeze, and keeps release 1.3's abstract: outline,
-pins, layers and positions are unchanged. The slices are release 1.2's
-unchanged. ``make handoff``, which ``make signoff`` runs, gathers the views into
+Sardonyx-ROB is handed over as the routed ``rob_top`` of release 1.5 with its
+four ``rob_slice`` instances, both laid out at 909 ps (1.1 GHz). The top keeps
+release 1.3's abstract: outline, pins, layers and positions are unchanged.
+Release 1.5 changes the rules of binds, so the descriptor engine no longer
+requests translations, and the host answers the block's own requests (the
+Sardonyx-ROB interface specification, section Normal operation). ``make handoff``, which ``make signoff`` runs, gathers the views into
 ``build/handoff/``. The views, the H-tree script and the slice port budgets are
 listed in the Sardonyx-ROB integration notes.
 
@@ -21,7 +22,7 @@ grid and their power is the planned full-rate figure.
 What the chip provides
 ----------------------
 
-- ``core_clk`` at 1.0 GHz, arriving at the block's pin earlier than at the
+- ``core_clk`` at 1.1 GHz (909 ps) or slower, arriving at the block's pin earlier than at the
   chip's own registers by the block's ``core_clk`` insertion delay above, so
   that the port registers see the clock with the chip's. ``cfg_clk`` at
   200 MHz likewise, by its own insertion delay.

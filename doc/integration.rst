@@ -147,7 +147,7 @@ The pins as the hand-off abstract has them are listed below. ``VDD`` and
 Clocks and resets
 -----------------
 
-- ``core_clk`` runs at 1.0 GHz and ``cfg_clk`` at 200 MHz, asynchronous to each
+- ``core_clk`` runs at 1.1 GHz (909 ps) or slower and ``cfg_clk`` at 200 MHz, asynchronous to each
   other. In ``shift`` both pins carry the 100 MHz scan clock.
 - Port budgets are measured from the average clock arrival at the block's port
   registers. The chip must drive ``core_clk`` early by the block's insertion
@@ -186,7 +186,7 @@ Modes and resets
      - Pins
      - Behaviour
    * - ``func``
-     - ``scan_en`` low, ``core_clk`` at 1.0 GHz, ``cfg_clk`` at 200 MHz
+     - ``scan_en`` low, ``core_clk`` at 1.1 GHz, ``cfg_clk`` at 200 MHz
      - Requests are queued by stream, released once translated and issued,
        one per cycle. The control port sets stream attributes on its
        own clock.

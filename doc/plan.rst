@@ -66,6 +66,11 @@ synthesis so that a slice comes closest to its planned size. Throughput is the
 same for any value. Slice ``s % 4`` owns stream ``s`` as its local stream ``s / 4``,
 which spreads consecutive stream numbers over all four slices. Stream numbers
 are 9 bits wide at the request port and 7 bits wide at the slice ports.
+``rob_top`` and ``rob_slice`` each declare ``STREAMS``, and the two must be
+set to the same value. The top does not pass its value down, because the
+slice is a hardened block whose netlist has no parameter, and the sign-off
+takes a hardened block only without a parameter override. A new count
+therefore means setting both and laying the slice out again.
 
 A slice has 1,024 entries, 256 per bank.
 
