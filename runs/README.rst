@@ -875,3 +875,143 @@ of the runs are the other files of this folder.
      - none
      - 6,898 and 95 of spares
      - Area and hold recovery of the top, release 1.4
+   * - slice 30 to 35
+     - slice, trials of the clock stage at 909 ps
+     - final database
+     - -5.9 to +35.5 (flow)
+     - not read
+     - not read
+     - none over tracks
+     - not read
+     - not read
+     - The 1.1 GHz grade, release 1.5
+   * - slice 36
+     - slice, root buffer at the pin, SRAM root buffers sized first
+     - sign-off but sdc and record
+     - +36.7 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - none over tracks
+     - none
+     - 5,437
+     - The 1.1 GHz grade, release 1.5
+   * - top 75
+     - top, 909 ps constraints
+     - clock stage, stopped on chain 17
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - The 1.1 GHz grade, release 1.5
+   * - top 76
+     - chain walker follows clock inverters
+     - final database, flat timing
+     - +6.2 (flat)
+     - 0
+     - not read
+     - none over tracks
+     - none
+     - not read
+     - The 1.1 GHz grade, release 1.5
+   * - top 78
+     - slice SRAM root buffers sized, BUFx12f fifth leg
+     - final database, flat timing and clock report
+     - +21.5 (flat)
+     - 0
+     - not read
+     - none over tracks
+     - none
+     - not read
+     - The 1.1 GHz grade, release 1.5
+   * - top 79 to 81
+     - H-tree spacing, blockages and BUFx24 feed and root
+     - final database, crosstalk bound
+     - +9.9 to +25.9 (flat)
+     - 0
+     - not read
+     - none over tracks
+     - none
+     - not read
+     - The 1.1 GHz grade, release 1.5
+   * - top 82
+     - as 81, scan enable tree held (commit 92753c5)
+     - sign-off slack, sdc and electrical
+     - +16.0 (flat)
+     - 0
+     - +28.1 (SS), +8.4 (FF) flat
+     - none over tracks
+     - none
+     - not read
+     - The 1.1 GHz grade, release 1.5
+   * - top 83
+     - BUFx10 on the fifth leg
+     - final database, tap estimate failed
+     - not read
+     - not read
+     - not read
+     - none over tracks
+     - none
+     - not read
+     - The 1.1 GHz grade, release 1.5
+   * - top 84
+     - new bind rules, release 1.4's floorplan sizing
+     - floorplan, stopped
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - Bind and invalidation repairs, release 1.5
+   * - top 85
+     - new bind rules, released outline
+     - final database, flat timing
+     - +12.4 (flat)
+     - 0
+     - +28.1 (SS), +8.4 (FF) flat
+     - none over tracks
+     - none
+     - not read
+     - Bind and invalidation repairs, release 1.5
+   * - top 86, 87
+     - scan enable tree before and after its repair
+     - sign-off electrical, slack and clocks
+     - +16.0 and +20.2 (flat)
+     - 0
+     - +28.1 (SS), +8.4 (FF) flat
+     - none over tracks
+     - none
+     - not read
+     - Bind and invalidation repairs, release 1.5
+   * - top 88
+     - all changes together
+     - sign-off electrical, slack, clocks and sdc
+     - +32.7 (flat)
+     - 0
+     - +26.5 (SS), +8.4 (FF) flat
+     - none over tracks
+     - none
+     - not read
+     - Bind and invalidation repairs, release 1.5
+   * - slice 38, top 89
+     - release run 1, commit 9bb0370
+     - sign-off failed on the slices' parameter override
+     - +36.7 and +40.2 (sign-off)
+     - 0
+     - +8.2 and +0.3 (sign-off)
+     - none over tracks
+     - none
+     - 5,437 and 7,025
+     - Bind and invalidation repairs, release 1.5
+   * - slice 39, top 90
+     - release run 2, commit 1bd3f6f, release 1.5
+     - signed off
+     - +36.7 and +40.2 (sign-off), +32.7 (flat)
+     - 0
+     - +8.2 and +0.3 (FF, sign-off), +26.5 (SS) and +8.4 (FF) flat
+     - none over tracks
+     - none
+     - 5,437 and 7,025
+     - Bind and invalidation repairs, release 1.5
