@@ -1,7 +1,6 @@
 {
   "top": "rob_top",
   "files": [
-    "rtl/rob_top.sv",
     "rtl/rob_ingress.sv",
     "rtl/rob_tag_table.sv",
     "rtl/rob_completion.sv",
@@ -16,6 +15,7 @@
     "rtl/rob_sync.sv",
     "rtl/rob_reset_sync.sv",
     "rtl/rob_slice.sv",
+    "rtl/rob_top.sv",
     "rtl/rob_slice_ingress.sv",
     "rtl/rob_free_map.sv",
     "rtl/rob_entry_store.sv",

@@ -1,7 +1,13 @@
 // One slice of the ordering buffer, holding 1024 entries queued by stream and released in stream order.
-module rob_slice #(
-  parameter int STREAMS = 48
-) (
+
+// STREAMS PER SLICE
+// Set once for the design and read by the top as well, because a hardened slice is
+// instantiated without parameters.
+package rob_slice_size;
+  localparam int STREAMS = 48;
+endpackage
+
+module rob_slice (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        scan_en,
@@ -31,6 +37,8 @@ module rob_slice #(
   input  logic [1:0]  reg_wdata,
   output logic [1:0]  reg_rdata
 );
+
+  localparam int STREAMS = rob_slice_size::STREAMS;
 
   // Chains are stitched after placement.
   assign scan_out = 4'd0;

@@ -1,6 +1,6 @@
 // Top of the ordering buffer: spine logic, translation table and four slices.
 module rob_top #(
-  parameter int STREAMS = 48
+  parameter int STREAMS = rob_slice_size::STREAMS
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -42,6 +42,14 @@ module rob_top #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [19:0]  scan_out
 );
+
+  // STREAMS
+  // The hardened slices take their count from the package only, so an override here
+  // would give the ports and registers streams that no slice holds.
+  if (STREAMS != rob_slice_size::STREAMS) begin : g_streams_mismatch
+    $fatal(1, "rob_top: STREAMS is %0d but the slices are built with %0d (rob_slice_size)",
+           STREAMS, rob_slice_size::STREAMS);
+  end
 
   // RESETS
   logic         core_reset_n;
