@@ -49,6 +49,9 @@ endef
 # The testbench script runs every plusargs entry with this command.
 export BENCH_SIM := poppy sim -f tb/bench.f --top rob_tb --timescale 1ns/1ps --threads 4
 
+# The bench's run with 96 streams per slice gives its own file list after this.
+export BENCH_LIST_SIM := poppy sim --top rob_tb --timescale 1ns/1ps --threads 4 -f
+
 # PROJECT CHECKS
 # The scan shift and X checks call the simulator through these, with their source files and
 # plusargs after them. CHECK_SIM_DEFINE prefixes a macro name. Netlists run with the kit's
