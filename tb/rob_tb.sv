@@ -40,13 +40,7 @@ module rob_tb;
   logic [19:0]  scan_in = '0;
   wire  [19:0]  scan_out;
 
-`ifdef BENCH_STREAMS
-  rob_top #(
-    .STREAMS (`BENCH_STREAMS)
-  ) dut (
-`else
   rob_top dut (
-`endif
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .cfg_clk    (cfg_clk),
@@ -3390,9 +3384,9 @@ module rob_tb;
   endtask
 
   // TEST: 96 STREAMS PER SLICE
-  // Built with rob_top's STREAMS at 96 (BENCH_STREAMS), so that every slice
-  // has the upper 48 local streams. Their attribute registers reset to
-  // enabled and take writes, and requests on them issue and wait on a pause.
+  // Built with the slices' STREAMS at 96, so that every slice has the upper
+  // 48 local streams. Their attribute registers reset to enabled and take
+  // writes, and requests on them issue and wait on a pause.
   task automatic test_streams96();
     int upper[8] = '{192, 193, 194, 195, 288, 380, 382, 383};
     rob_request request;
