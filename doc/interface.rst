@@ -401,8 +401,7 @@ Streams
 -------
 
 The block has ``4 x STREAMS`` streams, with ``STREAMS`` streams per slice
-(48 in this release, see the CONFIG register). ``STREAMS`` of ``rob_top``
-must equal that of ``rob_slice``, with which the slices are built. Stream ``s`` belongs to slice
+(48 in this release, see the CONFIG register). Stream ``s`` belongs to slice
 ``s % 4`` as local stream ``s / 4``. Each stream is ordered or relaxed and
 enabled or paused by its attribute register.
 

@@ -60,17 +60,18 @@ mostly the buffers of timing-driven placement and setup repair on the spine's
 long wires. Release 1.3's top had 16,200 added cells, 6,000 of them hold cells;
 the section Hold and repair cells of the top gives the causes.
 
-The parameter ``STREAMS`` sets the number of streams per slice. It was planned
+``STREAMS`` sets the number of streams per slice. It was planned
 at 64, may lie anywhere from 48 to 96, and was chosen once from the first
 synthesis so that a slice comes closest to its planned size. Throughput is the
 same for any value. Slice ``s % 4`` owns stream ``s`` as its local stream ``s / 4``,
 which spreads consecutive stream numbers over all four slices. Stream numbers
 are 9 bits wide at the request port and 7 bits wide at the slice ports.
-``rob_top`` and ``rob_slice`` each declare ``STREAMS``, and the two must be
-set to the same value. The top does not pass its value down, because the
-slice is a hardened block whose netlist has no parameter, and the sign-off
-takes a hardened block only without a parameter override. A new count
-therefore means setting both and laying the slice out again.
+``STREAMS`` is a constant of the package ``rob_slice_size`` in ``rob_slice.sv``,
+and both ``rob_slice`` and ``rob_top`` take it from there. It is not a module
+parameter, because a hardened slice is instantiated without a parameter
+override. A new count is set in the package, and both levels are then built
+again. The bench's run with 96 streams per slice (``make bench-streams96``,
+part of the landing checks) builds a copy of the RTL with the package at 96.
 
 A slice has 1,024 entries, 256 per bank.
 
