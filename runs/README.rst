@@ -1015,3 +1015,13 @@ of the runs are the other files of this folder.
      - none
      - 5,437 and 7,025
      - Bind and invalidation repairs, release 1.5
+   * - slice 40, top 91
+     - release run, commit 7c8a3ca, release 1.6
+     - signed off
+     - +36.7 and +40.2 (sign-off), +32.7 (flat)
+     - 0
+     - +8.2 and +0.3 (FF, sign-off), +26.5 (SS) and +8.4 (FF) flat
+     - none over tracks
+     - none
+     - 5,437 and 7,025
+     - Streams per slice, release 1.6
